@@ -1,0 +1,1016 @@
+=====================================
+Alphecca-TRC ports and registers
+=====================================
+
+The tile register cache holds the 64 most recently used tiles of one core's
+matrix unit. A tile is 1 KB, kept as 16 rows of 512 bits, and its name is a
+10-bit number within the save area. The issue side looks tile names up on the
+dispatch port and receives a slot number for each, then sends whole operations
+on the request port, naming a slot and a start row for each of the A, B and C
+reads and the result write. The cache answers hit or replay in the next cycle,
+streams the rows of a hit operation to the engine in the east and writes the
+engine's result rows back. Tiles that miss are filled from L2, and dirty tiles
+that are evicted are spilled to a writeback buffer that drains to L2. An APB
+slave holds the save-area base, the enable and the error log.
+
+This document gives everything that is seen at the block's ports. The design
+behind it is described in *Alphecca-TRC specification*.
+
+Signalling
+==========
+
+Every port except APB and scan is synchronous to the rising edge of ``clk``.
+APB is synchronous to the rising edge of ``pclk``. A handshake with a valid and
+a ready transfers at a rising edge at which both are 1. No output depends on
+an input in the same cycle. Every ready output comes straight from a
+register, so its value in a cycle is fixed at the edge that starts the
+cycle.
+
+When the block drives a valid, it keeps the valid and its payload stable until
+the transfer. The block does not rely on the same rule from its neighbours. It
+samples an input only at an edge where that input transfers, so the issue
+queue may change or withdraw a request or a lookup that has not transferred.
+
+Edges are named after the transfer that starts a sequence. A lookup transfers
+at edge D0 and the next edges are D1, D2 and so on. A request transfers at E0,
+and E1 to E6 follow. "The cycle after D1" is the clock period that begins at
+D1.
+
+The bank count is the sizing parameter ``NUM_BANKS``, 4 as built and 2
+allowed. Row ``r`` of any tile is held in bank ``r % NUM_BANKS``. Bank numbers
+show at the ports only through timing and the error log.
+
+Dispatch port
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 20 46
+
+   * - Port
+     - Dir
+     - Width
+     - Budget outside
+     - Meaning
+   * - ``dsp_valid``
+     - in
+     - 1
+     - input 360 ps
+     - A lookup is offered.
+   * - ``dsp_name``
+     - in
+     - 10
+     - input 360 ps
+     - Tile name to look up.
+   * - ``dsp_ready``
+     - out
+     - 1
+     - output 315 ps
+     - A lookup offered in this cycle will be taken.
+   * - ``dsp_rsp_valid``
+     - out
+     - 1
+     - output 315 ps
+     - One cycle per lookup, carrying its slot.
+   * - ``dsp_rsp_slot``
+     - out
+     - 6
+     - output 315 ps
+     - Slot that now holds the looked-up tile.
+   * - ``dsp_rel_valid``
+     - in
+     - 1
+     - input 360 ps
+     - Release one pending use of a slot.
+   * - ``dsp_rel_slot``
+     - in
+     - 6
+     - input 360 ps
+     - Slot whose count the release lowers.
+
+Dispatch sends one lookup for every use of a tile, so an operation with
+distinct A, B, C and result tiles makes four lookups. The four lookups of one
+operation may go back to back, and lookups of different operations may follow
+without a gap.
+
+Lookup
+------
+
+A lookup transfers at D0 when ``dsp_valid`` and ``dsp_ready`` are both 1. It
+is carried out at D1, and ``dsp_rsp_valid`` is 1 with ``dsp_rsp_slot`` in the
+cycle after D1. ``dsp_rsp_valid`` is 1 for exactly that one cycle per lookup
+and 0 in every other cycle. A new lookup may transfer at D1, so with
+``dsp_ready`` held high one lookup is answered in every cycle.
+
+On a hit, when some valid slot holds the name, that slot's pending-use count
+rises by one at D1. On a miss the victim slot is allocated at D1: its tag takes
+the name, it becomes valid and not filled, its count becomes 1 and its fill
+starts. If the victim held a dirty tile, that tile is first spilled to a
+writeback entry, and the new tile is filled only after the spill has read all
+16 rows. A lookup sees every tag that earlier lookups wrote, so a name looked
+up twice in a row is allocated once and hit the second time.
+
+The fill takes the tile from the newest writeback entry holding the same tile
+address, if there is one, and otherwise requests it from L2. A slot filled
+from a writeback entry is clean. Whichever way it is filled, the slot's data
+are those of the newest version of the tile.
+
+The victim is chosen among eligible slots. A slot is eligible when it is
+invalid, or when it is valid with a count of 0 and no fill, spill or result
+write in progress. Invalid slots are taken first, the lowest-numbered first.
+Among valid eligible slots the least recently used is taken. Every lookup makes
+the slot it hits or allocates the most recently used. After reset every slot
+is invalid, so the first lookups after reset that miss take slots 0, 1, 2 and
+so on. The victim for a lookup is chosen from the state after the previous
+edge, so a slot that one lookup hits or allocates is never the victim of the
+lookup that transfers one cycle later.
+
+``dsp_ready`` is 0 in any cycle in which one of the following holds at the
+edge that starts it:
+
+* the core is in reset,
+* ``CTRL.enable`` is 0 or a flush is running,
+* no slot, or no free writeback entry, would be left for a lookup that
+  transfers at the end of the cycle, counting the lookup that transferred at
+  its start and the entries reserved for spills that have not started,
+* some count is 127, or is 126 with a lookup in flight,
+* the previous lookup hit or allocated the slot that was then offered as
+  victim, in which case ``dsp_ready`` is 0 for one cycle while the victim is
+  chosen again.
+
+When none of these holds, ``dsp_ready`` is 1. So ``dsp_ready`` never depends
+on the name offered, and a lookup that transfers always completes.
+
+Release
+-------
+
+A release is sampled at any rising edge at which ``dsp_rel_valid`` is 1, and
+lowers the count of ``dsp_rel_slot`` at that edge. Releases have no ready and
+are never refused, also while ``dsp_ready`` is 0. The issue queue sends one
+release for each use of a squashed operation that has not transferred on the
+request port, so squashing never waits behind a stalled lookup. Releases are
+ignored while the core is in reset.
+
+Counts
+------
+
+Each slot has a 7-bit pending-use count. It rises by one for each lookup that
+hits or allocates the slot. It falls by one for each release, for each read
+stream of an accepted operation that has issued the read of its last row (one
+for each of A, B and C that name the slot), and when the last result row of an
+operation that writes the slot has been written. Several changes at one edge
+add up. The decrements are applied first and stop at 0, then the increment is
+added, so that a wrong release can never wrap a count or cancel an
+allocation. A release of a slot whose count is 0 is an integration error and
+leaves the count at 0.
+
+Each use that the issue queue holds must be backed by a count. An operation on
+the request port may name only slots that dispatch returned for its own
+lookups and that have not been released. A replayed operation keeps its counts
+and may be sent again.
+
+Request port
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 20 46
+
+   * - Port
+     - Dir
+     - Width
+     - Budget outside
+     - Meaning
+   * - ``req_valid``
+     - in
+     - 1
+     - input 360 ps
+     - An operation is offered.
+   * - ``req_ready``
+     - out
+     - 1
+     - output 315 ps
+     - An operation offered in this cycle will be taken.
+   * - ``req_a_name``, ``req_b_name``, ``req_c_name``, ``req_w_name``
+     - in
+     - 10 each
+     - input 360 ps
+     - Tile name of A, B, C and the result tile.
+   * - ``req_a_slot``, ``req_b_slot``, ``req_c_slot``, ``req_w_slot``
+     - in
+     - 6 each
+     - input 360 ps
+     - Slot of each operand, as dispatch returned it.
+   * - ``req_a_row``, ``req_b_row``, ``req_c_row``, ``req_w_row``
+     - in
+     - 4 each
+     - input 360 ps
+     - Start row of each operand.
+   * - ``rsp_valid``
+     - out
+     - 1
+     - output 315 ps
+     - One cycle per request, in the cycle after it transfers.
+   * - ``rsp_hit``
+     - out
+     - 1
+     - output 315 ps
+     - 1 when the operation is accepted, 0 when it replays.
+
+A request transfers at E0 when ``req_valid`` and ``req_ready`` are both 1.
+``rsp_valid`` is 1 in the cycle after E0, with ``rsp_hit`` giving the outcome,
+and 0 in every cycle that does not follow a transfer. ``rsp_hit`` is
+meaningful only while ``rsp_valid`` is 1.
+
+Hit and replay
+--------------
+
+An operation hits when each of its four operands passes these checks against
+the slot that it names:
+
+* the slot is valid and its tag holds the operand's name,
+* the slot's fill has finished,
+* for A, B and C only, no operation accepted earlier still has a result row to
+  write to that slot.
+
+If every operand passes, ``rsp_hit`` is 1 and the operation is accepted. If
+any operand fails, ``rsp_hit`` is 0 and the operation replays: nothing in the
+block changes, no count moves and the issue queue sends it again later.
+
+The checks use the slot state as it is just after E0, including every change
+made at E0. A tag allocated or invalidated at E0, a fill that finishes at E0,
+and a result write that ends at E0 are all seen. An operation accepted at the
+edge E0 of the next request has recorded its result write by then, so a
+request that transfers one cycle after another and reads the slot that the
+first one writes replays.
+
+One operation may name the same slot for several operands, the result tile
+included. An operation that writes a slot it also reads is accepted normally,
+because its own result rows are written only after all its reads.
+
+Accepted operations
+-------------------
+
+For an accepted operation the A, B and C streams each send the 16 rows of
+their tile on the engine port, starting at the start row and wrapping, so the
+A stream sends rows ``a_row``, ``a_row + 1`` and so on modulo 16. The
+operation's 16 result rows are expected on the result input in the same order,
+starting at ``w_row``.
+
+Operations stream in the order they were accepted. The streams of an operation
+begin after the previous operation's last read has been issued. A stream sends
+one row per cycle while its bank is free. When the start rows of A, B and C
+fall in three different banks, the three streams never meet and an operation's
+reads take 16 cycles. Start rows in the same bank are legal. A stream that
+finds its bank taken waits a cycle, and which stream waits is the design's
+choice. With a steady supply of hitting operations whose start rows fall in
+different banks, and an engine that returns results, one operation is
+accepted every 16 cycles (every 32 with two banks).
+
+Latency of a hit
+----------------
+
+The table follows one operation that hits while the block is otherwise idle.
+Its start rows fall in three different banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle after edge
+     - Seen at the ports
+   * - (before E0)
+     - ``req_valid`` and ``req_ready`` are 1, the request transfers at E0.
+   * - E0
+     - ``rsp_valid`` and ``rsp_hit`` are 1.
+   * - E1 to E5
+     - Nothing. The rows are read and corrected inside the block.
+   * - E6
+     - ``eng_a_valid``, ``eng_b_valid`` and ``eng_c_valid`` are 1 with each
+       stream's start row.
+   * - E7 to E21
+     - The other 15 rows of each stream, one per cycle.
+
+The first rows therefore reach the east edge six cycles after the request
+registers. The result rows may come back at any time after the first row has
+gone out.
+
+``req_ready``
+-------------
+
+``req_ready`` is 0 in a cycle in which one of these holds at the edge that
+starts it:
+
+* the core is in reset,
+* an accepted operation is waiting for the streams of the one before it,
+* a request transferred at that edge and the block could not take a second
+  operation if both hit,
+* a fill or spill row is waiting for a bank cycle (this holds back new
+  operations so that fills and spills cannot starve),
+* the block's queue of operations whose result rows are not all written is
+  full. It holds at least four operations.
+
+Otherwise ``req_ready`` is 1. While the block has no accepted operation
+waiting, it takes requests in back-to-back cycles. Requests are taken and
+answered while ``CTRL.enable`` is 0 too. With every slot invalid they replay.
+
+Engine port
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 20 46
+
+   * - Port
+     - Dir
+     - Width
+     - Budget outside
+     - Meaning
+   * - ``eng_a_valid``, ``eng_b_valid``, ``eng_c_valid``
+     - out
+     - 1 each
+     - output 405 ps
+     - One row of the stream is present in this cycle.
+   * - ``eng_a_row``, ``eng_b_row``, ``eng_c_row``
+     - out
+     - 4 each
+     - output 405 ps
+     - Row index within the tile.
+   * - ``eng_a_data``, ``eng_b_data``, ``eng_c_data``
+     - out
+     - 512 each
+     - output 405 ps
+     - Row data, corrected.
+   * - ``eng_a_uerr``, ``eng_b_uerr``, ``eng_c_uerr``
+     - out
+     - 1 each
+     - output 405 ps
+     - Some word of the row was uncorrectable or poisoned.
+   * - ``eng_res_valid``
+     - in
+     - 1
+     - input 405 ps
+     - A result row is offered.
+   * - ``eng_res_ready``
+     - out
+     - 1
+     - output 405 ps
+     - A result row offered in this cycle will be taken.
+   * - ``eng_res_data``
+     - in
+     - 512
+     - input 405 ps
+     - Result row data.
+   * - ``eng_res_err``
+     - in
+     - 1
+     - input 405 ps
+     - The result row is bad and is stored poisoned.
+
+Row outputs
+-----------
+
+Each of ``eng_a_valid``, ``eng_b_valid`` and ``eng_c_valid`` is 1 for one
+cycle per row, and the row outputs have no ready, so the engine takes every
+row as it comes. Each port carries the rows of the accepted operations in
+acceptance order, 16 rows per operation in the order given above. The three
+ports run independently. After a bank conflict, row ``i`` of B can come a
+cycle after row ``i`` of A. Row, data and error outputs are meaningful only
+while their valid is 1.
+
+A single-bit error in a word is corrected before the row goes out. When a
+word is uncorrectable, or was stored poisoned, the port's ``uerr`` is 1 and
+that word's data is passed as stored, without correction.
+
+Result input
+------------
+
+A result row transfers when ``eng_res_valid`` and ``eng_res_ready`` are both
+1. The engine returns exactly 16 result rows for every accepted operation, in
+acceptance order, and for each operation in row order from its ``w_row``. It
+may send a row as soon as the operation's first row has gone out on the row
+ports, and it may pause between rows. Rows wait in a result queue of at least
+four rows, and ``eng_res_ready`` is 0 while that queue is full or the core is
+in reset. A result row that is sent while no accepted operation is waiting for
+one is an integration error, and what follows is undefined.
+
+A row with ``eng_res_err`` set is stored poisoned. It later reads out with
+``uerr`` set and drains to L2 with ``l2_spill_err`` set.
+
+The block writes a result row only after every read of its own operation has
+been issued. Queued rows are written out of order, each to a bank that the
+reads leave free, and of two queued rows for the same slot and row the older
+is written first. The write order is otherwise not visible at the ports.
+
+L2 port
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 20 46
+
+   * - Port
+     - Dir
+     - Width
+     - Budget outside
+     - Meaning
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - output 450 ps
+     - A fill request is offered.
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - input 450 ps
+     - L2 takes the request.
+   * - ``l2_req_addr``
+     - out
+     - 42
+     - output 450 ps
+     - Tile address of the fill, physical address bits 51 to 10.
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - input 450 ps
+     - A fill row is offered.
+   * - ``l2_fill_ready``
+     - out
+     - 1
+     - output 450 ps
+     - A fill row offered in this cycle will be taken.
+   * - ``l2_fill_data``
+     - in
+     - 512
+     - input 450 ps
+     - Fill row data.
+   * - ``l2_fill_err``
+     - in
+     - 1
+     - input 450 ps
+     - The fill row is bad and is stored poisoned.
+   * - ``l2_spill_valid``
+     - out
+     - 1
+     - output 450 ps
+     - A spill row is offered.
+   * - ``l2_spill_ready``
+     - in
+     - 1
+     - input 450 ps
+     - L2 takes the spill row.
+   * - ``l2_spill_addr``
+     - out
+     - 42
+     - output 450 ps
+     - Tile address of the spill, physical address bits 51 to 10.
+   * - ``l2_spill_data``
+     - out
+     - 512
+     - output 450 ps
+     - Spill row data, corrected.
+   * - ``l2_spill_last``
+     - out
+     - 1
+     - output 450 ps
+     - The row is row 15, the last of its tile.
+   * - ``l2_spill_err``
+     - out
+     - 1
+     - output 450 ps
+     - Some word of the row was uncorrectable or poisoned.
+
+A tile address is ``{BASE, name}``, the 32-bit save-area base register
+followed by the 10-bit tile name. A fill request takes the base at the moment
+its slot is allocated. A writeback entry takes its address when the victim is
+chosen and keeps it until it has drained.
+
+Fill
+----
+
+The block sends a fill request for each allocation that does not forward from
+the writeback buffer. ``l2_req_valid`` stays 1 with a stable address until
+``l2_req_ready`` is 1. At most four fill requests are outstanding, counting
+from the request's transfer to the transfer of its 16th row.
+
+L2 returns the 16 rows of each fill in order, row 0 first, and returns the
+fills in the order of their requests. A row transfers when ``l2_fill_valid``
+and ``l2_fill_ready`` are both 1. The fill rows cross the bank area in two
+halves, so after a row transfers ``l2_fill_ready`` is 0 for at least the next
+cycle, and the port takes at most one row every other cycle. ``l2_fill_ready``
+may also stay 0 for longer while the banks are busy. A row with
+``l2_fill_err`` set is stored with every word poisoned.
+
+Spill
+-----
+
+The writeback buffer holds four tiles. Entries drain to L2 in the order in
+which their victims were chosen, each as its 16 rows in order from row 0, and
+an entry begins to drain only after its spill has read all 16 rows from the
+banks. A row transfers when ``l2_spill_valid`` and ``l2_spill_ready`` are both
+1. The block can offer a row in every cycle. ``l2_spill_addr`` is the same for
+the 16 rows of an entry, and ``l2_spill_last`` is 1 on row 15 only. Data are
+corrected, and ``l2_spill_err`` is 1 for a row in which some word was
+uncorrectable or poisoned. An entry is freed once its row 15 has transferred
+and no fill from it is still reading.
+
+Order between spills and fills
+------------------------------
+
+L2 must return, for each fill request, the data of every spill of that tile
+address whose row 15 transferred at an edge before the request transferred.
+The block makes this enough: while any writeback entry holds a tile address,
+a fill for that address forwards from the newest such entry and sends no
+request. It sends a request for an address only at an edge after the row 15 of
+every earlier spill of that address transferred.
+
+Clocks, resets and scan
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 20 46
+
+   * - Port
+     - Dir
+     - Width
+     - Budget outside
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - period 0.900 ns
+     - Core clock for every port except APB.
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low, shared with the issue queue, L2 interface
+       and engine.
+   * - ``pclk``
+     - in
+     - 1
+     - period 10 ns
+     - APB clock, asynchronous to ``clk``.
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - APB reset, active low.
+   * - ``scan_en``
+     - in
+     - 1
+     - shift mode
+     - Scan shift enable. 0 in functional mode.
+   * - ``scan_in``
+     - in
+     - 17
+     - shift mode
+     - Scan chain inputs. Chains 0 to 15 are on ``clk``, chain 16 on
+       ``pclk``.
+   * - ``scan_out``
+     - out
+     - 17
+     - shift mode
+     - Scan chain outputs.
+
+In shift mode both clocks run at 10 ns and ``scan_en`` is 1. Scan ports have
+no function in functional mode and ``scan_en`` must be 0 there. The chains are
+stitched after placement, so in the RTL ``scan_out`` is 0 and ``scan_in`` is
+not read.
+
+Each reset pin goes through a two-flop synchronizer in its own clock domain,
+and the block is reset synchronously from the synchronizer's output. A reset
+therefore needs its clock running. Hold ``rst_n`` low for at least four
+``clk`` cycles and ``presetn`` for at least four ``pclk`` cycles.
+
+APB port and registers
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 20 46
+
+   * - Port
+     - Dir
+     - Width
+     - Budget outside
+     - Meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - input 4 ns
+     - Slave selected.
+   * - ``apb_penable``
+     - in
+     - 1
+     - input 4 ns
+     - Access phase.
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - input 4 ns
+     - 1 for a write.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - input 4 ns
+     - Byte address.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - input 4 ns
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - output 4 ns
+     - Read data.
+   * - ``apb_pready``
+     - out
+     - 1
+     - output 4 ns
+     - Ends the access phase.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - output 4 ns
+     - The access failed and had no effect.
+
+The port follows APB with wait states and error response, on the rising edge
+of ``pclk``. An access has a setup phase (``apb_psel`` 1, ``apb_penable`` 0)
+and an access phase (both 1) that lasts until ``apb_pready`` is 1.
+``apb_pready`` is 1 only in the last cycle of an access phase.
+``apb_prdata`` is meaningful in that cycle for a read, and ``apb_pslverr`` in
+that cycle for any access.
+
+The registers live in the core clock domain. Each access crosses to it and
+back through a request and acknowledge handshake, so every access has wait
+states. With both clocks running at their functional periods an access phase
+lasts at most eight ``pclk`` cycles. The number is not fixed, and the master
+must wait for ``apb_pready``. An access that is on the bus when the slave
+leaves reset is carried out as a normal access.
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. An access to any other
+address, including one with ``apb_paddr[1:0]`` not zero, completes with
+``apb_pslverr`` 1. Such a read returns 0 and such a write has no effect.
+Unused bits read 0 and ignore writes. A write to a read-only register is
+ignored and completes without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x00000000
+     - Bit 0 enable.
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x00000001
+     - Bit 0 idle, bit 1 flushing.
+   * - 0x008
+     - BASE
+     - RW
+     - 0x00000000
+     - Save-area base, physical address bits 51 to 20.
+   * - 0x00C
+     - ECC_CORR
+     - RW
+     - 0x00000000
+     - Bits 15 to 0, rows read with a corrected word.
+   * - 0x010
+     - ECC_UNCORR
+     - RW
+     - 0x00000000
+     - Bits 15 to 0, rows read with an uncorrectable word.
+   * - 0x014
+     - ECC_LAST
+     - RO
+     - 0x00000000
+     - The last error event.
+   * - 0x018
+     - ECC_INJECT
+     - RW
+     - 0x00000000
+     - Error injection into the next row written.
+
+CTRL
+----
+
+Setting ``enable`` starts lookups. ``dsp_ready`` can be 1 from the cycle
+after the core-side write, which is before the APB access completes.
+Clearing ``enable`` starts a flush, described below. Writing 0 while
+``enable`` is already 0 does nothing. Writing 1 while a flush runs sets the
+bit at once, but the flush still runs to its end and lookups start only after
+it.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - idle
+     - ``enable`` is 0, no flush is running and the writeback buffer is
+       empty. Every slot is then invalid and clean.
+   * - 1
+     - flushing
+     - A flush is running.
+
+BASE
+----
+
+BASE holds physical address bits 51 to 20 of the save area. It can be written
+only while ``STATUS.idle`` is 1. A write at any other time completes with
+``apb_pslverr`` 1 and leaves BASE unchanged. Reads are always allowed.
+
+ECC_CORR and ECC_UNCORR
+-----------------------
+
+Each counts decoded rows, and saturates at 0xFFFF. ECC_CORR counts rows with at
+least one corrected word, ECC_UNCORR rows with at least one uncorrectable
+word, and a row with both counts in both. Every decode counts: each read of a
+bank row by a stream or a spill, and each read of a writeback buffer row by a
+fill or a drain. Poisoned words decode as uncorrectable and are counted every
+time they are read. Any write clears the register. Rows decoded at the edge
+of the clearing write count in the new value.
+
+ECC_LAST
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 7:0
+     - syndrome
+     - Syndrome of the reported word.
+   * - 10:8
+     - word
+     - The lowest-numbered word of the row with an event.
+   * - 14:11
+     - row
+     - Tile row.
+   * - 20:15
+     - location
+     - Slot for a bank event, ``{entry, row}`` for a writeback buffer event.
+   * - 23:21
+     - source
+     - Bank number, from 0 to ``NUM_BANKS - 1``, or 4 for the writeback
+       buffer.
+   * - 24
+     - uncorrectable
+     - The row had an uncorrectable or poisoned word.
+   * - 31
+     - valid
+     - An event has been logged since reset.
+
+Every decoded row that has a corrected or uncorrectable word is an event and
+overwrites ECC_LAST. When several decoders report at one edge, an
+uncorrectable event is logged ahead of a corrected one, and among events of
+one kind the lowest source number wins. Only a core reset clears ECC_LAST.
+
+ECC_INJECT
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - arm
+     - Inject into the next row written to the target, then clear.
+   * - 1
+     - target
+     - 0 for a bank write (result or fill row), 1 for a writeback buffer
+       write (spill row).
+   * - 4:2
+     - word
+     - Word of the row, 0 to 7.
+   * - 11:5
+     - first bit
+     - Bit of the word's 72-bit code word to flip. 0 to 63 are data bits,
+       64 to 71 are check bits 0 to 7. Values from 72 flip nothing.
+   * - 18:12
+     - second bit
+     - Second bit to flip, used when ``double`` is 1.
+   * - 19
+     - double
+     - Flip the second bit as well.
+
+The bits are flipped after encoding, so the stored row carries the error and
+every later read of it sees it. The row chosen is the first one whose write
+command is issued after the core-side write of ECC_INJECT. A row written
+while the APB access is still under way may or may not be the one. When two
+bank writes are issued at one edge, the lower-numbered bank takes the
+injection. ``arm`` clears when the injection is done, and a new write to
+ECC_INJECT replaces an armed one.
+
+Error correction
+================
+
+Each 64-bit word of a row has 8 check bits of a (72,64) Hsiao code. The
+check bits are the XOR of the code columns of the data bits that are 1. The
+column of data bit ``j`` is an 8-bit value:
+
+* for ``j`` from 0 to 55, the ``j``-th value, in increasing order, among the
+  56 values with exactly three bits set (data bit 0 has 0x07, bit 1 has 0x0B,
+  bit 55 has 0xE0),
+* for ``j`` from 56 to 63, 0x1F rotated left by ``j - 56`` within 8 bits
+  (0x1F, 0x3E, 0x7C, 0xF8, 0xF1, 0xE3, 0xC7, 0x8F).
+
+Check bit ``k`` has the column ``1 << k``. The syndrome is the stored check
+bits XOR the check bits computed from the stored data. A zero syndrome is a
+good word. A syndrome equal to a column is a single error, which is corrected
+and reported as corrected. Any other syndrome is uncorrectable, which covers
+every double error.
+
+A poisoned word is stored with check bits equal to the encoding of its data
+XOR 0x03, so it reads back with syndrome 0x03 and counts as uncorrectable.
+Words are poisoned when they come from a fill row with ``l2_fill_err``, from a
+result row with ``eng_res_err``, or when they were uncorrectable when read for
+a spill or for a fill from the writeback buffer. An error is therefore never
+turned into good data. Words in error are not scrubbed, and a stored word
+keeps its error until it is written again.
+
+Flush and context change
+========================
+
+Clearing ``CTRL.enable`` runs a flush. The block stops taking lookups, so
+``dsp_ready`` falls, and ``STATUS.flushing`` becomes 1. Lookups that
+transferred before then complete normally. The block goes on taking requests
+and releases. Once every count is 0 and no accepted operation has a read or a
+result row left, it spills every dirty slot to the writeback buffer,
+invalidates every slot and waits for the buffer to drain. Then
+``STATUS.flushing`` returns to 0 and ``STATUS.idle`` becomes 1. Requests that
+arrive after a slot is invalidated replay.
+
+The flush waits for the counts, so the issue queue must run or release every
+operation it holds. Software changes context by clearing ``enable``, waiting
+for ``STATUS.idle``, writing BASE and setting ``enable`` again.
+
+Resets
+======
+
+The two clock domains are reset independently. The core domain is "in reset"
+from the ``clk`` edge at which the synchronized ``rst_n`` first acts until the
+edge at which it releases. That is two or three ``clk`` edges after the pin
+changes. The APB slave is in reset in the same way from ``presetn`` on
+``pclk``.
+
+Core reset alone
+----------------
+
+A core reset clears every tag, count, stream, queue, fill request and
+writeback entry, and returns CTRL, BASE, ECC_CORR, ECC_UNCORR, ECC_LAST and
+ECC_INJECT to their reset values. STATUS reads 0x00000001 after it. Data in the
+banks and in the writeback buffer are not cleared, and no slot or entry holds
+them any more.
+
+While the core is in reset, every core port refuses transfers and no output
+is active:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Output
+     - Value during core reset
+   * - ``req_ready``, ``dsp_ready``, ``l2_fill_ready``, ``eng_res_ready``
+     - 0
+   * - ``rsp_valid``, ``dsp_rsp_valid``, ``l2_req_valid``,
+       ``l2_spill_valid``
+     - 0
+   * - ``eng_a_valid``, ``eng_b_valid``, ``eng_c_valid``
+     - 0
+
+Releases are ignored during core reset. A transfer in the two or three cycles
+between the fall of ``rst_n`` and the reset taking effect is lost with the
+rest of the state. The neighbours share ``rst_n``, so they are in reset too.
+
+The APB slave keeps running. An APB access that starts while the core is in
+reset, or that is under way when the core reset takes effect, completes with
+``apb_pslverr`` 1 and ``apb_prdata`` 0. Whether such a write reached its
+register before the reset does not matter, because the reset returns every
+register to its reset value, and every register reads its reset value after
+the core reset ends. The APB side learns of the core reset through a
+synchronizer, so an access that starts up to four ``pclk`` cycles after
+``rst_n`` rises may still complete with ``apb_pslverr`` 1 and no effect. From
+the fifth rising ``pclk`` edge after ``rst_n`` rises, accesses complete
+normally.
+
+After the core reset ends, ``req_ready``, ``eng_res_ready`` and
+``l2_fill_ready`` are 1 from the first edge at which the core is out of
+reset, and a transfer in that first cycle is taken normally. A request then
+replays, because every slot is invalid. ``dsp_ready`` stays 0 until CTRL
+enables lookups.
+
+APB reset alone
+---------------
+
+``presetn`` resets only the APB slave. While the slave is in reset
+``apb_pready`` is 0, so no access completes, and ``apb_pslverr`` is 0. The
+core domain and its registers keep running and keep their values. An access
+cut short by ``presetn`` either completes on the core side or has no effect
+there. A cut write leaves its register with the old value or the new one,
+never any other.
+
+The master may start an access in the first cycle after ``presetn`` rises. It
+sees wait states until the slave leaves reset and the core side acknowledges,
+and then completes normally.
+
+Requests that meet
+==================
+
+These are the cases in which two requests can meet on one slot, address or
+resource, with the outcome of each. Where the order is free, the table says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Lookup and release of one slot at one edge
+     - Both apply. The count is ``max(count - releases - ends, 0) + 1``.
+   * - Lookup and the end of a read stream or a result write on one slot
+       at one edge
+     - Both apply, by the same rule.
+   * - Two lookups of one name in consecutive cycles
+     - The first allocates or hits, the second hits the same slot. Two
+       lookups never allocate one slot.
+   * - Lookup that hits the slot offered as victim
+     - The hit stands, and the next lookup gets another victim.
+       ``dsp_ready`` may be 0 for one cycle after it.
+   * - Request naming a slot whose tag is allocated or invalidated at E0
+     - The check sees the new tag, so a request for the old name replays.
+   * - Request naming a slot whose fill finishes at E0
+     - The fill counts as finished.
+   * - Request reading a slot that an accepted operation writes
+     - Replay until the last result row of that operation is written,
+       including when that operation was accepted at the same edge E0.
+   * - Request writing a slot that an earlier operation still reads
+     - Accepted. Its result rows are written only after its own reads,
+       which follow every read of earlier operations.
+   * - Two operations writing one slot
+     - Both accepted. For any one row the older operation's result is
+       written first, so the newer one stays.
+   * - Two queued result rows for one slot and row
+     - The older is written first.
+   * - Result rows, fill rows and spill rows wanting one bank
+     - The order is free. Only timing shows it.
+   * - Read streams of one operation wanting one bank
+     - One waits a cycle. Which one is free.
+   * - Allocation of a tile that is still being spilled from its old slot
+     - The fill waits until the spill has written all 16 rows to the
+       writeback entry, then forwards from it.
+   * - Fill forwarding from an entry that is draining to L2
+     - Both go ahead. The entry is freed only after its drain and every
+       fill from it have finished.
+   * - Two writeback entries with one tile address
+     - A fill forwards from the newer. They drain in order, so L2 ends with
+       the newer data.
+   * - Fill request and the last spill row of the same tile address
+     - Never at one edge. The request follows the spill's row 15.
+   * - Write of BASE while ``STATUS.idle`` is 0
+     - ``apb_pslverr`` 1, BASE unchanged.
+   * - Setting ``enable`` while a flush runs
+     - The flush finishes first. Lookups start after it.
+   * - ECC_INJECT write and a write command of its target at about the
+       same time
+     - The injection goes to the first row written after the core-side
+       write of ECC_INJECT.
+   * - Clearing write of ECC_CORR or ECC_UNCORR and a decoded error at one
+       edge
+     - The register holds the number of rows decoded at that edge.
+   * - Several error events at one edge
+     - Each counts. ECC_LAST takes an uncorrectable one first, then the
+       lowest source.
+   * - APB access as the core reset strikes
+     - ``apb_pslverr`` 1, ``apb_prdata`` 0, registers at their reset
+       values afterwards.
+   * - APB access as the APB reset strikes
+     - No completion. The register holds the old or the new value.
