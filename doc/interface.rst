@@ -835,9 +835,10 @@ Each 64-bit word of a row has 8 check bits of a (72,64) Hsiao code. The
 check bits are the XOR of the code columns of the data bits that are 1. The
 column of data bit ``j`` is an 8-bit value:
 
-* for ``j`` from 0 to 55, the ``j``-th value, in increasing order, among the
-  56 values with exactly three bits set (data bit 0 has 0x07, bit 1 has 0x0B,
-  bit 55 has 0xE0),
+* for ``j`` from 0 to 55, the ``j``-th of the 56 sets of three check bits,
+  taken in lexicographic order of their bit numbers ({0,1,2}, {0,1,3} and so
+  on up to {5,6,7}), so data bit 0 has 0x07, bit 1 has 0x0B, bit 2 has 0x13,
+  bit 6 has 0x0D and bit 55 has 0xE0,
 * for ``j`` from 56 to 63, 0x1F rotated left by ``j - 56`` within 8 bits
   (0x1F, 0x3E, 0x7C, 0xF8, 0xF1, 0xE3, 0xC7, 0x8F).
 
