@@ -133,7 +133,10 @@ edge that starts it:
 * no slot, or no free writeback entry, would be left for a lookup that
   transfers at the end of the cycle, counting the lookup that transferred at
   its start and the entries reserved for spills that have not started,
-* some count is 127, or is 126 with a lookup in flight,
+* some count has reached 126, so that two lookups in flight cannot take it
+  past its 7-bit maximum of 127,
+* the queue of fills and spills that wait to start has room for fewer than
+  two more,
 * the previous lookup hit or allocated the slot that was then offered as
   victim, in which case ``dsp_ready`` is 0 for one cycle while the victim is
   chosen again.
@@ -145,7 +148,7 @@ Release
 -------
 
 A release is sampled at any rising edge at which ``dsp_rel_valid`` is 1, and
-lowers the count of ``dsp_rel_slot`` at that edge. Releases have no ready and
+lowers the count of ``dsp_rel_slot`` at the next edge. Releases have no ready and
 are never refused, also while ``dsp_ready`` is 0. The issue queue sends one
 release for each use of a squashed operation that has not transferred on the
 request port, so squashing never waits behind a stalled lookup. Releases are
@@ -158,11 +161,10 @@ Each slot has a 7-bit pending-use count. It rises by one for each lookup that
 hits or allocates the slot. It falls by one for each release, for each read
 stream of an accepted operation that has issued the read of its last row (one
 for each of A, B and C that name the slot), and when the last result row of an
-operation that writes the slot has been written. Several changes at one edge
-add up. The decrements are applied first and stop at 0, then the increment is
-added, so that a wrong release can never wrap a count or cancel an
-allocation. A release of a slot whose count is 0 is an integration error and
-leaves the count at 0.
+operation that writes the slot has been written. Several changes that take
+effect at one edge add up, and the sum never goes below 0, so a wrong release
+cannot wrap a count. A release of a slot whose count is 0 is an integration
+error and leaves the count at 0.
 
 Each use that the issue queue holds must be backed by a count. An operation on
 the request port may name only slots that dispatch returned for its own
@@ -955,8 +957,8 @@ so.
 
    * - Case
      - Outcome
-   * - Lookup and release of one slot at one edge
-     - Both apply. The count is ``max(count - releases - ends, 0) + 1``.
+   * - Lookup and release of one slot that take effect at one edge
+     - Both apply. The count becomes ``count + 1 - 1``, never below 0.
    * - Lookup and the end of a read stream or a result write on one slot
        at one edge
      - Both apply, by the same rule.
