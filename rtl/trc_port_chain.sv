@@ -1,3 +1,6 @@
+// Read buses that run past every bank. Each bank puts its corrected row onto
+// the A, B, C or spill bus through a multiplexer at its own position, and the
+// buses are registered at E5 midway along the middle channel.
 module trc_port_chain
   import trc_pkg::*;
 #(
@@ -32,5 +35,109 @@ module trc_port_chain
   output logic [HALF_BITS-1:0] spill_out_data,
   output logic [3:0]           spill_out_poison
 );
+
+  localparam int PORTS = 3;
+
+  logic                 spill_bus_valid;
+  logic                 spill_bus_hi;
+  logic [ROW_W-1:0]     spill_bus_row;
+  logic [HALF_BITS-1:0] spill_bus_data;
+  logic [3:0]           spill_bus_poison;
+  logic                 spill_gclk;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic                bus_valid;
+    logic [ROW_W-1:0]    bus_row;
+    logic [ROW_BITS-1:0] bus_data;
+    logic [WORDS-1:0]    bus_uerr;
+    logic                port_gclk;
+    logic                valid_e5;
+    logic [ROW_W-1:0]    row_e5;
+    logic [ROW_BITS-1:0] data_e5;
+    logic                uerr_e5;
+
+    // bus from bank 0 to the last bank, a multiplexer at each
+    always_comb begin
+      bus_valid = 1'b0;
+      bus_row = row_tag[0].row;
+      bus_data = row_data[0];
+      bus_uerr = row_uerr[0];
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        if (row_tag[k].valid && row_tag[k].port == port_t'(p)) begin
+          bus_valid = 1'b1;
+          bus_row = row_tag[k].row;
+          bus_data = row_data[k];
+          bus_uerr = row_uerr[k];
+        end
+      end
+    end
+
+    // E5 register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_e5 <= 1'b0;
+      end else begin
+        valid_e5 <= bus_valid;
+      end
+    end
+
+    trc_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (bus_valid),
+      .test_enable (scan_en),
+      .gclk        (port_gclk)
+    );
+
+    always_ff @(posedge port_gclk) begin
+      row_e5 <= bus_row;
+      data_e5 <= bus_data;
+      uerr_e5 <= |bus_uerr;
+    end
+
+    assign port_valid[p] = valid_e5;
+    assign port_row[p] = row_e5;
+    assign port_data[p] = data_e5;
+    assign port_uerr[p] = uerr_e5;
+  end
+
+  // spill bus, at most one bank at a time
+  always_comb begin
+    spill_bus_valid = 1'b0;
+    spill_bus_hi = spill_hi[0];
+    spill_bus_row = spill_row[0];
+    spill_bus_data = spill_data[0];
+    spill_bus_poison = spill_poison[0];
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      if (spill_valid[k]) begin
+        spill_bus_valid = 1'b1;
+        spill_bus_hi = spill_hi[k];
+        spill_bus_row = spill_row[k];
+        spill_bus_data = spill_data[k];
+        spill_bus_poison = spill_poison[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_out_valid <= 1'b0;
+    end else begin
+      spill_out_valid <= spill_bus_valid;
+    end
+  end
+
+  trc_clock_gate u_spill_gate (
+    .clk         (clk),
+    .enable      (spill_bus_valid),
+    .test_enable (scan_en),
+    .gclk        (spill_gclk)
+  );
+
+  always_ff @(posedge spill_gclk) begin
+    spill_out_hi <= spill_bus_hi;
+    spill_out_row <= spill_bus_row;
+    spill_out_data <= spill_bus_data;
+    spill_out_poison <= spill_bus_poison;
+  end
 
 endmodule
