@@ -43,9 +43,18 @@ module trc_secded_dec (
     end
   end
 
+  // check bit whose column matches
+  always_comb begin
+    check_error = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (syndrome == 8'(1 << i)) begin
+        check_error = 1'b1;
+      end
+    end
+  end
+
   // classify
   assign data_error = |flip;
-  assign check_error = $onehot(syndrome);
   assign data_out = data ^ flip;
   assign corrected = data_error || check_error;
   assign uncorrectable = (syndrome != 8'h00) && !corrected;

@@ -5,9 +5,9 @@ module trc_secded_enc (
 );
 
   // We derived this parity-check matrix for the project. Data columns 0 to 55
-  // are the 56 weight-3 bytes in increasing order, columns 56 to 63 the eight
-  // rotations of 8'h1F, so every column has odd weight and every row has 26
-  // data ones. Entry i holds the data bits that check bit i covers.
+  // are the 56 sets of three check bits in lexicographic order, columns 56 to
+  // 63 are 8'h1F rotated left by 0 to 7, so every column has odd weight and
+  // every row has 26 data ones. Entry i holds the data bits of check bit i.
   localparam logic [63:0] CHECK_MASK [8] = '{
     64'hF1000000001FFFFF,
     64'hE300000FFFE0003F,
