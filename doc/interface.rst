@@ -236,7 +236,7 @@ the slot that it names:
   write to that slot.
 
 If every operand passes, ``rsp_hit`` is 1 and the operation is accepted. If
-any operand fails, ``rsp_hit`` is 0 and the operation replays: nothing in the
+any operand fails, ``rsp_hit`` is 0 and the operation replays. Nothing in the
 block changes, no count moves and the issue queue sends it again later.
 
 The checks use the slot state as it is just after E0, including every change
@@ -521,7 +521,7 @@ Order between spills and fills
 
 L2 must return, for each fill request, the data of every spill of that tile
 address whose row 15 transferred at an edge before the request transferred.
-The block makes this enough: while any writeback entry holds a tile address,
+The block makes this enough. While any writeback entry holds a tile address,
 a fill for that address forwards from the newest such entry and sends no
 request. It sends a request for an address only at an edge after the row 15 of
 every earlier spill of that address transferred.
@@ -747,9 +747,9 @@ ECC_CORR and ECC_UNCORR
 
 Each counts decoded rows, and saturates at 0xFFFF. ECC_CORR counts rows with at
 least one corrected word, ECC_UNCORR rows with at least one uncorrectable
-word, and a row with both counts in both. Every decode counts: each read of a
-bank row by a stream or a spill, and each read of a writeback buffer row by a
-fill or a drain. Poisoned words decode as uncorrectable and are counted every
+word, and a row with both counts in both. Every decode counts. That is each
+read of a bank row by a stream or a spill, and each read of a writeback
+buffer row by a fill or a drain. Poisoned words decode as uncorrectable and are counted every
 time they are read. Any write clears the register. Rows decoded at the edge
 of the clearing write count in the new value.
 
