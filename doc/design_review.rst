@@ -1,0 +1,121 @@
+==========================
+Alphecca-TRC design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each fault below was fixed in the plan, and
+*Alphecca-TRC specification* describes the design with the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A victim register one cycle old. After reset the first operation's A
+       and B misses both get slot 0, and B overwrites A's tag and count. A
+       hit on the offered victim followed by a miss evicts a slot whose
+       count was just raised. The operation replays for ever.
+     - High
+     - The victim is recomputed every cycle from next-state eligibility and
+       leaves out the slot that the current lookup touches. ``dsp_ready``
+       also falls for a cycle after a lookup that touched the offered
+       victim.
+     - ``+test=victim``, and any counterexample of the protocol model as a
+       test
+   * - DR2
+     - Result rows written in arrival order lose a bank cycle at each change
+       of phase between operations (operation 1 in banks 0, 1, 2 and 3,
+       operation 2 in banks 1, 2, 3 and 0). Every 16-cycle window has
+       exactly 16 free bank cycles, so the loss never recovers and an
+       operation takes about 19 cycles.
+     - High
+     - A result queue of at least four rows, written out of order to the
+       bank that the reads leave free, the older row first for one address.
+     - ``+test=workload`` (``bench_op_cycles`` at most 16), ``+test=conflict``
+   * - DR3
+     - A dirty tile is evicted, its spill waits for bank cycles, and the same
+       tile is dispatched again, also within one operation. The fill reads
+       the stale copy in L2 or buffer rows not yet written, and the slot is
+       marked clean with wrong data.
+     - High
+     - The buffer entry is reserved under the victim's address when the
+       victim is chosen. A fill from an entry waits until its spill has
+       written all 16 rows, and the entry stays until every fill from it has
+       read its last row.
+     - ``+test=evict``, ``+test=random``, and any counterexample of the
+       protocol model as a test
+   * - DR4
+     - An uncorrectable word on a spill, a buffer forward or a result is
+       encoded again as good data, and neither the engine nor L2 can mark a
+       bad row. An engine that withholds a bad result leaves the write use
+       open for ever.
+     - High
+     - A poison flag per word through every decode-then-encode path,
+       encoded as check bits XOR 0x03. Row error bits ``eng_res_err``,
+       ``l2_fill_err`` and ``l2_spill_err``. The engine returns exactly 16
+       result rows per accepted operation.
+     - ``+test=ecc``
+   * - DR5
+     - A ``dsp_ready`` that depends on the name cannot be met (195 ps from
+       input to output), and a stalled lookup also stalls releases. Sixteen
+       squashed operations that hold all 64 slots then deadlock.
+     - High
+     - ``dsp_ready`` is registered and high only when any lookup can
+       complete. Releases have their own valid and slot and are always
+       taken.
+     - ``+test=squash``
+   * - DR6
+     - The save-area base is written while four dirty tiles drain. The rest
+       drain to the new base over another context's tiles, and cached slots
+       hit on the old context's data.
+     - Medium
+     - Each buffer entry keeps its full tile address. Clearing the enable
+       flushes the cache, and a base write while not idle fails with
+       ``apb_pslverr`` and no effect.
+     - ``+test=flush``
+   * - DR7
+     - With a central crossbar a cut through the 46 um middle channel meets
+       about 3,730 bits against about 3,630 tracks over the whole height at
+       full fill.
+     - High
+     - Port chains that pass every bank in place of the crossbar, write
+       encoding in each bank, fill and spill as 256-bit halves, M6 straps
+       near 10%. The cut then needs about 2,700 of about 3,970 tracks.
+     - Global route of the placed design at full size, with the congestion
+       map and overflow recorded in the runs
+   * - DR8
+     - The replay loop as first planned (64-way select, compare, four-way
+       AND and output after the request register) needs about 564 ps
+       against 555 ps.
+     - Medium
+     - Slot decode and tag-name select move into the input cycle, with a
+       bypass for a tag written at the same edge. About 360 ps remain after
+       the register.
+     - Placed and then signed-off setup of ``rsp_*`` in mode ``func`` at
+       SS, and ``+test=bypass``
+   * - Note
+     - The command path from the accepted-operation register to the farthest
+       SRAM address pin is about 320 um, not 260.
+     - None
+     - No change. It fits the cycle with about 450 ps to spare.
+     - Signed-off setup at SS
+   * - Note
+     - Hold into the SRAMs at FF needs about 50 ps on some 2,900 nets, or
+       10,000 to 15,000 delay cells if buffers alone fix it.
+     - None
+     - The SRAM clock pins are balanced with the register tree and run
+       about 40 ps early.
+     - Signed-off hold at SS and FF, and the placed cell count
+   * - Note
+     - An APB access under way when the core enters reset might both report
+       an error and take effect.
+     - None
+     - The access completes with ``apb_pslverr``, and every register reads
+       its reset value after the core reset, so the write has no lasting
+       effect.
+     - ``+test=resets``
