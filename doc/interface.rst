@@ -747,8 +747,8 @@ ECC_CORR and ECC_UNCORR
 
 Each counts decoded rows, and saturates at 0xFFFF. ECC_CORR counts rows with at
 least one corrected word, ECC_UNCORR rows with at least one uncorrectable
-word, and a row with both counts in both. Every decode counts. That is each
-read of a bank row by a stream or a spill, and each read of a writeback
+word, and a row with both counts in both. Every decode counts, which means
+each read of a bank row by a stream or a spill and each read of a writeback
 buffer row by a fill or a drain. Poisoned words decode as uncorrectable and are counted every
 time they are read. Any write clears the register. Rows decoded at the edge
 of the clearing write count in the new value.

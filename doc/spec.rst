@@ -657,9 +657,10 @@ the bank span, between the western and eastern banks, meets these buses:
 
 Horizontal routing is on M2, M4 and M6. The macros block M1 to M4, so M4 runs
 only in the middle channel, 46 / 0.048 = 958 tracks. M6 runs over the whole
-height, 214 / 0.064 = 3,343 tracks, of which straps near 10% leave about
-3,009. Together that is about 3,967 tracks, plus some M2 in the channel that
-the cells mostly use. The buses need 2,703 of them, about 68%.
+height, 214 / 0.064 = 3,343 tracks, and the straps with their vias take about
+10% of them, which leaves about 3,009. Together that is about 3,967 tracks,
+plus some M2 in the channel that the cells mostly use. The buses need 2,703 of
+them, about 68%.
 
 With fill and spill crossing at full width, the fill bus would need 523 bits
 and the spill chain 525, and the cut about 3,220 tracks, 81% of what is there.
@@ -697,17 +698,18 @@ M7, and the block's supply pins and feed points are on M7.
      - Rails only
    * - M5
      - Vertical
-     - Straps over the cells, and over the macros to pick up their M4
-       supply stripes
-     - As needed, under 15%
+     - Straps 0.12 um wide, a pair every 5.4 um, over the cells and over the
+       macros, where they pick up the macros' M4 supply stripes
+     - About 6%
    * - M6
      - Horizontal
-     - Straps joining M5 to M7
-     - Near 10% (20% allowed)
+     - Straps 0.288 um wide, a pair every 8.64 um, joining M5 to M7
+     - About 8% (20% allowed)
    * - M7
      - Vertical
-     - Top straps, block supply pins and feed points
-     - About 25% (30% allowed)
+     - Straps 0.544 um wide, a pair every 6 um, with the block supply pins
+       and feed points
+     - About 20% (30% allowed)
 
 We model the package redistribution layer as feed points on the M7 straps in
 a 30 um array for each rail, about 11 by 7 points. The macro power is the
@@ -718,11 +720,11 @@ and the east-west buses, for about 180 mW, or about 290 mA per rail at
 block's, because the block is one level. The drop above the feed points
 belongs to the chip's budget.
 
-As a check of the M7 pitch, take M7 straps 0.544 um wide, a pair every 5.4 um.
-They cover about 19 of every 84 tracks, 23%. A strap segment between two feed
-points 30 um apart carries the current of a 5.4 by 30 um strip, about 0.7 mA,
-and with about 0.74 ohm per um its drop at mid-span is about
-0.7 mA x 30 um x 0.74 ohm/um / 8 = 2 mV. That leaves most of the 18.9 mV to
+As a check of the M7 pitch, a strap 0.544 um wide blocks about 9.5 tracks of
+0.064 um, so a pair every 6 um covers about 19 of every 94 tracks, 20%. A
+strap segment between two feed points 30 um apart carries the current of a 6
+by 30 um strip, about 0.76 mA, and with about 0.74 ohm per um its drop at
+mid-span is about 0.76 mA x 30 um x 0.74 ohm/um / 8 = 2.1 mV. That leaves most of the 18.9 mV to
 the vias, M6, M5 and the rails, where the sign-off analysis decides. The macro
 rows draw about three times the average current density, so the M5 straps are
 denser over them.
