@@ -300,7 +300,7 @@ Units
      - 1,500
 
 The estimates total about 75,500 cells before placement buffers and hold
-cells. The row ECC helpers (``trc_row_encode``, ``trc_row_decode``, built from
+cells. The row ECC modules (``trc_row_encode``, ``trc_row_decode``, built from
 ``trc_secded_enc`` and ``trc_secded_dec``) are shared by the banks and the
 writeback buffer. SRAMs, clock gates and synchronizers sit behind the
 wrappers ``trc_sram_256x128``, ``trc_sram_256x64``, ``trc_sram_64x256``,
