@@ -103,7 +103,7 @@ and 0 in every other cycle. A new lookup may transfer at D1, so with
 ``dsp_ready`` held high one lookup is answered in every cycle.
 
 On a hit, when some valid slot holds the name, that slot's pending-use count
-rises by one at D1. On a miss the victim slot is allocated at D1: its tag takes
+rises by one at D1. On a miss the victim slot is allocated at D1. Its tag takes
 the name, it becomes valid and not filled, its count becomes 1 and its fill
 starts. If the victim held a dirty tile, that tile is first spilled to a
 writeback entry, and the new tile is filled only after the spill has read all
@@ -130,9 +130,10 @@ edge that starts it:
 
 * the core is in reset,
 * ``CTRL.enable`` is 0 or a flush is running,
-* no slot, or no free writeback entry, would be left for a lookup that
-  transfers at the end of the cycle, counting the lookup that transferred at
-  its start and the entries reserved for spills that have not started,
+* no slot is eligible to be the next victim, or only one is and a lookup
+  transferred at that edge,
+* no writeback entry is free, counting entries reserved for spills that have
+  not started,
 * some count has reached 126, so that two lookups in flight cannot take it
   past its 7-bit maximum of 127,
 * the queue of fills and spills that wait to start has room for fewer than
@@ -241,10 +242,10 @@ block changes, no count moves and the issue queue sends it again later.
 
 The checks use the slot state as it is just after E0, including every change
 made at E0. A tag allocated or invalidated at E0, a fill that finishes at E0,
-and a result write that ends at E0 are all seen. An operation accepted at the
-edge E0 of the next request has recorded its result write by then, so a
-request that transfers one cycle after another and reads the slot that the
-first one writes replays.
+and a result write that ends at E0 are all seen. Of two requests that transfer
+in consecutive cycles, the first is accepted at the second one's E0 and its
+result write counts from that edge, so the second replays if it reads the
+slot that the first one writes.
 
 One operation may name the same slot for several operands, the result tile
 included. An operation that writes a slot it also reads is accepted normally,
@@ -307,8 +308,9 @@ starts it:
 * an accepted operation is waiting for the streams of the one before it,
 * a request transferred at that edge and the block could not take a second
   operation if both hit,
-* a fill or spill row is waiting for a bank cycle (this holds back new
-  operations so that fills and spills cannot starve),
+* a fill row or spill read has waited ``NUM_BANKS`` cycles in a row for a
+  bank (this holds back new operations until it is served, so that fills and
+  spills cannot starve),
 * the block's queue of operations whose result rows are not all written is
   full. It holds at least four operations.
 

@@ -197,9 +197,9 @@ row L2 accepted before the request. The cache never sends such a request at
 the same edge as that last row, because while the entry exists the fill
 forwards from it.
 
-A fill or spill row that is waiting for a bank cycle holds back acceptance of
-the next operation (``req_ready`` falls), so that between operations all four
-banks become free for it and it cannot starve.
+A fill row or spill read that has waited four cycles in a row for a bank
+holds back acceptance of the next operation (``req_ready`` falls), so that
+between operations all four banks become free for it and it cannot starve.
 
 Error correction and poison
 ---------------------------
