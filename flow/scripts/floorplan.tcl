@@ -1,0 +1,51 @@
+# Outline from the synthesized area
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# synthesized area, cells and macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# core at the starting utilization, width 1.5 times height
+set utilization [expr {$::env(TRC_UTILIZATION) / 100.0}]
+set width_over_height $::env(TRC_WIDTH_OVER_HEIGHT)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $width_over_height)}]
+set core_width [expr {$core_height * $width_over_height}]
+
+# whole rows and sites
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    set site $found
+  }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set rows [expr {int(round($core_height / $row_height))}]
+set sites [expr {int(round($core_width / $site_width))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
+
+# The margin is a whole number of rows and of M1 and M3 track pitches, so the
+# kit's track pattern stays in step with the rows.
+set margin $::env(TRC_CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%d rows), %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height $rows \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,0 +1,27 @@
+# Power grid on M1 to M7 with the supply pins on M7
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M6 straps take about a tenth of the M6 tracks, because the east-west buses
+# need the rest. M7 straps are wide and close, since the feed points land on
+# them and nothing above spreads the current.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 6.0 -offset 1.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default V6 arrays stand closer than the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# macros: their M4 supply pins join the M5 straps that cross them
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
