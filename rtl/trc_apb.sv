@@ -41,23 +41,23 @@ module trc_apb (
   } state_t;
 
   state_t      state;
+  logic        ready;
+  logic        slave_error;
   logic [1:0]  request_age;
   logic        error;
   logic [31:0] read_data;
   logic        ack_seen;
   logic        core_reset;
 
-  // The acknowledge synchronizer leaves reset at 1, so that after an APB
-  // reset no access starts before the core side has dropped an old one.
-  trc_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_ack_sync (
+  trc_sync u_ack_sync (
     .clk   (pclk),
     .rst_n (prst_n),
     .d     (apb_ack),
     .q     (ack_seen)
   );
 
+  // During an APB reset the echo reads 1, so that the core side is not held
+  // in reset by a slave that cannot answer.
   trc_sync #(
     .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
@@ -76,13 +76,13 @@ module trc_apb (
       apb_req <= 1'b0;
       request_age <= 2'd0;
       error <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      ready <= 1'b0;
+      slave_error <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
-          apb_pready <= 1'b0;
-          apb_pslverr <= 1'b0;
+          ready <= 1'b0;
+          slave_error <= 1'b0;
           if (apb_psel && !ack_seen) begin
             state <= STATE_REQUEST;
             apb_req <= 1'b1;
@@ -118,18 +118,23 @@ module trc_apb (
           end
           if (apb_penable) begin
             state <= STATE_DONE;
-            apb_pready <= 1'b1;
-            apb_pslverr <= error || core_reset;
+            ready <= 1'b1;
+            slave_error <= error || core_reset;
           end
         end
         default: begin
           state <= STATE_IDLE;
-          apb_pready <= 1'b0;
-          apb_pslverr <= 1'b0;
+          ready <= 1'b0;
+          slave_error <= 1'b0;
         end
       endcase
     end
   end
+
+  // The reset gates the outputs, so no access completes at the edge at which
+  // the synchronized reset first acts.
+  assign apb_pready = ready && prst_n;
+  assign apb_pslverr = slave_error && prst_n;
 
   // request held stable while apb_req is high
   always_ff @(posedge pclk) begin
