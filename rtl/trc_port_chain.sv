@@ -72,12 +72,18 @@ module trc_port_chain
       end
     end
 
-    // E5 register
+    // E5 register, the row label reset so that it is never unknown
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_e5 <= 1'b0;
+        row_e5 <= '0;
+        uerr_e5 <= 1'b0;
       end else begin
         valid_e5 <= bus_valid;
+        if (bus_valid) begin
+          row_e5 <= bus_row;
+          uerr_e5 <= |bus_uerr;
+        end
       end
     end
 
@@ -89,9 +95,7 @@ module trc_port_chain
     );
 
     always_ff @(posedge port_gclk) begin
-      row_e5 <= bus_row;
       data_e5 <= bus_data;
-      uerr_e5 <= |bus_uerr;
     end
 
     assign port_valid[p] = valid_e5;
@@ -121,8 +125,16 @@ module trc_port_chain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_out_valid <= 1'b0;
+      spill_out_hi <= 1'b0;
+      spill_out_row <= '0;
+      spill_out_poison <= '0;
     end else begin
       spill_out_valid <= spill_bus_valid;
+      if (spill_bus_valid) begin
+        spill_out_hi <= spill_bus_hi;
+        spill_out_row <= spill_bus_row;
+        spill_out_poison <= spill_bus_poison;
+      end
     end
   end
 
@@ -134,10 +146,7 @@ module trc_port_chain
   );
 
   always_ff @(posedge spill_gclk) begin
-    spill_out_hi <= spill_bus_hi;
-    spill_out_row <= spill_bus_row;
     spill_out_data <= spill_bus_data;
-    spill_out_poison <= spill_bus_poison;
   end
 
 endmodule
