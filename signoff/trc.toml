@@ -1,0 +1,47 @@
+# Sign-off of the tile register cache, one flat level
+include = "signoff/trc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/trc.v"
+def = "build/flow/trc.def"
+gds = "build/flow/trc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/trc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/trc_shift.sdc"]
+
+# SRAM models of our own: the kit ships none for the fakeram7 macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside resets, each through a two-flop synchronizer in its own domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after floorplan and global placement"
