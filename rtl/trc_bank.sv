@@ -55,71 +55,72 @@ module trc_bank
   localparam int MACRO_ADDR_W = 8;
   localparam int DATA_MACROS = 4;
   localparam int MACRO_BITS = 128;
+  localparam int HALF_WORDS = HALF_BITS / WORD_BITS;
 
   // staging registers
-  logic                 result_gclk;
-  logic                 fill_low_gclk;
-  logic                 fill_high_gclk;
-  logic                 fill_low_load;
-  logic                 fill_high_load;
-  logic [ROW_BITS-1:0]  result_data;
-  logic                 result_poison;
-  logic [HALF_BITS-1:0] fill_low_data;
-  logic [HALF_BITS-1:0] fill_high_data;
-  logic [3:0]           fill_low_poison;
-  logic [3:0]           fill_high_poison;
+  logic                       result_gclk;
+  logic                       fill_low_gclk;
+  logic                       fill_high_gclk;
+  logic                       fill_low_load;
+  logic                       fill_high_load;
+  logic [ROW_BITS-1:0]        result_data;
+  logic                       result_poison;
+  logic [HALF_BITS-1:0]       fill_low_data;
+  logic [HALF_BITS-1:0]       fill_high_data;
+  logic [HALF_WORDS-1:0]      fill_low_poison;
+  logic [HALF_WORDS-1:0]      fill_high_poison;
 
   // write encoder
-  logic [ROW_BITS-1:0]  write_source;
-  logic [WORDS-1:0]     write_poison;
-  logic [ROW_BITS-1:0]  write_data;
-  logic [63:0]          write_check;
+  logic [ROW_BITS-1:0]        write_source;
+  logic [WORDS-1:0]           write_poison;
+  logic [ROW_BITS-1:0]        write_data;
+  logic [ROW_CHECK_BITS-1:0]  write_check;
 
   // macro access
-  logic [ADDR_W-1:0]    sram_addr;
-  logic [DEEP_W-1:0]    deep_select;
-  logic                 access;
+  logic [ADDR_W-1:0]          sram_addr;
+  logic [DEEP_W-1:0]          deep_select;
+  logic                       access;
 
   // read pipeline
-  logic                 read_e2;
-  port_t                port_e2;
-  logic [ROW_W-1:0]     row_e2;
-  logic [SLOT_W-1:0]    slot_e2;
-  logic [DEEP_W-1:0]    deep_e2;
-  logic [ROW_BITS-1:0]  sram_data [DEPTH];
-  logic [63:0]          sram_check [DEPTH];
-  logic                 raw_gclk;
-  logic [ROW_BITS-1:0]  raw_data;
-  logic [63:0]          raw_check;
-  logic                 valid_e3;
-  port_t                port_e3;
-  logic [ROW_W-1:0]     row_e3;
-  logic [SLOT_W-1:0]    slot_e3;
+  logic                       read_e2;
+  port_t                      port_e2;
+  logic [ROW_W-1:0]           row_e2;
+  logic [SLOT_W-1:0]          slot_e2;
+  logic [DEEP_W-1:0]          deep_e2;
+  logic [ROW_BITS-1:0]        sram_data [DEPTH];
+  logic [ROW_CHECK_BITS-1:0]  sram_check [DEPTH];
+  logic                       raw_gclk;
+  logic [ROW_BITS-1:0]        raw_data;
+  logic [ROW_CHECK_BITS-1:0]  raw_check;
+  logic                       valid_e3;
+  port_t                      port_e3;
+  logic [ROW_W-1:0]           row_e3;
+  logic [SLOT_W-1:0]          slot_e3;
 
   // decoder
-  logic                 row_gclk;
-  logic [ROW_BITS-1:0]  corrected_data;
-  logic [WORDS-1:0]     word_uerr;
-  logic                 any_corrected;
-  logic                 any_uncorrectable;
-  logic [2:0]           event_word;
-  logic [7:0]           event_syndrome;
-  logic                 valid_e4;
-  port_t                port_e4;
-  logic [ROW_W-1:0]     row_e4;
-  logic [SLOT_W-1:0]    slot_e4;
-  logic                 corrected_e4;
-  logic                 uncorrectable_e4;
-  logic [2:0]           event_word_e4;
-  logic [7:0]           event_syndrome_e4;
+  logic                       row_gclk;
+  logic [ROW_BITS-1:0]        corrected_data;
+  logic [WORDS-1:0]           word_uerr;
+  logic                       any_corrected;
+  logic                       any_uncorrectable;
+  logic [2:0]                 event_word;
+  logic [7:0]                 event_syndrome;
+  logic                       valid_e4;
+  port_t                      port_e4;
+  logic [ROW_W-1:0]           row_e4;
+  logic [SLOT_W-1:0]          slot_e4;
+  logic                       corrected_e4;
+  logic                       uncorrectable_e4;
+  logic [2:0]                 event_word_e4;
+  logic [7:0]                 event_syndrome_e4;
 
   // spill halves
-  logic                 spill_low;
-  logic                 spill_high;
-  logic                 hold_gclk;
-  logic [HALF_BITS-1:0] hold_data;
-  logic [3:0]           hold_poison;
-  logic [ROW_W-1:0]     hold_row;
+  logic                       spill_low;
+  logic                       spill_high;
+  logic                       hold_gclk;
+  logic [HALF_BITS-1:0]       hold_data;
+  logic [HALF_WORDS-1:0]      hold_poison;
+  logic [ROW_W-1:0]           hold_row;
 
   // result staging
   trc_clock_gate u_result_gate (
@@ -320,7 +321,7 @@ module trc_bank
 
   always_ff @(posedge hold_gclk) begin
     hold_data <= row_data[ROW_BITS-1 -: HALF_BITS];
-    hold_poison <= row_uerr[WORDS-1 -: 4];
+    hold_poison <= row_uerr[WORDS-1 -: HALF_WORDS];
     hold_row <= row_e4;
   end
 
@@ -336,6 +337,6 @@ module trc_bank
   assign spill_hi = spill_high;
   assign spill_row = spill_high ? hold_row : row_e4;
   assign spill_data = spill_high ? hold_data : row_data[HALF_BITS-1:0];
-  assign spill_poison = spill_high ? hold_poison : row_uerr[3:0];
+  assign spill_poison = spill_high ? hold_poison : row_uerr[HALF_WORDS-1:0];
 
 endmodule
