@@ -92,7 +92,10 @@ module trc
   output logic                   apb_pslverr
 );
 
-  localparam int RES_DEPTH = 4;
+  // One result row more than the four that the free banks can ask for,
+  // because eng_res_ready is registered and a freed entry refills a cycle
+  // late. With four rows, phase changes between operations lose bank cycles.
+  localparam int RES_DEPTH = 5;
   localparam int RES_W = $clog2(RES_DEPTH);
   localparam int BANK_W = $clog2(NUM_BANKS);
 

@@ -5,7 +5,7 @@
 module trc_engine_port
   import trc_pkg::*;
 #(
-  parameter int RES_DEPTH = 4,
+  parameter int RES_DEPTH = 5,
   localparam int RES_W = $clog2(RES_DEPTH)
 ) (
   input  logic                  clk,

@@ -9,7 +9,7 @@ module trc_scheduler
   import trc_pkg::*;
 #(
   parameter int NUM_BANKS = 4,
-  parameter int RES_DEPTH = 4,
+  parameter int RES_DEPTH = 5,
   localparam int RES_W = $clog2(RES_DEPTH),
   localparam int BANK_W = $clog2(NUM_BANKS)
 ) (
