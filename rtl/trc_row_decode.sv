@@ -27,12 +27,13 @@ module trc_row_decode (
   assign corrected = |word_corrected;
   assign uncorrectable = |uerr;
 
-  // lowest word with an event
+  // Lowest word with an event. Every nonzero syndrome is an event, which
+  // keeps the column match out of this path.
   always_comb begin
     event_word = 3'd0;
     event_syndrome = syndrome[0];
     for (int w = 7; w >= 0; w--) begin
-      if (word_corrected[w] || uerr[w]) begin
+      if (syndrome[w] != 8'h00) begin
         event_word = 3'(w);
         event_syndrome = syndrome[w];
       end
