@@ -157,8 +157,9 @@ def pin_edge(macro, orient):
     return "west" if west else "east"
 
 
-def check_macros(report, design, lef, core, settings):
+def check_macros(report, design, lef, core, settings, site):
     units = design.units
+    row_height = round(site[1] * units)
     by_master = {}
     for component in design.components.values():
         macro = lef.macros.get(component.master)
@@ -198,16 +199,16 @@ def check_macros(report, design, lef, core, settings):
     bank_spans = []
     for bank in ids:
         members = sorted(banks[bank], key=lambda c: boxes[c.name][0])
-        flush = []
+        # Flush means that no row fits between the macro and the core's edge.
+        gaps = []
         for component in members:
             box = boxes[component.name]
-            if bank in north:
-                flush.append(box[3] == core[3])
-            else:
-                flush.append(box[1] == core[1])
+            gaps.append(core[3] - box[3] if bank in north else box[1] - core[1])
         edge = "north" if bank in north else "south"
+        flush = [0 <= gap < row_height for gap in gaps]
         report.item(f"macros/bank{bank}/flush", all(flush),
-                    f"{sum(flush)} of {len(members)} macros flush with the core's {edge} edge")
+                    f"{sum(flush)} of {len(members)} macros flush with the core's {edge} edge "
+                    f"(gaps up to {design.um(max(gaps)):.3f} um, a row is {design.um(row_height):.3f})")
 
         kinds = [c.master for c in members]
         checks = [i for i, kind in enumerate(kinds) if kind == BANK_CHECK]
@@ -232,7 +233,8 @@ def check_macros(report, design, lef, core, settings):
             lone = members[-1]
             lone_edge = pin_edge(lef.macros[lone.master], lone.orient)
             if lone_edge == "west":
-                gap = design.um(boxes[lone.name][0] - boxes[members[-2].name][2])
+                neighbour = boxes[members[-2].name][2] if count > 1 else core[0]
+                gap = design.um(boxes[lone.name][0] - neighbour)
             else:
                 gap = design.um(core[2] - boxes[lone.name][2])
             if gap < PIN_CHANNEL_UM:
@@ -329,6 +331,10 @@ def pin_placement(design):
             else:
                 sides.setdefault((side, port.layer), 0)
                 sides[(side, port.layer)] += 1
+    uses = {pin.use for pin in design.pins.values()}
+    for use in ("POWER", "GROUND"):
+        if use not in uses:
+            supply.append(f"no {use.lower()} pin")
     summary = ", ".join(f"{count} {side} on {layer}" for (side, layer), count in sorted(sides.items()))
     return wrong, unassigned, supply, summary
 
@@ -497,9 +503,12 @@ def check_chains(report, design, lef, record):
                 words = line.split()
                 if len(words) == 3 and not line.startswith("#"):
                     recorded.setdefault(int(words[0]), []).append(words[2])
-        same = all(recorded.get(chain) == [f.replace("\\", "") for f in flops or []]
-                   for chain, (flops, fault, inversions) in enumerate(chains))
-        report.item("chains/record", same, f"chain order against {record}")
+        differ = [str(chain) for chain, (flops, fault, inversions) in enumerate(chains)
+                  if [n.replace("\\", "") for n in recorded.get(chain, [])]
+                  != [n.replace("\\", "") for n in flops or []]]
+        report.item("chains/record", not differ,
+                    f"chains {' '.join(differ)} differ from {record}" if differ
+                    else f"every chain in the order of {record}")
 
 
 def main():
@@ -523,7 +532,7 @@ def main():
 
     check_settings(report, settings, lef)
     core = check_outline(report, design, lef, site, netlist)
-    boxes = check_macros(report, design, lef, core, settings)
+    boxes = check_macros(report, design, lef, core, settings, site)
     check_keepouts(report, design, lef, boxes, settings)
     check_pins(report, design)
     check_chains(report, design, lef, arguments.chains)

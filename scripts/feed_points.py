@@ -24,9 +24,10 @@ def parse_arguments():
 def array(low, high, pitch, shift):
     """Points every pitch, centred in the span, moved on by a share of the pitch."""
     count = max(1, int((high - low) // pitch))
-    first = low + (high - low - (count - 1) * pitch) / 2 + shift * pitch
-    points = [first + index * pitch for index in range(-1, count + 1)]
-    return [p for p in points if low <= p <= high]
+    first = low + (high - low - (count - 1) * pitch) / 2
+    points = [first + (index + shift) * pitch for index in range(-1, count + 1)]
+    inside = [p for p in points if low <= p <= high]
+    return inside or [first]
 
 
 def main():

@@ -44,7 +44,8 @@ def read_record(path):
             if len(words) != 3:
                 raise lf.FileError(f"{path}: unread line {line.strip()}")
             chains.setdefault(int(words[0]), []).append((int(words[1]), words[2]))
-    return {chain: [name for _, name in sorted(entries)] for chain, entries in chains.items()}
+    # The record keeps the layout's escapes; the netlist reader drops them.
+    return {chain: [name.replace("\\", "") for _, name in sorted(entries)] for chain, entries in chains.items()}
 
 
 def main():

@@ -1,0 +1,100 @@
+# The project's own checks, and their bad inputs in tests/cases
+
+export PYTHONDONTWRITEBYTECODE := 1
+PYTHON_EXE ?= $(shell command -v python3)
+CHECK_OUT := $(BUILD)/dv
+
+# flow outputs, where the place and route recipes leave them
+CHECK_PLATFORM = $(BUILD)/platform/asap7
+CHECK_NETLIST_SYNTH = $(BUILD)/synth/trc.v
+CHECK_PLACED_DEF = $(PNR_DIR)/placed.def
+CHECK_FINAL_DEF = $(PNR_DIR)/trc.def
+CHECK_GDS = $(PNR_DIR)/trc.gds
+CHECK_NETLIST = $(PNR_DIR)/trc.v
+CHECK_CHAINS = $(PNR_REPORTS)/scan_chains.txt
+CHECK_DRC = $(PNR_REPORTS)/5_route_drc.rpt
+
+.PHONY: checks check-floorplan check-stack check-targets scan-shift feed-points flow-gate \
+  check-cases check-cases-floorplan check-cases-stack check-cases-targets check-cases-scan \
+  check-cases-gate check-cases-feeds
+
+checks: check-floorplan check-stack check-targets scan-shift known-outputs
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(CHECK_PLACED_DEF) --config flow/config.mk \
+	  --platform $(CHECK_PLATFORM) --netlist $(CHECK_NETLIST_SYNTH) --chains $(CHECK_CHAINS)
+
+check-stack:
+	$(PYTHON_EXE) scripts/check_stack.py --gds $(CHECK_GDS) --def $(CHECK_FINAL_DEF) --platform $(CHECK_PLATFORM)
+
+check-targets:
+	python3 scripts/check_targets.py --def $(CHECK_FINAL_DEF) --platform $(CHECK_PLATFORM)
+
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --platform $(CHECK_PLATFORM) --out $(CHECK_OUT)/scan
+
+# signoff/trc.feeds.toml is committed with this generator
+feed-points:
+	python3 scripts/feed_points.py --def $(CHECK_FINAL_DEF) --platform $(CHECK_PLATFORM) --out signoff/trc.feeds.toml
+
+# reports of the routed database, then the gate on them
+flow-gate:
+	rm -rf $(CHECK_OUT)/gate
+	$(PNR_RUN) RUN_SCRIPT=$(abspath scripts/flow_reports.tcl) RUN_LOG_NAME_STEM=5_gate \
+	  TRC_GATE_DIR=$(abspath $(CHECK_OUT)/gate)
+	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate --drc $(CHECK_DRC)
+
+# Each bad input must fail, and name the fault it holds.
+# expect_failure CASE, COMMAND, KEYS
+define expect_failure
+	@mkdir -p $(CHECK_OUT)/cases
+	@echo "case $(1): expecting $(strip $(3))"
+	@$(2) > $(CHECK_OUT)/cases/$(1).txt 2>&1; status=$$?; \
+	  sed 's/^/  /' $(CHECK_OUT)/cases/$(1).txt | grep -v '^  pass' ; \
+	  test $$status -ne 0 || { echo "case $(1): the check passed a bad input"; exit 1; }; \
+	  for key in $(3); do \
+	    grep -q "^FAIL  $$key" $(CHECK_OUT)/cases/$(1).txt \
+	      || { echo "case $(1): no failure of $$key"; exit 1; }; \
+	  done
+	@echo "case $(1): failed as expected"
+endef
+
+check-cases: check-cases-floorplan check-cases-stack check-cases-targets check-cases-scan \
+  check-cases-gate check-cases-feeds known-outputs-case
+
+check-cases-floorplan:
+	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py \
+	  --def tests/cases/floorplan/placed.def --config tests/cases/floorplan/config.mk \
+	  --platform $(CHECK_PLATFORM) --netlist tests/cases/floorplan/netlist.v, \
+	  floorplan/settings/utilization floorplan/outline/aspect floorplan/macros/orientation/ \
+	  floorplan/pins/sides_and_layers floorplan/pins/supply floorplan/chains/0)
+
+check-cases-stack:
+	@mkdir -p $(CHECK_OUT)/cases
+	$(PYTHON_EXE) tests/cases/stack/above_m7.py $(CHECK_OUT)/cases/above_m7.gds
+	$(call expect_failure,stack,$(PYTHON_EXE) scripts/check_stack.py --gds $(CHECK_OUT)/cases/above_m7.gds \
+	  --def tests/cases/stack/dense_m7.def --platform $(CHECK_PLATFORM), \
+	  stack/gds/above_m7 stack/straps/m7)
+
+check-cases-targets:
+	$(call expect_failure,targets,python3 scripts/check_targets.py \
+	  --def tests/cases/targets/slvt_heavy.def --platform $(CHECK_PLATFORM), \
+	  targets/slvt_share targets/outline_aspect)
+
+check-cases-scan:
+	$(call expect_failure,scan,python3 scripts/scan_shift.py --netlist tests/cases/scan/held_chain.v \
+	  --chains tests/cases/scan/held_chain.chains.txt --platform $(CHECK_PLATFORM) \
+	  --out $(CHECK_OUT)/cases/scan, \
+	  scan/shift/5)
+
+check-cases-gate:
+	$(call expect_failure,gate,python3 scripts/ci_gate.py --reports tests/cases/ci_gate/reports \
+	  --drc tests/cases/ci_gate/drc.rpt --pending tests/cases/ci_gate/pending, \
+	  flow/router_drc flow/setup flow/pending/hold)
+
+# The generator has no report: it must stop on a block without M7 straps.
+check-cases-feeds:
+	@mkdir -p $(CHECK_OUT)/cases
+	! python3 scripts/feed_points.py --def tests/cases/floorplan/placed.def --platform $(CHECK_PLATFORM) \
+	  --out $(CHECK_OUT)/cases/feeds.toml
