@@ -56,18 +56,19 @@ module trc_port_chain
     logic [ROW_BITS-1:0] data_e5;
     logic                uerr_e5;
 
-    // bus from bank 0 to the last bank, a multiplexer at each
+    // Bus from bank 0 to the last bank. The scheduler gives a port at most
+    // one bank per cycle, so each bank joins the bus with an AND-OR.
     always_comb begin
       bus_valid = 1'b0;
-      bus_row = row_tag[0].row;
-      bus_data = row_data[0];
-      bus_uerr = row_uerr[0];
+      bus_row = '0;
+      bus_data = '0;
+      bus_uerr = '0;
       for (int k = 0; k < NUM_BANKS; k++) begin
         if (row_tag[k].valid && row_tag[k].port == port_t'(p)) begin
           bus_valid = 1'b1;
-          bus_row = row_tag[k].row;
-          bus_data = row_data[k];
-          bus_uerr = row_uerr[k];
+          bus_row = bus_row | row_tag[k].row;
+          bus_data = bus_data | row_data[k];
+          bus_uerr = bus_uerr | row_uerr[k];
         end
       end
     end
@@ -107,17 +108,17 @@ module trc_port_chain
   // spill bus, at most one bank at a time
   always_comb begin
     spill_bus_valid = 1'b0;
-    spill_bus_hi = spill_hi[0];
-    spill_bus_row = spill_row[0];
-    spill_bus_data = spill_data[0];
-    spill_bus_poison = spill_poison[0];
+    spill_bus_hi = 1'b0;
+    spill_bus_row = '0;
+    spill_bus_data = '0;
+    spill_bus_poison = '0;
     for (int k = 0; k < NUM_BANKS; k++) begin
       if (spill_valid[k]) begin
         spill_bus_valid = 1'b1;
-        spill_bus_hi = spill_hi[k];
-        spill_bus_row = spill_row[k];
-        spill_bus_data = spill_data[k];
-        spill_bus_poison = spill_poison[k];
+        spill_bus_hi = spill_bus_hi | spill_hi[k];
+        spill_bus_row = spill_bus_row | spill_row[k];
+        spill_bus_data = spill_bus_data | spill_data[k];
+        spill_bus_poison = spill_bus_poison | spill_poison[k];
       end
     end
   end
