@@ -24,7 +24,7 @@ DESIGN = "trc"
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder of the gate's reports of the routed design")
-    parser.add_argument("--drc", required=True, help="the router's DRC report")
+    parser.add_argument("--drc", help="the router's DRC report; without one, the flow did not route")
     parser.add_argument("--pending", default="signoff/pending")
     return parser.parse_args()
 
@@ -80,14 +80,17 @@ def main():
     read(folder, "complete.txt")
 
     # router
-    drc = read(os.path.dirname(arguments.drc) or ".", os.path.basename(arguments.drc))
-    violations = re.findall(r"violation type:\s*(.+)", drc)
-    kinds = {}
-    for kind in violations:
-        kinds[kind.strip()] = kinds.get(kind.strip(), 0) + 1
-    gate.item("router_drc", not violations,
-              f"{len(violations)} violations" + (": " + ", ".join(f"{n} {k}" for k, n in sorted(kinds.items()))
-                                                 if kinds else ""))
+    if arguments.drc:
+        drc = read(os.path.dirname(arguments.drc) or ".", os.path.basename(arguments.drc))
+        violations = re.findall(r"violation type:\s*(.+)", drc)
+        kinds = {}
+        for kind in violations:
+            kinds[kind.strip()] = kinds.get(kind.strip(), 0) + 1
+        gate.item("router_drc", not violations,
+                  f"{len(violations)} violations" + (": " + ", ".join(f"{n} {k}" for k, n in sorted(kinds.items()))
+                                                     if kinds else ""))
+    else:
+        gate.item("router_drc", False, "no router DRC report: the flow did not reach detailed routing")
 
     unrouted = re.search(r"unrouted nets (\d+)", read(folder, "unrouted.txt"))
     if not unrouted:

@@ -1,25 +1,28 @@
 # Reports of the routed design for the CI gate
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set stage $::env(TRC_GATE_STAGE)
+load_design $stage.odb $stage.sdc
 
 set out $::env(TRC_GATE_DIR)
 file mkdir $out
-file delete -force {*}[glob -nocomplain $out/*.txt]
+file delete -force {*}[glob -nocomplain $out/*.txt $out/*.v]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # committed constraints with the built tree
 # Names that match nothing are warned of while the file is read.
 set ::clock_tree_built 1
-tee -file $out/sdc.txt -quiet {source $::env(TRC_SDC)}
+tee -file $out/sdc.txt -quiet [list source $::env(TRC_SDC)]
 set_propagated_clock [all_clocks]
 
-# parasitics
-if {[info exists ::env(RCX_RULES)] && [file exists $::env(RCX_RULES)]} {
+# parasitics: extracted once routed, estimated before
+if {[regexp {^(5_2_route|5_3|5_route|6_)} $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
+} elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
 }
 
 # constraints and slack
@@ -92,7 +95,7 @@ puts $channel "unconnected supply pins $open_pins"
 close $channel
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
-    tee -file $out/grid_[$net getName].txt -quiet {check_power_grid -net [$net getName]}
+    tee -file $out/grid_[$net getName].txt -quiet [list check_power_grid -net [$net getName]]
   }
 }
 
@@ -115,6 +118,9 @@ foreach net [$block getNets] {
 }
 puts $channel "unrouted nets $unrouted"
 close $channel
+
+# routed netlist for the equivalence check
+write_verilog -remove_cells [find_physical_only_masters] $out/trc_route.v
 
 # Written last, so that a report set without it is known to be cut short.
 set channel [open $out/complete.txt w]
