@@ -135,6 +135,7 @@ module trc
   logic [SLOT_W-1:0] spill_done_slot;
   logic xfer_ready;
   logic wb_free;
+  logic wb_room;
   logic back_idle;
   logic wb_empty;
   logic xfer_valid;
@@ -477,6 +478,7 @@ module trc
     .xfer_spill       (xfer_spill),
     .xfer_fill        (xfer_fill),
     .xfer_fill_name   (xfer_fill_name),
+    .wb_room          (wb_room),
     .xfer_ready       (xfer_ready),
     .fill_idle        (fill_idle),
     .fwd_hit          (fwd_hit),
@@ -526,6 +528,7 @@ module trc
     .fwd_hit          (fwd_hit),
     .fwd_entry        (fwd_entry),
     .wb_free          (wb_free),
+    .wb_room          (wb_room),
     .wb_empty         (wb_empty),
     .spill_idle       (spill_idle),
     .wb_written       (wb_written),

@@ -24,6 +24,7 @@ module trc_fill
   input  logic                          xfer_spill,
   input  logic                          xfer_fill,
   input  logic [NAME_W-1:0]             xfer_fill_name,
+  input  logic                          wb_room,
   output logic                          xfer_ready,
   output logic                          fill_idle,
 
@@ -136,6 +137,7 @@ module trc_fill
   logic pop;
   logic [JOBS-1:0] job_valid_next;
   logic [2:0] jobs_used_next;
+  logic jobs_room;
   logic l2_for_head_next;
   logic l2_idle_next;
   logic fwd_req_next;
@@ -201,14 +203,18 @@ module trc_fill
     end
   end
 
-  // Room for the transfer in flight and one more.
+  // A transfer is offered in the cycle after xfer_ready was seen, so both
+  // the jobs and the writeback entries keep room for the transfer in flight
+  // and one more. Whatever the dispatch side offers is then always taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xfer_ready <= 1'b1;
+      jobs_room <= 1'b1;
     end else begin
-      xfer_ready <= jobs_used_next < 3'(JOBS - 1);
+      jobs_room <= jobs_used_next < 3'(JOBS - 1);
     end
   end
+
+  assign xfer_ready = jobs_room && wb_room;
 
   assign fill_idle = !(|job_valid);
 

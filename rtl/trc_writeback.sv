@@ -29,6 +29,7 @@ module trc_writeback
 
   // entry state
   output logic                          wb_free,
+  output logic                          wb_room,
   output logic                          wb_empty,
   output logic                          spill_idle,
   output logic [WB_ENTRIES-1:0]         wb_written,
@@ -151,6 +152,7 @@ module trc_writeback
   logic [WB_ENTRIES-1:0] fwd_dec;
   logic release_head;
   logic [WB_ENTRIES-1:0] entry_valid_next;
+  logic [2:0] entries_used_next;
   logic drain_can;
   logic drain_issue;
   logic drain_arrive;
@@ -273,13 +275,23 @@ module trc_writeback
     end
   end
 
+  // Room for the transfer in flight and one more, like the fill jobs.
+  always_comb begin
+    entries_used_next = '0;
+    for (int e = 0; e < WB_ENTRIES; e++) begin
+      entries_used_next = entries_used_next + 3'(entry_valid_next[e]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_free <= 1'b1;
+      wb_room <= 1'b1;
       wb_empty <= 1'b1;
     end else begin
-      wb_free <= !(&entry_valid_next);
-      wb_empty <= !(|entry_valid_next);
+      wb_free <= entries_used_next != 3'(WB_ENTRIES);
+      wb_room <= entries_used_next < 3'(WB_ENTRIES - 1);
+      wb_empty <= entries_used_next == '0;
     end
   end
 
