@@ -196,7 +196,8 @@ module trc
   logic [3:0] spill_out_poison;
 
   // result queue
-  logic res_ready_next;
+  logic res_room_idle;
+  logic res_room_push;
   logic [RES_W-1:0] res_push_entry;
   logic [RES_DEPTH-1:0] res_take;
 
@@ -354,7 +355,8 @@ module trc
     .bank_cmd         (bank_cmd),
     .eng_res_valid    (eng_res_valid),
     .eng_res_ready    (eng_res_ready),
-    .res_ready_next   (res_ready_next),
+    .res_room_idle    (res_room_idle),
+    .res_room_push    (res_room_push),
     .res_push_entry   (res_push_entry),
     .res_take         (res_take),
     .res_load         (res_load),
@@ -458,7 +460,8 @@ module trc
     .eng_res_ready  (eng_res_ready),
     .eng_res_data   (eng_res_data),
     .eng_res_err    (eng_res_err),
-    .res_ready_next (res_ready_next),
+    .res_room_idle  (res_room_idle),
+    .res_room_push  (res_room_push),
     .res_push_entry (res_push_entry),
     .res_take       (res_take),
     .res_data       (res_data),

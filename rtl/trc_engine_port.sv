@@ -39,7 +39,8 @@ module trc_engine_port
   input  logic                  eng_res_err,
 
   // queue control from the scheduler
-  input  logic                  res_ready_next,
+  input  logic                  res_room_idle,
+  input  logic                  res_room_push,
   input  logic [RES_W-1:0]      res_push_entry,
   input  logic [RES_DEPTH-1:0]  res_take,
 
@@ -112,16 +113,18 @@ module trc_engine_port
   assign eng_c_uerr = out_uerr[2];
 
   // result ready
+  assign eng_res_ready = ready_q && rst_n;
+  assign res_push = eng_res_valid && eng_res_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b1;
+    end else if (res_push) begin
+      ready_q <= res_room_push;
     end else begin
-      ready_q <= res_ready_next;
+      ready_q <= res_room_idle;
     end
   end
-
-  assign eng_res_ready = ready_q && rst_n;
-  assign res_push = eng_res_valid && eng_res_ready;
 
   // result queue rows
   for (genvar e = 0; e < RES_DEPTH; e++) begin : g_entry

@@ -49,7 +49,8 @@ module trc_scheduler
   // result queue, data held in the engine port
   input  logic                          eng_res_valid,
   input  logic                          eng_res_ready,
-  output logic                          res_ready_next,
+  output logic                          res_room_idle,
+  output logic                          res_room_push,
   output logic [RES_W-1:0]              res_push_entry,
   output logic [RES_DEPTH-1:0]          res_take,
   output logic [NUM_BANKS-1:0]          res_load,
@@ -136,6 +137,7 @@ module trc_scheduler
   logic [STREAMS-1:0] win;
   logic [STREAMS-1:0] issue;
   logic [NUM_BANKS-1:0] stream_busy;
+  logic [NUM_BANKS-1:0] busy_next;
   logic [NUM_BANKS-1:0] spill_free;
   logic [NUM_BANKS-1:0] spill_unread;
   logic [NUM_BANKS-1:0] spill_pick;
@@ -172,7 +174,7 @@ module trc_scheduler
   logic spill_waiting;
   logic [WAIT_W-1:0] wait_count_next;
   logic [2:0] desc_used_next;
-  logic [RES_W:0] queue_used_next;
+  logic [RES_W:0] queue_used;
   logic sched_ready_next;
 
   // operand view of the request register
@@ -231,15 +233,34 @@ module trc_scheduler
                      && !(win[1] && bank_of(src_row[1]) == bank_of(src_row[2]));
   end
 
-  // Banks held by the streams of a running or waiting operation. A request
+  // Banks held by the streams of a running or waiting operation, worked out
+  // a cycle ahead so that the choices below start from flops. A request
   // accepted in this cycle is known too late for the result choice, so its
   // streams take only the banks that nothing else uses.
   always_comb begin
-    stream_busy = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (!from_acc && want[s]) begin
-        stream_busy[bank_of(src_row[s])] = 1'b1;
+    busy_next = '0;
+    if (run_valid_next) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!next_count[s][COUNT_W-1]) begin
+          busy_next[bank_of(next_row[s])] = 1'b1;
+        end
       end
+    end else if (pend_valid_next) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (acc_to_pend) begin
+          busy_next[bank_of(acc_row[s])] = 1'b1;
+        end else begin
+          busy_next[bank_of(pend_row[s])] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_busy <= '0;
+    end else begin
+      stream_busy <= busy_next;
     end
   end
 
@@ -564,14 +585,18 @@ module trc_scheduler
     end
   end
 
+  // Room for a row at the next edge, with and without a row arriving at
+  // this one. The engine port picks one with eng_res_valid, which comes late
+  // from the east edge.
   always_comb begin
-    queue_used_next = '0;
+    queue_used = '0;
     for (int e = 0; e < RES_DEPTH; e++) begin
-      queue_used_next = queue_used_next + (RES_W + 1)'(queue_valid_next[e]);
+      queue_used = queue_used + (RES_W + 1)'(queue_valid[e]);
     end
   end
 
-  assign res_ready_next = queue_used_next != (RES_W + 1)'(RES_DEPTH);
+  assign res_room_idle = queue_used != (RES_W + 1)'(RES_DEPTH) || take_any;
+  assign res_room_push = queue_used < (RES_W + 1)'(RES_DEPTH - 1) || (queue_used != (RES_W + 1)'(RES_DEPTH) && take_any);
 
   // spill progress
   always_comb begin
