@@ -90,8 +90,7 @@ module trc_request
   // slot decode and tag-name select
   always_comb begin
     for (int operand = 0; operand < OPERANDS; operand++) begin
-      in_slot_onehot[operand] = '0;
-      in_slot_onehot[operand][in_slot[operand]] = 1'b1;
+      in_slot_onehot[operand] = NUM_SLOTS'(1) << in_slot[operand];
       if (tag_write_valid && tag_write_slot == in_slot[operand]) begin
         in_tag_name[operand] = tag_write_name;
       end else begin
@@ -135,11 +134,13 @@ module trc_request
   assign hit = &(name_match & state_ok);
 
   // outputs
-  // The synchronized reset gates the port outputs so that they are low in
-  // the first cycle of a reset, before the registers have cleared.
+  // The synchronized reset gates the valid and ready outputs so that they
+  // are low in the first cycle of a reset, before the registers have
+  // cleared. rsp_hit stays off the reset net, since it counts only with
+  // rsp_valid and everything behind acc_valid is in reset at that edge.
   assign req_ready = sched_ready && rst_n;
   assign rsp_valid = valid_q && rst_n;
-  assign rsp_hit = valid_q && rst_n && hit;
+  assign rsp_hit = valid_q && hit;
   assign acc_valid = rsp_hit;
   assign acc_a_slot = slot_q[0];
   assign acc_a_row = row_q[0];
