@@ -330,7 +330,7 @@ module trc_tags
         spill_d[s] = 1'b0;
       end
 
-      // Same-cycle events on one slot add up.
+      // same-cycle events add up
       ends = {2'b00, release_hit[s]} + {2'b00, read_end_hit[0][s]} + {2'b00, read_end_hit[1][s]} + {2'b00, read_end_hit[2][s]} + {2'b00, write_end_hit[s]};
       count_sum = {2'b00, count_q[s]} + {{(COUNT_W+1){1'b0}}, touched[s]} - {{(COUNT_W-1){1'b0}}, ends};
       count_d[s] = clamp_count(count_sum);
@@ -541,6 +541,8 @@ module trc_tags
   // dispatch ready
   // Two lookups can be under way when dsp_ready is registered (one being
   // compared and one transferring now), so the limits keep room for both.
+  // A lookup that took or hit the offered victim also holds dsp_ready low
+  // for one cycle, as the dispatch interface defines.
   assign ready_d = mode_d == MODE_RUN && eligible_any && (eligible_two || !lookup_start) && wb_free && queue_count_d <= QUEUE_COUNT_W'(QUEUE_DEPTH - 2) && count_high == '0 && !touched_victim;
 
   always_ff @(posedge clk) begin
