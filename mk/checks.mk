@@ -38,12 +38,12 @@ scan-shift:
 feed-points:
 	python3 scripts/feed_points.py --def $(CHECK_FINAL_DEF) --platform $(CHECK_PLATFORM) --out signoff/trc.feeds.toml
 
-# Reports of the routed database, then the gate on them. While routing
-# fails, GATE_STAGE can name the last stage that the flow reached.
+# Reports of the routed database in a session of the flow, then the gate on
+# them. While routing fails, GATE_STAGE names the last stage reached.
 GATE_STAGE ?= 5_route
 flow-gate:
 	rm -rf $(CHECK_OUT)/gate
-	$(PNR_RUN) RUN_SCRIPT=$(abspath scripts/flow_reports.tcl) RUN_LOG_NAME_STEM=$(GATE_STAGE)_gate \
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath scripts/flow_reports.tcl) RUN_LOG_NAME_STEM=$(GATE_STAGE)_gate \
 	  TRC_GATE_DIR=$(abspath $(CHECK_OUT)/gate) TRC_GATE_STAGE=$(GATE_STAGE)
 	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate --drc $(CHECK_DRC)
 
