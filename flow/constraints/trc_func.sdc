@@ -73,8 +73,8 @@ set_input_delay {*}$pclk_arrival -min 0 $apb_inputs
 set_output_delay {*}$pclk_arrival -max 4000 $apb_outputs
 set_output_delay {*}$pclk_arrival -min 0 $apb_outputs
 
-# Scan chains 0 to 15 shift on clk and chain 16 on pclk. The chain ends take
-# the budget of shift mode, 30% of the clock period outside the block.
+# Scan chains 0 to 15 shift on clk and chain 16 on pclk. As in shift mode,
+# the chain ends leave 30% of their clock's period to the outside.
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 16} {incr chain} {
