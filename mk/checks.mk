@@ -6,7 +6,7 @@ CHECK_OUT := $(BUILD)/dv
 
 # flow outputs, where the place and route recipes leave them
 CHECK_PLATFORM = $(BUILD)/platform/asap7
-CHECK_NETLIST_SYNTH = $(BUILD)/synth/trc.v
+CHECK_NETLIST_SYNTH = $(PNR_RESULTS)/1_2_yosys.v
 CHECK_PLACED_DEF = $(PNR_DIR)/placed.def
 CHECK_FINAL_DEF = $(PNR_DIR)/trc.def
 CHECK_GDS = $(PNR_DIR)/trc.gds
