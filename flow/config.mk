@@ -47,7 +47,7 @@ export POST_PDN_TCL = $(TRC_SCRIPTS)/post_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TRC_SCRIPTS)/post_global_place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRC_SCRIPTS)/first_place.tcl
 
 # clock tree
 # The tree is built on the registers alone and the SRAM clock pins join its
@@ -62,6 +62,7 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(TRC_SCRIPTS)/pre_global_route.tcl
 
 # finishing
 export PWR_NETS_VOLTAGES = VDD 0.63

@@ -4,10 +4,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # synthesized area, cells and macros
+# Flops count at the size of their scan twin, since they become scan flops
+# right after the floorplan.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFF([HL])QN?x([0-9])_(ASAP7_75t_[A-Z]+)$} [$master getName] -> edge size flavor]} {
+    set twin [$db findMaster SDF${edge}x${size}_$flavor]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

@@ -1,8 +1,28 @@
 # Macro placement by query
 source $::env(TRC_SCRIPTS)/plan.tcl
 
+# The placer moves a macro onto the M4 track pattern of its pins. Where that
+# takes it past the core edge, it goes one M4 pitch back, which keeps its pins
+# on tracks.
 proc place_trc_macro {inst x y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+  set core [$block getCoreArea]
   log_cmd place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set box [$inst getBBox]
+  set shift 0
+  if {[$box yMax] > [$core yMax]} {
+    set shift [expr {-$pitch}]
+  } elseif {[$box yMin] < [$core yMin]} {
+    set shift $pitch
+  }
+  if {$shift != 0} {
+    set placed_y [expr {[$box yMin] / double($dbu) + $shift}]
+    $inst setPlacementStatus PLACED
+    log_cmd place_macro -macro_name [$inst getName] -location [list [expr {[$box xMin] / double($dbu)}] $placed_y] \
+      -orientation $orient -exact
+  }
 }
 
 proc sort_by_name {insts} {
