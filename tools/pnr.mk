@@ -28,42 +28,45 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   YOSYS_EXE=$(shell command -v yosys) \
   SKIP_REPORT_METRICS=1
 
-# run a script of flow/scripts in laypnr on its own
-PNR_RUN = TRC_SCRIPTS=$(abspath $(PNR_SCRIPTS)) TRC_PLATFORM=$(abspath $(PNR_PLATFORM)) \
-  TRC_RESULTS=$(abspath $(PNR_RESULTS)) TRC_OUT=$(abspath $(PNR_DIR)) \
-  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS)
+# a script of flow/scripts in laypnr, with the flow's settings
+PNR_RUN = $(PNR_FLOW) run TRC_OUT=$(abspath $(PNR_DIR))
 
 .PHONY: pnr-platform floorplan place cts grt route final eco gds def lef liberty spef netlist \
-  pnr-picture pnr-clean-stamps
+  pnr-picture pnr-report pnr-cuts pnr-clean-stamps
 .PHONY: FORCE
 FORCE:
 
-# Each stage has a stamp with the digests of its inputs. A stamp is rewritten
-# only when a digest changes, so a stage reruns on new content, not on a new
-# time of a file.
+# Each stage has a stamp with the digests of its inputs: files, and its own
+# part of flow/config.mk with the part before the first stage heading. A stamp
+# is rewritten only when a digest changes, so a stage reruns on new content,
+# not on a new time of a file.
+pnr_settings = awk -v want='$(1)' '/^\# (floorplan|placement|clock tree|routing|finishing)$$/ {part = substr($$0, 3)} \
+  part == "" || (want != "" && index(want, part)) {print}' $(PNR_CONFIG) | sha256sum | sed 's/-$$/settings $(1)/'
+
 define pnr_stamp
 $(PNR_STAMPS)/$(1).sha256: FORCE $(2)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $$(call pnr_settings,$(3)); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 PNR_FLOORPLAN_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,floorplan.tcl plan.tcl pins.tcl post_floorplan.tcl \
   macros.tcl pdn.tcl post_pdn.tcl) $(wildcard $(PNR_SCRIPTS)/scan_swap.tcl)
-PNR_PLACE_SCRIPTS := $(PNR_SCRIPTS)/post_global_place.tcl $(wildcard $(PNR_SCRIPTS)/scan_stitch.tcl)
+PNR_PLACE_SCRIPTS := $(PNR_SCRIPTS)/first_place.tcl $(wildcard $(PNR_SCRIPTS)/scan_stitch.tcl)
 PNR_CTS_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,pre_cts.tcl post_cts.tcl)
+PNR_GRT_SCRIPTS := $(PNR_SCRIPTS)/pre_global_route.tcl
 
-$(eval $(call pnr_stamp,platform,flow/tech/derive_platform.py))
-$(eval $(call pnr_stamp,synth,$(PNR_NETLIST) $(PNR_SDC) $(PNR_CONFIG) $(PNR_PLATFORM)/.derived))
-$(eval $(call pnr_stamp,floorplan,$(PNR_RESULTS)/1_synth.odb $(PNR_CONFIG) $(PNR_FLOORPLAN_SCRIPTS)))
-$(eval $(call pnr_stamp,place,$(PNR_RESULTS)/2_floorplan.odb $(PNR_CONFIG) $(PNR_PLACE_SCRIPTS)))
-$(eval $(call pnr_stamp,cts,$(PNR_RESULTS)/3_place.odb $(PNR_CONFIG) $(PNR_SDC) $(PNR_CTS_SCRIPTS)))
-$(eval $(call pnr_stamp,grt,$(PNR_RESULTS)/4_cts.odb $(PNR_CONFIG)))
-$(eval $(call pnr_stamp,route,$(PNR_RESULTS)/5_1_grt.odb $(PNR_CONFIG)))
-$(eval $(call pnr_stamp,final,$(PNR_RESULTS)/5_route.odb $(PNR_CONFIG)))
-$(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl))
-$(eval $(call pnr_stamp,gds,$(PNR_DIR)/trc.def))
-$(eval $(call pnr_stamp,views,$(PNR_DIR)/trc.odb $(PNR_DIR)/trc.spef $(PNR_SDC) $(PNR_SCRIPTS)/views.tcl))
+$(eval $(call pnr_stamp,platform,flow/tech/derive_platform.py,))
+$(eval $(call pnr_stamp,synth,$(PNR_NETLIST) $(PNR_SDC) $(PNR_PLATFORM)/.derived,))
+$(eval $(call pnr_stamp,floorplan,$(PNR_RESULTS)/1_synth.odb $(PNR_FLOORPLAN_SCRIPTS),floorplan))
+$(eval $(call pnr_stamp,place,$(PNR_RESULTS)/2_floorplan.odb $(PNR_PLACE_SCRIPTS),placement))
+$(eval $(call pnr_stamp,cts,$(PNR_RESULTS)/3_place.odb $(PNR_SDC) $(PNR_CTS_SCRIPTS),clock tree))
+$(eval $(call pnr_stamp,grt,$(PNR_RESULTS)/4_cts.odb $(PNR_GRT_SCRIPTS),routing))
+$(eval $(call pnr_stamp,route,$(PNR_RESULTS)/5_1_grt.odb,routing))
+$(eval $(call pnr_stamp,final,$(PNR_RESULTS)/5_route.odb,finishing))
+$(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl,))
+$(eval $(call pnr_stamp,gds,$(PNR_DIR)/trc.def,))
+$(eval $(call pnr_stamp,views,$(PNR_DIR)/trc.odb $(PNR_DIR)/trc.spef $(PNR_SDC) $(PNR_SCRIPTS)/views.tcl,))
 
 # trimmed technology
 pnr-platform: $(PNR_PLATFORM)/.derived
@@ -90,7 +93,8 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_STAMPS)/place.sha256
 	$(PNR_FLOW) do-place
 
 $(PNR_DIR)/placed.def: $(PNR_RESULTS)/3_place.odb
-	ODB_IN=$(abspath $<) DEF_OUT=$(abspath $@) $(PNR_RUN) $(PNR_SCRIPTS)/write_def.tcl
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/write_def.tcl) RUN_LOG_NAME_STEM=3_placed_def \
+	  ODB_IN=$(abspath $<) DEF_OUT=$(abspath $@)
 
 cts: $(PNR_RESULTS)/4_cts.odb
 $(PNR_RESULTS)/4_cts.odb: $(PNR_STAMPS)/cts.sha256
@@ -111,15 +115,16 @@ $(PNR_RESULTS)/6_final.odb: $(PNR_STAMPS)/final.sha256
 # ECO on the routed database
 eco: $(PNR_RESULTS)/7_eco.odb
 $(PNR_RESULTS)/7_eco.odb: $(PNR_STAMPS)/eco.sha256
-	ODB_IN=$(abspath $(PNR_RESULTS)/6_final.odb) ODB_OUT=$(abspath $@) \
-	  TRC_SDC=$(abspath $(PNR_SDC)) $(PNR_RUN) $(PNR_SCRIPTS)/eco.tcl 2>&1 | tee $(PNR_LOGS)/7_eco.log
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=7_eco
 
 # hand-off layout: the ECO's database where one was made, else the final one
-PNR_LAST_ODB = $(if $(wildcard $(PNR_RESULTS)/7_eco.odb),$(PNR_RESULTS)/7_eco.odb,$(PNR_RESULTS)/6_final.odb)
+PNR_LAST_ODB = $(if $(wildcard $(PNR_RESULTS)/7_eco.odb),7_eco.odb,6_final.odb)
+$(eval $(call pnr_stamp,hand_off,$(PNR_RESULTS)/$(PNR_LAST_ODB),))
 
 def: $(PNR_DIR)/trc.def
-$(PNR_DIR)/trc.def $(PNR_DIR)/trc.odb $(PNR_DIR)/trc.v $(PNR_DIR)/trc.spef &: $(PNR_RESULTS)/6_final.odb
-	ODB_IN=$(abspath $(PNR_LAST_ODB)) OUT_DIR=$(abspath $(PNR_DIR)) $(PNR_RUN) $(PNR_SCRIPTS)/hand_off.tcl
+$(PNR_DIR)/trc.def $(PNR_DIR)/trc.odb $(PNR_DIR)/trc.v $(PNR_DIR)/trc.spef &: $(PNR_STAMPS)/hand_off.sha256
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/hand_off.tcl) RUN_LOG_NAME_STEM=8_hand_off \
+	  HAND_OFF_ODB=$(PNR_LAST_ODB)
 
 netlist: $(PNR_DIR)/trc.v
 spef: $(PNR_DIR)/trc.spef
@@ -136,8 +141,8 @@ lef liberty: $(PNR_DIR)/trc.lef
 $(PNR_DIR)/trc.lef: $(PNR_STAMPS)/views.sha256
 	grep -v set_driving_cell $(PNR_SDC) > $(PNR_DIR)/trc_views.sdc
 	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(PNR_DIR)/trc_views.sdc) \
-	    $(PNR_RUN) $(PNR_SCRIPTS)/views.tcl || exit 1; \
+	  $(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/views.tcl) RUN_LOG_NAME_STEM=9_views_$$corner \
+	    CORNERS=$$corner VIEW_SDC=$(abspath $(PNR_DIR)/trc_views.sdc) || exit 1; \
 	done
 
 # layout picture for the README
@@ -148,3 +153,18 @@ $(PNR_DIR)/trc.png: $(PNR_DIR)/trc.def
 
 pnr-clean-stamps:
 	rm -rf $(PNR_STAMPS)
+
+# figures of a saved stage for the run records (make pnr-report STAGE=5_1_grt)
+STAGE ?= 5_1_grt
+pnr-report:
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/stage_report.tcl) RUN_LOG_NAME_STEM=report_$(STAGE) \
+	  REPORT_STAGE=$(STAGE)
+
+# nets and tracks across east-west cuts over the banks, from the global route
+CUTS ?= 93 120 219 250
+pnr-cuts: $(PNR_RESULTS)/5_1_grt.odb
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/write_def.tcl) RUN_LOG_NAME_STEM=5_1_grt_def \
+	  ODB_IN=$(abspath $<) DEF_OUT=$(abspath $(PNR_RESULTS)/5_1_grt.def)
+	python3 $(PNR_SCRIPTS)/cut_usage.py --def $(PNR_RESULTS)/5_1_grt.def --guides $(PNR_RESULTS)/route.guide \
+	  --lef $(addprefix $(PNR_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef fakeram7_64x28.lef) \
+	  --cuts $(CUTS)
