@@ -1,7 +1,7 @@
 # Four-state runs by poppy in which no control output may be unknown after reset
 
 KNOWN_DIR := $(BUILD)/dv/known
-KNOWN_NETLIST ?= $(BUILD)/flow/trc.v
+KNOWN_NETLIST ?= $(BUILD)/synth/trc.v
 KNOWN_SEED ?= 1
 
 # poppy_known NAME, extra options: runs the file list in KNOWN_DIR/NAME and
@@ -21,7 +21,8 @@ known-outputs-rtl:
 	python3 scripts/known_outputs.py files --out $(KNOWN_DIR)/rtl
 	$(call poppy_known,rtl,)
 
-# Netlists run from X with the kit's models, timing checks off.
+# The synthesized netlist by default; netlists run from X with the kit's
+# models, timing checks off.
 known-outputs-netlist:
 	python3 scripts/known_outputs.py files --netlist $(KNOWN_NETLIST) --out $(KNOWN_DIR)/netlist
 	$(call poppy_known,netlist,-nospecify)
