@@ -51,7 +51,8 @@ def layer_index(lef, name):
 
 
 def netlist_area(path, lef):
-    """Cell and macro area of a netlist, by the LEF's sizes."""
+    """Cell and macro area of a netlist, by the LEF's sizes. Flops count at the
+    size of their scan twin, which replaces them right after the floorplan."""
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     area = 0.0
     count = 0
@@ -61,9 +62,13 @@ def netlist_area(path, lef):
             match = instance.match(line)
             if not match or match.group(1) in keywords:
                 continue
-            master = lef.macros.get(match.group(1))
+            name = match.group(1)
+            twin = re.fullmatch(r"DFF([HL])QN?x(\d)_(ASAP7_75t_[A-Z]+)", name)
+            if twin:
+                name = f"SDF{twin.group(1)}x{twin.group(2)}_{twin.group(3)}"
+            master = lef.macros.get(name)
             if master is None:
-                raise lf.FileError(f"{path}: no LEF for cell {match.group(1)}")
+                raise lf.FileError(f"{path}: no LEF for cell {name}")
             area += master.width * master.height
             count += 1
     if count == 0:
@@ -128,7 +133,7 @@ def check_outline(report, design, lef, site, netlist):
     cell_area, cells = netlist_area(netlist, lef)
     start = 100.0 * cell_area / (core_width * core_height)
     report.item("outline/utilization", abs(start - UTILIZATION) <= 1.0,
-                f"{cells} synthesized cells and macros, {cell_area:.0f} um2 over the core: "
+                f"{cells} synthesized cells and macros (flops as scan flops), {cell_area:.0f} um2 over the core: "
                 f"{start:.2f}% (target {UTILIZATION:.0f} within 1 point)")
 
     placed = 0.0
