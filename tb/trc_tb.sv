@@ -1,0 +1,2420 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of the tile register cache
+module trc_tb;
+
+  import trc_pkg::*;
+  import trc_ref_pkg::*;
+
+  // clocks, resets and scan
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  logic scan_en;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+
+  // request
+  logic req_valid;
+  logic req_ready;
+  logic [NAME_W-1:0] req_a_name;
+  logic [SLOT_W-1:0] req_a_slot;
+  logic [ROW_W-1:0] req_a_row;
+  logic [NAME_W-1:0] req_b_name;
+  logic [SLOT_W-1:0] req_b_slot;
+  logic [ROW_W-1:0] req_b_row;
+  logic [NAME_W-1:0] req_c_name;
+  logic [SLOT_W-1:0] req_c_slot;
+  logic [ROW_W-1:0] req_c_row;
+  logic [NAME_W-1:0] req_w_name;
+  logic [SLOT_W-1:0] req_w_slot;
+  logic [ROW_W-1:0] req_w_row;
+  logic rsp_valid;
+  logic rsp_hit;
+
+  // dispatch
+  logic dsp_valid;
+  logic dsp_ready;
+  logic [NAME_W-1:0] dsp_name;
+  logic dsp_rsp_valid;
+  logic [SLOT_W-1:0] dsp_rsp_slot;
+  logic dsp_rel_valid;
+  logic [SLOT_W-1:0] dsp_rel_slot;
+
+  // L2
+  logic l2_req_valid;
+  logic l2_req_ready;
+  logic [TILE_ADDR_W-1:0] l2_req_addr;
+  logic l2_fill_valid;
+  logic l2_fill_ready;
+  logic [ROW_BITS-1:0] l2_fill_data;
+  logic l2_fill_err;
+  logic l2_spill_valid;
+  logic l2_spill_ready;
+  logic [TILE_ADDR_W-1:0] l2_spill_addr;
+  logic [ROW_BITS-1:0] l2_spill_data;
+  logic l2_spill_last;
+  logic l2_spill_err;
+
+  // engine
+  logic eng_a_valid;
+  logic [ROW_W-1:0] eng_a_row;
+  logic [ROW_BITS-1:0] eng_a_data;
+  logic eng_a_uerr;
+  logic eng_b_valid;
+  logic [ROW_W-1:0] eng_b_row;
+  logic [ROW_BITS-1:0] eng_b_data;
+  logic eng_b_uerr;
+  logic eng_c_valid;
+  logic [ROW_W-1:0] eng_c_row;
+  logic [ROW_BITS-1:0] eng_c_data;
+  logic eng_c_uerr;
+  logic eng_res_valid;
+  logic eng_res_ready;
+  logic [ROW_BITS-1:0] eng_res_data;
+  logic eng_res_err;
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  trc dut (.*);
+
+  // ---------------------------------------------------------------------
+  // Run settings and failure reporting
+  // ---------------------------------------------------------------------
+
+  string test_name;
+  int seed;
+  int max_errors;
+  bit debug;
+  real period_ns;
+  real pclk_period_ns;
+  int errors;
+  longint cycle;
+  longint cycle_limit;
+  random_source rng;
+  trc_model model;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors >= max_errors) begin
+      $display("BENCH FAIL %0d error(s) in test %s", errors, test_name);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------
+
+  initial begin
+    clk = 1'b0;
+    pclk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.9;
+    end
+    pclk_period_ns = 10.0;
+  end
+
+  initial begin
+    #0.01;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The APB clock starts out of phase so that its edges drift against clk
+  initial begin
+    #2.337;
+    forever begin
+      #(pclk_period_ns / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Bench state: issue side, engine and L2 models
+  // ---------------------------------------------------------------------
+
+  class lookup_record;
+    trc_op op;
+    int operand;
+    logic [NAME_W-1:0] tile;
+    longint answer_cycle;
+    slot_mask_t excluded;
+    int expected_victim;
+  endclass
+
+  class fill_record;
+    tile_addr_t addr;
+    int slot;
+    tile_rows rows;
+    int sent;
+    longint ready_cycle;
+  endclass
+
+  // issue side
+  trc_op ops [$];
+  int op_count;
+  int dispatch_index;
+  trc_op lookup_op;
+  bit lookup_active;
+  int lookup_operand;
+  bit lookup_offered;
+  lookup_record lookups [$];
+  int release_queue [$];
+  trc_op request_op;
+  bit request_pending;
+  bit request_offered;
+  longint request_wait_until;
+  trc_op response_op;
+  bit response_pending;
+  longint response_cycle;
+  bit response_must_hit;
+  bit response_must_replay;
+  string response_reason;
+  longint response_e0;
+  bit expect_exact_victim;
+
+  // one-off expectations for directed requests
+  bit directed_expect_replay;
+
+  // engine
+  trc_op port_ops_a [$];
+  trc_op port_ops_b [$];
+  trc_op port_ops_c [$];
+  trc_op result_ops [$];
+  bit result_offered;
+
+  // L2
+  fill_record fill_queue [$];
+  bit fill_offered;
+  longint fill_transfer_cycle;
+  int spill_row;
+  tile_addr_t spill_addr_current;
+  spill_record spill_expect;
+  bit spill_expect_valid;
+  bit spill_from_flush;
+  row_state_t spill_rows [ROWS];
+  int spill_tiles;
+  int fill_requests;
+
+  // register state as software knows it
+  bit ctrl_enable;
+  longint ctrl_change_cycle;
+  bit flush_running;
+  bit ctrl_write_in_flight;
+
+  // knobs
+  int dispatch_ahead;
+  int dispatch_gap_pct;
+  int request_gap_pct;
+  int replay_wait;
+  int l2_req_ready_pct;
+  int l2_fill_pct;
+  int l2_latency;
+  int l2_spill_pct;
+  int res_pct;
+  bit res_after_reads;
+  int res_spacing;
+  longint last_result_cycle;
+  bit l2_fill_hold;
+  bit l2_spill_hold;
+  bit res_hold;
+  bit requests_hold;
+  bit dispatch_hold;
+
+  // reset tracking
+  longint core_fall_cycle;
+  longint core_rise_cycle;
+  bit judging;
+  bit hold_request_through_reset;
+  longint first_ready_cycle;
+  longint busy_all_since;
+  longint enable_low_since;
+
+  // figures
+  longint accepted_count;
+  longint accept_cycles [$];
+  longint last_progress_cycle;
+  int last_latency;
+
+  function automatic void reset_bench_state();
+    ops.delete();
+    dispatch_index = 0;
+    lookup_op = null;
+    lookup_active = 1'b0;
+    lookup_operand = 0;
+    lookup_offered = 1'b0;
+    lookups.delete();
+    release_queue.delete();
+    request_op = null;
+    request_pending = 1'b0;
+    request_offered = 1'b0;
+    request_wait_until = 0;
+    response_op = null;
+    response_pending = 1'b0;
+    response_cycle = -1;
+    response_must_hit = 1'b0;
+    response_must_replay = 1'b0;
+    response_reason = "";
+    directed_expect_replay = 1'b0;
+    port_ops_a.delete();
+    port_ops_b.delete();
+    port_ops_c.delete();
+    result_ops.delete();
+    result_offered = 1'b0;
+    fill_queue.delete();
+    fill_offered = 1'b0;
+    fill_transfer_cycle = -10;
+    spill_row = 0;
+    spill_expect = null;
+    spill_expect_valid = 1'b0;
+    spill_from_flush = 1'b0;
+    ctrl_enable = 1'b0;
+    ctrl_change_cycle = cycle;
+    flush_running = 1'b0;
+    ctrl_write_in_flight = 1'b0;
+    busy_all_since = -1;
+    enable_low_since = cycle;
+  endfunction
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    op_count = 0;
+    accepted_count = 0;
+    last_progress_cycle = 0;
+    last_latency = -1;
+    spill_tiles = 0;
+    fill_requests = 0;
+    judging = 1'b0;
+    hold_request_through_reset = 1'b0;
+    first_ready_cycle = -1;
+    core_fall_cycle = 0;
+    core_rise_cycle = -1;
+    expect_exact_victim = 1'b0;
+    dispatch_ahead = 4;
+    dispatch_gap_pct = 0;
+    request_gap_pct = 0;
+    replay_wait = 2;
+    l2_req_ready_pct = 100;
+    l2_fill_pct = 100;
+    l2_latency = 4;
+    l2_spill_pct = 100;
+    res_pct = 100;
+    res_after_reads = 1'b0;
+    res_spacing = 0;
+    last_result_cycle = 0;
+    l2_fill_hold = 1'b0;
+    l2_spill_hold = 1'b0;
+    res_hold = 1'b0;
+    requests_hold = 1'b0;
+    dispatch_hold = 1'b0;
+    model = new();
+    reset_bench_state();
+
+    // inputs at rest, resets asserted from the start
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    req_valid = 1'b0;
+    req_a_name = '0;
+    req_a_slot = '0;
+    req_a_row = '0;
+    req_b_name = '0;
+    req_b_slot = '0;
+    req_b_row = '0;
+    req_c_name = '0;
+    req_c_slot = '0;
+    req_c_row = '0;
+    req_w_name = '0;
+    req_w_slot = '0;
+    req_w_row = '0;
+    dsp_valid = 1'b0;
+    dsp_name = '0;
+    dsp_rel_valid = 1'b0;
+    dsp_rel_slot = '0;
+    l2_req_ready = 1'b0;
+    l2_fill_valid = 1'b0;
+    l2_fill_data = '0;
+    l2_fill_err = 1'b0;
+    l2_spill_ready = 1'b0;
+    eng_res_valid = 1'b0;
+    eng_res_data = '0;
+    eng_res_err = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  // ---------------------------------------------------------------------
+  // Operations
+  // ---------------------------------------------------------------------
+
+  function automatic trc_op add_op(input int a, input int b, input int c, input int w,
+                                   input int row_a, input int row_b, input int row_c,
+                                   input int row_w);
+    trc_op op;
+    op = new(op_count);
+    op_count++;
+    op.name[0] = NAME_W'(a);
+    op.name[1] = NAME_W'(b);
+    op.name[2] = NAME_W'(c);
+    op.name[3] = NAME_W'(w);
+    op.row[0] = ROW_W'(row_a);
+    op.row[1] = ROW_W'(row_b);
+    op.row[2] = ROW_W'(row_c);
+    op.row[3] = ROW_W'(row_w);
+    ops.push_back(op);
+    return op;
+  endfunction
+
+  function automatic bit op_finished(input trc_op op);
+    if (op.squash) begin
+      return op.released;
+    end
+    return op.accepted && op.rows_seen[0] == ROWS && op.rows_seen[1] == ROWS &&
+           op.rows_seen[2] == ROWS && op.results_sent == ROWS;
+  endfunction
+
+  function automatic bit all_ops_finished();
+    foreach (ops[i]) begin
+      if (!op_finished(ops[i])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int ops_in_flight();
+    int count;
+    count = 0;
+    foreach (ops[i]) begin
+      if (ops[i].lookups_sent > 0 && !ops[i].accepted && !(ops[i].squash && ops[i].released)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Oldest operation that still has to be requested
+  function automatic trc_op next_request_op();
+    foreach (ops[i]) begin
+      if (!ops[i].accepted && !ops[i].squash) begin
+        return ops[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Checks of the outputs in one cycle
+  // ---------------------------------------------------------------------
+
+  function automatic bit core_quiet_expected();
+    return !rst_n && cycle >= core_fall_cycle + 3;
+  endfunction
+
+  function automatic void check_quiet_outputs();
+    if (req_ready !== 1'b0 || dsp_ready !== 1'b0 || l2_fill_ready !== 1'b0 ||
+        eng_res_ready !== 1'b0) begin
+      fail($sformatf("a ready is not 0 during core reset (req %b dsp %b fill %b res %b)",
+                     req_ready, dsp_ready, l2_fill_ready, eng_res_ready));
+    end
+    if (rsp_valid !== 1'b0 || dsp_rsp_valid !== 1'b0 || l2_req_valid !== 1'b0 ||
+        l2_spill_valid !== 1'b0) begin
+      fail($sformatf("a valid is not 0 during core reset (rsp %b dsp_rsp %b l2_req %b spill %b)",
+                     rsp_valid, dsp_rsp_valid, l2_req_valid, l2_spill_valid));
+    end
+    if (eng_a_valid !== 1'b0 || eng_b_valid !== 1'b0 || eng_c_valid !== 1'b0) begin
+      fail("an engine row valid is not 0 during core reset");
+    end
+  endfunction
+
+  function automatic void check_response();
+    if (response_pending && response_cycle == cycle) begin
+      if (rsp_valid !== 1'b1) begin
+        fail($sformatf("rsp_valid is %b in the cycle after the request of %s transferred",
+                       rsp_valid, response_op.describe()));
+        response_op = null;
+        response_pending = 1'b0;
+        return;
+      end
+      if (rsp_hit === 1'b1 && response_must_replay) begin
+        fail($sformatf("%s hit, but it must replay: %s", response_op.describe(), response_reason));
+      end
+      if (rsp_hit === 1'b0 && response_must_hit) begin
+        fail($sformatf("%s replayed, but every operand is valid, filled and without writes",
+                       response_op.describe()));
+      end
+      if (rsp_hit !== 1'b0 && rsp_hit !== 1'b1) begin
+        fail("rsp_hit is unknown while rsp_valid is 1");
+      end
+      if (rsp_hit === 1'b1) begin
+        accept_op(response_op);
+      end else begin
+        response_op.replays++;
+        if (!response_op.directed) begin
+          request_op = response_op;
+          request_pending = 1'b1;
+          request_wait_until = cycle + replay_wait;
+        end
+      end
+      response_op = null;
+      response_pending = 1'b0;
+    end else if (rsp_valid !== 1'b0) begin
+      fail($sformatf("rsp_valid is %b in a cycle that follows no request transfer", rsp_valid));
+    end
+  endfunction
+
+  function automatic void accept_op(input trc_op op);
+    for (int i = 0; i < 4; i++) begin
+      int s;
+      s = op.slot[i];
+      if (model.fill_expect_l2[s] && !model.fill_done[s] && model.fill_rows[s] < ROWS) begin
+        fail($sformatf("%s hit, but the L2 fill of slot %0d has delivered only %0d rows",
+                       op.describe(), s, model.fill_rows[s] < 0 ? 0 : model.fill_rows[s]));
+      end
+    end
+    model.accept(op, cycle + 1);
+    port_ops_a.push_back(op);
+    port_ops_b.push_back(op);
+    port_ops_c.push_back(op);
+    result_ops.push_back(op);
+    accepted_count++;
+    accept_cycles.push_back(cycle + 1);
+    last_progress_cycle = cycle;
+    if (request_op == op) begin
+      request_op = null;
+      request_pending = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_lookup_answer();
+    if (lookups.size() > 0 && lookups[0].answer_cycle == cycle) begin
+      lookup_record record;
+      string error;
+      record = lookups.pop_front();
+      if (dsp_rsp_valid !== 1'b1) begin
+        fail($sformatf("dsp_rsp_valid is %b in the cycle after D1 of the lookup of tile %0d",
+                       dsp_rsp_valid, record.tile));
+        return;
+      end
+      if (expect_exact_victim) begin
+        record.expected_victim = model.least_recent(record.excluded | model.busy_mask());
+      end
+      error = model.lookup(record.tile, int'(dsp_rsp_slot), cycle, record.excluded,
+                           record.expected_victim);
+      if (error != "") begin
+        fail(error);
+      end
+      record.op.slot[record.operand] = dsp_rsp_slot;
+      record.op.lookups_answered++;
+      last_progress_cycle = cycle;
+    end else if (dsp_rsp_valid !== 1'b0) begin
+      fail($sformatf("dsp_rsp_valid is %b in a cycle that answers no lookup", dsp_rsp_valid));
+    end
+  endfunction
+
+  // Where a wrong row came from, to help the diagnosis
+  function automatic string identify_row(input row_t data, input trc_op op);
+    tile_addr_t addr;
+    for (int i = 0; i < 4; i++) begin
+      addr = tile_address(model.base, op.name[i]);
+      for (int r = 0; r < ROWS; r++) begin
+        if (model.truth.get(addr, r).data == data) begin
+          return $sformatf("it is row %0d of tile %0d", r, op.name[i]);
+        end
+        if (model.l2.get(addr, r).data == data) begin
+          return $sformatf("it is row %0d of tile %0d as L2 holds it", r, op.name[i]);
+        end
+      end
+    end
+    foreach (model.truth.known[a]) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (model.truth.get(a, r).data == data) begin
+          return $sformatf("it is row %0d of address %h", r, a);
+        end
+      end
+    end
+    if (data == '0) begin
+      return "it is all zero";
+    end
+    return "its origin is unknown";
+  endfunction
+
+  function automatic void check_port_row(input int port, input logic valid, input logic [ROW_W-1:0] row,
+                                         input row_t data, input logic uerr);
+    trc_op op;
+    int index;
+    row_state_t want;
+    word_mask_t diff;
+    string port_name;
+    port_name = (port == 0) ? "A" : (port == 1) ? "B" : "C";
+    if (valid === 1'b0) begin
+      return;
+    end
+    if (valid !== 1'b1) begin
+      fail($sformatf("eng_%s_valid is unknown", port_name));
+      return;
+    end
+    if (port == 0) begin
+      op = (port_ops_a.size() > 0) ? port_ops_a[0] : null;
+    end else if (port == 1) begin
+      op = (port_ops_b.size() > 0) ? port_ops_b[0] : null;
+    end else begin
+      op = (port_ops_c.size() > 0) ? port_ops_c[0] : null;
+    end
+    if (op == null) begin
+      fail($sformatf("row %0d on port %s with no accepted operation left to read", row, port_name));
+      return;
+    end
+    index = (int'(op.row[port]) + op.rows_seen[port]) % ROWS;
+    want = op.expected[port].rows[index];
+    if (op.first_row_cycle < 0) begin
+      op.first_row_cycle = cycle;
+    end
+    if (row !== ROW_W'(index)) begin
+      fail($sformatf("port %s of %s gave row %0d, expected row %0d", port_name, op.describe(),
+                     row, index));
+    end else begin
+      diff = word_differences(data, want.data, want.poison);
+      if (diff != '0) begin
+        fail($sformatf("port %s of %s row %0d: data differ in words %b (tile %0d), %s",
+                       port_name, op.describe(), index, diff, op.name[port],
+                       identify_row(data, op)));
+      end
+      if (uerr !== (want.poison != '0)) begin
+        fail($sformatf("port %s of %s row %0d: uerr %b, expected %b", port_name, op.describe(),
+                       index, uerr, want.poison != '0));
+      end
+    end
+    op.rows_seen[port]++;
+    last_progress_cycle = cycle;
+    if (op.rows_seen[port] == ROWS) begin
+      int s;
+      s = op.slot[port];
+      if (model.reads_open[s] > 0) begin
+        model.reads_open[s]--;
+      end
+      if (model.alloc_cycle[s] > op.accept_cycle &&
+          model.alloc_cycle[s] + READ_TO_PORT < cycle) begin
+        fail($sformatf("slot %0d was allocated again at cycle %0d while port %s of %s still had rows to read",
+                       s, model.alloc_cycle[s], port_name, op.describe()));
+      end
+      if (port == 0) begin
+        void'(port_ops_a.pop_front());
+      end else if (port == 1) begin
+        void'(port_ops_b.pop_front());
+      end else begin
+        void'(port_ops_c.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void check_dispatch_ready();
+    slot_mask_t busy;
+    busy = model.busy_mask();
+    if (busy == '1) begin
+      if (busy_all_since < 0) begin
+        busy_all_since = cycle;
+      end
+    end else begin
+      busy_all_since = -1;
+    end
+    if (dsp_ready === 1'b1 && busy_all_since >= 0 && cycle - busy_all_since >= 3) begin
+      fail("dsp_ready is 1 while every slot has pending uses, so no lookup could allocate");
+    end
+    if (dsp_ready === 1'b1 && (!ctrl_enable || flush_running) && !ctrl_write_in_flight &&
+        cycle - enable_low_since >= 3) begin
+      fail("dsp_ready is 1 while CTRL.enable is 0 or a flush runs");
+    end
+  endfunction
+
+  function automatic void monitor();
+    if (!rst_n) begin
+      if (cycle >= core_fall_cycle + 3) begin
+        judging = 1'b1;
+      end
+      if (core_quiet_expected()) begin
+        check_quiet_outputs();
+      end
+      return;
+    end
+    if (!judging) begin
+      return;
+    end
+    if (cycle <= core_rise_cycle + 1) begin
+      check_quiet_outputs();
+      return;
+    end
+    if (core_rise_cycle >= 0 && cycle == core_rise_cycle + 3) begin
+      if (req_ready !== 1'b1 || eng_res_ready !== 1'b1 || l2_fill_ready !== 1'b1) begin
+        fail($sformatf("ready outputs not all 1 on leaving core reset (req %b res %b fill %b)",
+                       req_ready, eng_res_ready, l2_fill_ready));
+      end
+    end
+    check_response();
+    check_lookup_answer();
+    check_port_row(0, eng_a_valid, eng_a_row, eng_a_data, eng_a_uerr);
+    check_port_row(1, eng_b_valid, eng_b_row, eng_b_data, eng_b_uerr);
+    check_port_row(2, eng_c_valid, eng_c_row, eng_c_data, eng_c_uerr);
+    if (fill_transfer_cycle == cycle && l2_fill_ready !== 1'b0) begin
+      fail("l2_fill_ready is 1 in the cycle right after a fill row transferred");
+    end
+    check_dispatch_ready();
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Inputs for the next edge, and the transfers at it
+  // ---------------------------------------------------------------------
+
+  function automatic void drive_releases();
+    dsp_rel_valid = 1'b0;
+    foreach (ops[i]) begin
+      trc_op op;
+      op = ops[i];
+      if (op.squash && !op.hold && !op.released && !op.accepted &&
+          op.lookups_answered == op.lookups_sent && (op.lookups_sent == 4 || op.dropped) &&
+          !(lookup_active && lookup_op == op)) begin
+        for (int k = 0; k < op.lookups_answered; k++) begin
+          release_queue.push_back(op.slot[k]);
+        end
+        op.released = 1'b1;
+      end
+    end
+    if (release_queue.size() > 0) begin
+      int s;
+      s = release_queue.pop_front();
+      dsp_rel_valid = 1'b1;
+      dsp_rel_slot = SLOT_W'(s);
+      model.release_use(s);
+      last_progress_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void drive_lookups();
+    if (!lookup_offered) begin
+      dsp_valid = 1'b0;
+      while (dispatch_index < ops.size() && ops[dispatch_index].dropped) begin
+        dispatch_index++;
+      end
+      if (lookup_active) begin
+        if (lookup_op.dropped) begin
+          lookup_op = null;
+          lookup_active = 1'b0;
+        end
+      end
+      if (!lookup_active && dispatch_index < ops.size() && !dispatch_hold &&
+          ops_in_flight() < dispatch_ahead) begin
+        lookup_op = ops[dispatch_index];
+        lookup_active = 1'b1;
+        lookup_operand = 0;
+        dispatch_index++;
+      end
+      if (lookup_active && !dispatch_hold && !rng.chance(dispatch_gap_pct)) begin
+        lookup_offered = 1'b1;
+        dsp_valid = 1'b1;
+        dsp_name = lookup_op.name[lookup_operand];
+      end
+    end
+    if (lookup_offered && dsp_ready === 1'b1) begin
+      lookup_record record;
+      record = new();
+      record.op = lookup_op;
+      record.operand = lookup_operand;
+      record.tile = lookup_op.name[lookup_operand];
+      record.answer_cycle = cycle + 2;
+      record.excluded = model.busy_mask();
+      record.expected_victim = -1;
+      lookups.push_back(record);
+      lookup_op.lookups_sent++;
+      lookup_offered = 1'b0;
+      lookup_operand++;
+      if (debug) begin
+        note($sformatf("lookup of tile %0d transfers, op %0d operand %0d", record.tile,
+                       lookup_op.seq, lookup_operand));
+      end
+      if (lookup_operand == 4) begin
+        lookup_op = null;
+        lookup_active = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void offer_request(input trc_op op);
+    req_valid = 1'b1;
+    req_a_name = op.name[0];
+    req_b_name = op.name[1];
+    req_c_name = op.name[2];
+    req_w_name = op.name[3];
+    req_a_slot = op.slot[0];
+    req_b_slot = op.slot[1];
+    req_c_slot = op.slot[2];
+    req_w_slot = op.slot[3];
+    req_a_row = op.row[0];
+    req_b_row = op.row[1];
+    req_c_row = op.row[2];
+    req_w_row = op.row[3];
+  endfunction
+
+  function automatic void drive_requests();
+    if (!request_offered) begin
+      if (!hold_request_through_reset) begin
+        req_valid = 1'b0;
+      end
+      if (!request_pending && !response_pending) begin
+        trc_op candidate;
+        candidate = next_request_op();
+        if (candidate == null) begin
+        end else if (candidate.lookups_answered == 4 && !candidate.hold) begin
+          request_op = candidate;
+          request_pending = 1'b1;
+        end
+      end
+      if (request_pending && !requests_hold && cycle >= request_wait_until &&
+          !response_pending && !rng.chance(request_gap_pct)) begin
+        offer_request(request_op);
+        request_offered = 1'b1;
+      end
+    end
+    if (request_offered && req_ready === 1'b1) begin
+      response_op = request_op;
+      response_pending = 1'b1;
+      response_cycle = cycle + 1;
+      response_e0 = cycle + 1;
+      request_op.request_cycle = cycle + 1;
+      response_must_replay = model.must_replay(request_op, cycle + 1, response_reason) ||
+                             directed_expect_replay;
+      if (directed_expect_replay) begin
+        response_reason = "directed case";
+      end
+      response_must_hit = !response_must_replay && model.must_hit(request_op, cycle + 1);
+      request_offered = 1'b0;
+      request_op = null;
+      request_pending = 1'b0;
+    end
+  endfunction
+
+  function automatic void drive_results();
+    trc_op op;
+    if (!result_offered) begin
+      eng_res_valid = 1'b0;
+      if (result_ops.size() > 0 && !res_hold) begin
+        op = result_ops[0];
+        if (op.first_row_cycle >= 0 &&
+            (!res_after_reads || (op.rows_seen[0] == ROWS && op.rows_seen[1] == ROWS &&
+                                  op.rows_seen[2] == ROWS)) &&
+            cycle - last_result_cycle >= res_spacing && rng.chance(res_pct)) begin
+          int row;
+          row = (int'(op.row[OPERAND_W]) + op.results_sent) % ROWS;
+          eng_res_valid = 1'b1;
+          eng_res_data = result_row(op.seq, row);
+          eng_res_err = op.result_err[row];
+          result_offered = 1'b1;
+        end
+      end
+    end
+    if (result_offered && eng_res_ready === 1'b1) begin
+      op = result_ops[0];
+      op.results_sent++;
+      result_offered = 1'b0;
+      last_result_cycle = cycle + 1;
+      last_progress_cycle = cycle;
+      if (op.results_sent == ROWS) begin
+        model.results_done(op, cycle + 1);
+        op.results_done_cycle = cycle + 1;
+        void'(result_ops.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void take_fill_request();
+    tile_addr_t addr;
+    int s;
+    fill_record record;
+    addr = l2_req_addr;
+    fill_requests++;
+    if (debug) begin
+      note($sformatf("fill request for address %h transfers", addr));
+    end
+    last_progress_cycle = cycle;
+    if (addr[TILE_ADDR_W-1:NAME_W] !== model.base) begin
+      fail($sformatf("fill request for address %h, whose base is not BASE %h", addr, model.base));
+    end
+    if (model.spill_pending(addr)) begin
+      fail($sformatf("fill request for address %h before an earlier spill of it reached L2", addr));
+    end
+    s = model.slot_of_addr(addr);
+    if (s < 0 || model.fill_done[s] || model.fill_rows[s] >= 0) begin
+      fail($sformatf("fill request for address %h, which no allocated slot is waiting for", addr));
+      s = 0;
+    end else begin
+      model.fill_rows[s] = 0;
+    end
+    record = new();
+    record.addr = addr;
+    record.slot = s;
+    record.rows = model.l2.snapshot(addr);
+    record.sent = 0;
+    record.ready_cycle = cycle + 1 + rng.below(l2_latency + 1);
+    fill_queue.push_back(record);
+    if (fill_queue.size() > 4) begin
+      fail("more than four fill requests outstanding");
+    end
+  endfunction
+
+  function automatic void drive_fill();
+    if (l2_req_valid === 1'b1) begin
+      l2_req_ready = rng.chance(l2_req_ready_pct) && !l2_fill_hold;
+      if (l2_req_ready) begin
+        take_fill_request();
+      end
+    end else begin
+      l2_req_ready = rng.chance(50);
+    end
+    if (!fill_offered) begin
+      l2_fill_valid = 1'b0;
+      if (fill_queue.size() > 0 && !l2_fill_hold && cycle >= fill_queue[0].ready_cycle &&
+          rng.chance(l2_fill_pct)) begin
+        fill_record record;
+        row_state_t value;
+        record = fill_queue[0];
+        value = record.rows.rows[record.sent];
+        l2_fill_valid = 1'b1;
+        l2_fill_data = value.data;
+        l2_fill_err = (value.poison != '0);
+        fill_offered = 1'b1;
+      end
+    end
+    if (fill_offered && l2_fill_ready === 1'b1) begin
+      fill_record record;
+      record = fill_queue[0];
+      if (debug) begin
+        note($sformatf("fill row %0d of address %h transfers", record.sent, record.addr));
+      end
+      record.sent++;
+      fill_offered = 1'b0;
+      fill_transfer_cycle = cycle + 1;
+      last_progress_cycle = cycle;
+      if (model.valid[record.slot] && model.addr[record.slot] == record.addr) begin
+        model.fill_rows[record.slot] = record.sent;
+        if (record.sent == ROWS) begin
+          model.fill_end_cycle[record.slot] = cycle + 1;
+        end
+      end
+      if (record.sent == ROWS) begin
+        void'(fill_queue.pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void take_spill_row();
+    row_state_t want;
+    word_mask_t diff;
+    row_state_t got;
+    last_progress_cycle = cycle;
+    if (spill_row == 0) begin
+      spill_addr_current = l2_spill_addr;
+      spill_expect = null;
+      spill_expect_valid = 1'b0;
+      spill_from_flush = 1'b0;
+      if (model.evictions.size() > 0) begin
+        spill_expect = model.evictions[0];
+        spill_expect_valid = 1'b1;
+        if (spill_expect.addr != l2_spill_addr) begin
+          fail($sformatf("spill of address %h, but the oldest chosen victim is address %h",
+                         l2_spill_addr, spill_expect.addr));
+        end
+      end else begin
+        int s;
+        s = model.slot_of_addr(l2_spill_addr);
+        if (!flush_running) begin
+          fail($sformatf("spill of address %h, and no dirty victim was chosen", l2_spill_addr));
+        end else if (s < 0 || !model.dirty[s]) begin
+          fail($sformatf("flush spilled address %h, which is not a dirty tile", l2_spill_addr));
+        end else begin
+          spill_expect = new();
+          spill_expect_valid = 1'b1;
+          spill_expect.addr = l2_spill_addr;
+          spill_expect.rows = model.truth.snapshot(l2_spill_addr);
+          spill_from_flush = 1'b1;
+          model.dirty[s] = 1'b0;
+        end
+      end
+    end
+    if (l2_spill_addr !== spill_addr_current) begin
+      fail($sformatf("spill address changed within a tile, %h after %h", l2_spill_addr,
+                     spill_addr_current));
+    end
+    if (l2_spill_last !== (spill_row == ROWS - 1)) begin
+      fail($sformatf("l2_spill_last is %b on spill row %0d", l2_spill_last, spill_row));
+    end
+    if (spill_expect_valid) begin
+      want = spill_expect.rows.rows[spill_row];
+      diff = word_differences(l2_spill_data, want.data, want.poison);
+      if (diff != '0) begin
+        fail($sformatf("spill of address %h row %0d: data differ in words %b", l2_spill_addr,
+                       spill_row, diff));
+      end
+      if (l2_spill_err !== (want.poison != '0)) begin
+        fail($sformatf("spill of address %h row %0d: l2_spill_err %b, expected %b",
+                       l2_spill_addr, spill_row, l2_spill_err, want.poison != '0));
+      end
+    end
+    got.data = l2_spill_data;
+    got.poison = (l2_spill_err === 1'b1) ? '1 : '0;
+    spill_rows[spill_row] = got;
+    spill_row++;
+    if (spill_row == ROWS) begin
+      for (int r = 0; r < ROWS; r++) begin
+        model.l2.put(spill_addr_current, r, spill_rows[r]);
+      end
+      if (spill_expect_valid && !spill_from_flush) begin
+        void'(model.evictions.pop_front());
+      end
+      spill_tiles++;
+      spill_row = 0;
+    end
+  endfunction
+
+  function automatic void drive_spill();
+    l2_spill_ready = !l2_spill_hold && rng.chance(l2_spill_pct);
+    if (l2_spill_ready && l2_spill_valid === 1'b1) begin
+      take_spill_row();
+    end
+  endfunction
+
+  function automatic void drive();
+    drive_lookups();
+    drive_releases();
+    drive_requests();
+    drive_results();
+    drive_fill();
+    drive_spill();
+  endfunction
+
+  // What the bench waits for, when it stalls
+  function automatic void dump_state();
+    foreach (ops[i]) begin
+      if (!op_finished(ops[i])) begin
+        $display("  waiting: %s lookups %0d/%0d accepted %b replays %0d rows %0d %0d %0d results %0d hold %b squash %b",
+                 ops[i].describe(), ops[i].lookups_sent, ops[i].lookups_answered, ops[i].accepted,
+                 ops[i].replays, ops[i].rows_seen[0], ops[i].rows_seen[1], ops[i].rows_seen[2],
+                 ops[i].results_sent, ops[i].hold, ops[i].squash);
+      end
+    end
+    $display("  dsp_valid %b dsp_ready %b req_valid %b req_ready %b eng_res_valid %b eng_res_ready %b",
+             dsp_valid, dsp_ready, req_valid, req_ready, eng_res_valid, eng_res_ready);
+    $display("  l2_req_valid %b fills queued %0d l2_fill_valid %b l2_fill_ready %b spill valid %b row %0d evictions %0d",
+             l2_req_valid, fill_queue.size(), l2_fill_valid, l2_fill_ready, l2_spill_valid, spill_row,
+             model.evictions.size());
+    $display("  ctrl_enable %b flush_running %b", ctrl_enable, flush_running);
+  endfunction
+
+  // Each core cycle the agents check what the design shows, then drive.
+  // The test thread waits for them, so it always runs after the agents.
+  event agents_done;
+
+  always @(negedge clk) begin
+    cycle++;
+    if (rst_n) begin
+      monitor();
+      drive();
+    end else begin
+      monitor();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: test %s passed its limit of %0d cycles", test_name, cycle_limit));
+      $finish;
+    end
+    if (rst_n && judging && cycle - last_progress_cycle > 3000) begin
+      dump_state();
+      fail("watchdog: no transfer on any port for 3000 cycles");
+      $finish;
+    end
+    -> agents_done;
+  end
+
+  task automatic step();
+    @(agents_done);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      step();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // APB master, on pclk
+  // ---------------------------------------------------------------------
+
+  bit apb_start;
+  bit apb_cmd_write;
+  logic [11:0] apb_cmd_addr;
+  logic [31:0] apb_cmd_wdata;
+  int apb_start_edge;
+  bit apb_done;
+  logic [31:0] apb_result_data;
+  bit apb_result_err;
+  bit apb_aborted;
+  int apb_phase;
+  int apb_access_cycles;
+  int apb_reset_cycles;
+  int apb_presetn_low;
+  int core_reset_epoch;
+  int apb_access_epoch;
+  bit apb_access_after_reset;
+  int pclk_edges_after_core_release;
+
+  initial begin
+    apb_start = 1'b0;
+    apb_cmd_write = 1'b0;
+    apb_cmd_addr = '0;
+    apb_cmd_wdata = '0;
+    apb_start_edge = 0;
+    apb_done = 1'b0;
+    apb_result_data = '0;
+    apb_result_err = 1'b0;
+    apb_aborted = 1'b0;
+    apb_phase = 0;
+    apb_access_cycles = 0;
+    apb_reset_cycles = 6;
+    apb_presetn_low = 0;
+    core_reset_epoch = 0;
+    apb_access_epoch = 0;
+    apb_access_after_reset = 1'b0;
+    pclk_edges_after_core_release = 0;
+  end
+
+  always @(posedge pclk) begin
+    if (!rst_n) begin
+      pclk_edges_after_core_release <= 0;
+    end else if (pclk_edges_after_core_release < 1000000) begin
+      pclk_edges_after_core_release <= pclk_edges_after_core_release + 1;
+    end
+  end
+
+  always @(negedge pclk) begin
+    // APB reset, and accesses that it cuts short
+    if (apb_reset_cycles > 0) begin
+      presetn = 1'b0;
+      apb_reset_cycles--;
+      if (apb_phase != 0) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_phase = 0;
+        apb_aborted = 1'b1;
+        apb_done = 1'b1;
+      end
+      if (apb_reset_cycles == 0) begin
+        presetn = 1'b1;
+        apb_access_after_reset = 1'b1;
+      end
+    end
+    if (!presetn) begin
+      apb_presetn_low++;
+    end else begin
+      apb_presetn_low = 0;
+    end
+    if (apb_presetn_low >= 3 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0)) begin
+      fail($sformatf("apb_pready %b apb_pslverr %b while the APB slave is in reset", apb_pready,
+                     apb_pslverr));
+    end
+
+    if (presetn) begin
+      case (apb_phase)
+        0: begin
+          if (apb_start && (apb_start_edge == 0 ||
+                            (rst_n && pclk_edges_after_core_release >= apb_start_edge - 1))) begin
+            apb_start = 1'b0;
+            apb_start_edge = 0;
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = apb_cmd_write;
+            apb_paddr = apb_cmd_addr;
+            apb_pwdata = apb_cmd_write ? apb_cmd_wdata : $urandom();
+            apb_access_epoch = core_reset_epoch;
+            apb_phase = 1;
+          end
+        end
+        1: begin
+          apb_penable = 1'b1;
+          apb_access_cycles = 0;
+          apb_phase = 2;
+        end
+        2: begin
+          apb_access_cycles++;
+          if (apb_pready === 1'b1) begin
+            apb_result_data = apb_prdata;
+            apb_result_err = apb_pslverr;
+            apb_aborted = 1'b0;
+            apb_phase = 3;
+            if (apb_access_cycles > 8 && apb_access_epoch == core_reset_epoch &&
+                !apb_access_after_reset && period_ns <= 0.91) begin
+              fail($sformatf("APB access phase took %0d pclk cycles, more than eight",
+                             apb_access_cycles));
+            end
+          end else if (apb_access_cycles > 400) begin
+            fail("APB access never completed");
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+            apb_phase = 0;
+            apb_aborted = 1'b1;
+            apb_done = 1'b1;
+          end
+        end
+        3: begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_phase = 0;
+          apb_access_after_reset = 1'b0;
+          apb_done = 1'b1;
+        end
+        default: begin
+          apb_phase = 0;
+        end
+      endcase
+    end
+  end
+
+  // One APB access from the test: issue it, wait in core cycles, then check
+  function automatic void apb_issue(input bit write, input logic [11:0] addr,
+                                    input logic [31:0] data);
+    apb_cmd_write = write;
+    apb_cmd_addr = addr;
+    apb_cmd_wdata = data;
+    apb_done = 1'b0;
+    apb_start = 1'b1;
+    ctrl_write_in_flight = write && addr == REG_CTRL;
+
+    // the flush starts with the core-side write, before the access completes
+    if (write && addr == REG_CTRL && !data[0] && ctrl_enable) begin
+      flush_running = 1'b1;
+    end
+  endfunction
+
+  // What software knows after a completed write
+  function automatic void apb_complete();
+    ctrl_write_in_flight = 1'b0;
+    if (!apb_aborted && apb_cmd_write && !apb_result_err && apb_cmd_addr == REG_CTRL) begin
+      if (ctrl_enable && !apb_cmd_wdata[0]) begin
+        flush_running = 1'b1;
+      end
+      if (!apb_cmd_wdata[0]) begin
+        enable_low_since = cycle;
+      end
+      ctrl_enable = apb_cmd_wdata[0];
+    end
+    if (!apb_aborted && apb_cmd_write && !apb_result_err && apb_cmd_addr == REG_BASE) begin
+      model.base = apb_cmd_wdata;
+    end
+  endfunction
+
+  task automatic apb_wait();
+    while (!apb_done) begin
+      step();
+    end
+    apb_complete();
+  endtask
+
+  function automatic void apb_check_write(input bit expect_error);
+    if (apb_aborted) begin
+      fail($sformatf("APB write of %h to %h was cut short", apb_cmd_wdata, apb_cmd_addr));
+    end else if (apb_result_err !== expect_error) begin
+      fail($sformatf("APB write of %h to %h: pslverr %b, expected %b", apb_cmd_wdata,
+                     apb_cmd_addr, apb_result_err, expect_error));
+    end
+  endfunction
+
+  function automatic void apb_check_read(input logic [31:0] expected, input bit expect_error);
+    if (apb_aborted) begin
+      fail($sformatf("APB read of %h was cut short", apb_cmd_addr));
+    end else if (apb_result_err !== expect_error || apb_result_data !== expected) begin
+      fail($sformatf("APB read of %h gave %h pslverr %b, expected %h pslverr %b", apb_cmd_addr,
+                     apb_result_data, apb_result_err, expected, expect_error));
+    end
+  endfunction
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error);
+    apb_issue(1'b1, addr, data);
+    apb_wait();
+    apb_check_write(expect_error);
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] value, output bit error);
+    apb_issue(1'b0, addr, '0);
+    apb_wait();
+    if (apb_aborted) begin
+      fail($sformatf("APB read of %h was cut short", addr));
+    end
+    value = apb_result_data;
+    error = apb_result_err;
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected,
+                            input bit expect_error);
+    apb_issue(1'b0, addr, '0);
+    apb_wait();
+    apb_check_read(expected, expect_error);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Test steps
+  // ---------------------------------------------------------------------
+
+  // The neighbours share rst_n, so they drop their transfers with it
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    core_fall_cycle = cycle;
+    core_reset_epoch++;
+    req_valid = 1'b0;
+    dsp_valid = 1'b0;
+    dsp_rel_valid = 1'b0;
+    l2_req_ready = 1'b0;
+    l2_fill_valid = 1'b0;
+    l2_spill_ready = 1'b0;
+    eng_res_valid = 1'b0;
+    reset_bench_state();
+    model.core_reset();
+    spill_row = 0;
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_rise_cycle = cycle;
+    core_reset_epoch++;
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic wait_apb_reset_done();
+    while (apb_reset_cycles > 0 || !presetn) begin
+      step();
+    end
+  endtask
+
+  // Both resets, register reset values, then BASE and enable
+  task automatic startup(input logic [31:0] base);
+    core_fall_cycle = 0;
+    wait_cycles(8);
+    wait_apb_reset_done();
+    core_reset_release();
+    wait_cycles(6);
+    apb_expect(REG_STATUS, 32'h1, 1'b0);
+    apb_expect(REG_CTRL, 32'h0, 1'b0);
+    apb_expect(REG_BASE, 32'h0, 1'b0);
+    apb_write(REG_BASE, base, 1'b0);
+    apb_expect(REG_BASE, base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    apb_expect(REG_STATUS, 32'h0, 1'b0);
+  endtask
+
+  task automatic run_until_done();
+    while (!all_ops_finished()) begin
+      step();
+    end
+  endtask
+
+  function automatic bit quiet();
+    return all_ops_finished() && lookups.size() == 0 && release_queue.size() == 0 &&
+           fill_queue.size() == 0 && model.evictions.size() == 0 && spill_row == 0 &&
+           !response_pending && !request_offered && !lookup_active;
+  endfunction
+
+  task automatic wait_quiet();
+    while (!quiet()) begin
+      step();
+    end
+    wait_cycles(WRITE_SETTLE + 8);
+  endtask
+
+  // Every tile the run touched must read the same in L2 as in the reference
+  function automatic void compare_l2();
+    int tiles;
+    tiles = 0;
+    foreach (model.truth.known[addr]) begin
+      tiles++;
+      for (int r = 0; r < ROWS; r++) begin
+        row_state_t want;
+        row_state_t got;
+        word_mask_t diff;
+        want = model.truth.get(addr, r);
+        got = model.l2.get(addr, r);
+        diff = word_differences(got.data, want.data, want.poison);
+        if (diff != '0) begin
+          fail($sformatf("after the flush L2 holds other data for address %h row %0d (words %b)",
+                         addr, r, diff));
+        end
+        if ((got.poison != '0) != (want.poison != '0)) begin
+          fail($sformatf("after the flush L2 has error flag %b for address %h row %0d, expected %b",
+                         got.poison != '0, addr, r, want.poison != '0));
+        end
+      end
+    end
+    note($sformatf("L2 matches the reference for %0d tiles", tiles));
+  endfunction
+
+  function automatic bit flush_poll(input int polls);
+    if (apb_result_err) begin
+      fail("STATUS read failed");
+    end
+    if (apb_result_data[0] === 1'b1 && apb_result_data[1] === 1'b1) begin
+      fail("STATUS shows idle and flushing together");
+    end
+    if (polls > 2000) begin
+      fail("flush did not reach idle");
+      $finish;
+    end
+    return apb_result_data[0] === 1'b1;
+  endfunction
+
+  // Once idle: every dirty tile reached L2 and every slot is invalid
+  function automatic void flush_finish();
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (model.valid[s] && model.dirty[s]) begin
+        fail($sformatf("flush reached idle without writing back slot %0d (tile %0d)", s,
+                       model.name[s]));
+      end
+    end
+    if (model.evictions.size() != 0) begin
+      fail($sformatf("flush reached idle with %0d chosen victims not drained",
+                     model.evictions.size()));
+    end
+    if (spill_row != 0) begin
+      fail("flush reached idle in the middle of a spilled tile");
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      model.valid[s] = 1'b0;
+      model.dirty[s] = 1'b0;
+    end
+    flush_running = 1'b0;
+  endfunction
+
+  // Clear enable, wait for idle, and check that every dirty tile reached L2
+  task automatic flush_and_compare();
+    int polls;
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    polls = 0;
+    do begin
+      apb_issue(1'b0, REG_STATUS, '0);
+      apb_wait();
+      polls++;
+    end while (!flush_poll(polls));
+    flush_finish();
+    compare_l2();
+  endtask
+
+  task automatic finish_test();
+    if (errors == 0) begin
+      $display("test %s: %0d operations accepted, %0d tiles spilled, %0d fill requests, %0d cycles",
+               test_name, accepted_count, spill_tiles, fill_requests, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d error(s) in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  function automatic int rows_in_banks(input int bank, input int extra);
+    return (bank % 4) + 4 * extra;
+  endfunction
+
+  // Stop the issue side: ops not fully looked up are squashed
+  task automatic cancel_undispatched();
+    foreach (ops[i]) begin
+      if (!ops[i].accepted && ops[i].lookups_sent < 4) begin
+        ops[i].dropped = 1'b1;
+        ops[i].squash = 1'b1;
+        ops[i].hold = 1'b0;
+      end
+    end
+    if (lookup_offered) begin
+      lookup_offered = 1'b0;
+      dsp_valid = 1'b0;
+    end
+    lookup_op = null;
+    lookup_active = 1'b0;
+  endtask
+
+  // Operation with start rows in four different banks, rotated by phase
+  function automatic trc_op add_phased_op(input int a, input int b, input int c, input int w,
+                                          input int phase);
+    return add_op(a, b, c, w, rows_in_banks(phase, rng.below(4)),
+                  rows_in_banks(phase + 1, rng.below(4)), rows_in_banks(phase + 2, rng.below(4)),
+                  rows_in_banks(phase + 3, rng.below(4)));
+  endfunction
+
+  // Fill all 64 slots, tiles first .. first+63 in slots 0 .. 63, and write every one
+  task automatic fill_cache(input int first);
+    for (int k = 0; k < 16; k++) begin
+      void'(add_phased_op(first + 4 * k, first + 4 * k + 1, first + 4 * k + 2, first + 4 * k + 3, k));
+    end
+    for (int k = 0; k < 64; k++) begin
+      if (k % 4 != 3) begin
+        void'(add_phased_op(first + (k + 5) % 64, first + (k + 9) % 64, first + (k + 13) % 64,
+                            first + k, k));
+      end
+    end
+    run_until_done();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------
+
+  task automatic test_smoke();
+    trc_op op;
+    cycle_limit = 12000;
+    startup(32'h0001_2345);
+    void'(add_op(1, 2, 3, 4, 0, 1, 2, 3));
+    void'(add_op(5, 6, 7, 8, 1, 2, 3, 0));
+    void'(add_op(1, 5, 9, 10, 2, 3, 0, 1));
+    void'(add_op(2, 6, 11, 4, 3, 8, 13, 2));
+    run_until_done();
+    wait_quiet();
+
+    // latency of one hit on an idle block, start rows in three banks
+    op = add_op(1, 2, 3, 10, 0, 1, 2, 3);
+    run_until_done();
+    if (op.replays != 0) begin
+      fail($sformatf("the latency operation replayed %0d times", op.replays));
+    end
+    last_latency = int'(op.first_row_cycle - op.request_cycle);
+    $display("FIGURE read_latency %0d", last_latency);
+    if (last_latency > 6) begin
+      fail($sformatf("first row %0d cycles after the request registered, the limit is 6",
+                     last_latency));
+    end
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  task automatic test_workload();
+    int total;
+    int warm;
+    real average;
+    cycle_limit = 30000;
+    dispatch_ahead = 6;
+    startup(32'h00C0_FFEE);
+    total = 220;
+    warm = 40;
+    for (int i = 0; i < total; i++) begin
+      void'(add_phased_op(100 + (3 * i) % 12, 100 + (3 * i + 1) % 12, 100 + (3 * i + 2) % 12,
+                          200 + i % 12, i));
+    end
+    run_until_done();
+    average = real'(accept_cycles[total - 1] - accept_cycles[warm]) / real'(total - 1 - warm);
+    $display("FIGURE op_cycles %0.2f", average);
+    if (average > 16.0) begin
+      fail($sformatf("%0.2f cycles per operation in steady state, the limit is 16", average));
+    end
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  task automatic test_victim();
+    trc_op op;
+    cycle_limit = 20000;
+    startup(32'h0000_0777);
+
+    // back-to-back misses from reset take slots 0, 1, 2 and 3
+    op = add_op(10, 11, 12, 13, 0, 1, 2, 3);
+    run_until_done();
+    for (int i = 0; i < 4; i++) begin
+      if (op.slot[i] != i) begin
+        fail($sformatf("miss %0d after reset got slot %0d", i, op.slot[i]));
+      end
+    end
+
+    // the rest of the slots, then a settled block
+    for (int k = 1; k < 16; k++) begin
+      void'(add_phased_op(10 + 4 * k, 11 + 4 * k, 12 + 4 * k, 13 + 4 * k, k));
+    end
+    run_until_done();
+    wait_quiet();
+
+    // a hit on the offered victim, then misses in the next cycles
+    expect_exact_victim = 1'b1;
+    op = add_op(10, 300, 301, 10, 0, 1, 2, 3);
+    run_until_done();
+    if (op.slot[1] == op.slot[0] || op.slot[2] == op.slot[0]) begin
+      fail("a miss took the slot that the lookup before it had just hit");
+    end
+    wait_quiet();
+
+    // the same with a miss between two hits
+    op = add_op(11, 302, 12, 303, 1, 2, 3, 0);
+    run_until_done();
+    wait_quiet();
+
+    // a release makes a slot eligible but leaves it recently used
+    op = add_op(14, 15, 16, 17, 0, 1, 2, 3);
+    op.squash = 1'b1;
+    wait_quiet();
+    op = add_op(304, 305, 306, 307, 0, 1, 2, 3);
+    run_until_done();
+    wait_quiet();
+    expect_exact_victim = 1'b0;
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  // A evicts a dirty tile and B brings it back, under load
+  task automatic test_evict();
+    int next_name;
+    cycle_limit = 40000;
+    dispatch_ahead = 4;
+    startup(32'h0004_0404);
+    fill_cache(0);
+    next_name = 64;
+    l2_spill_pct = 35;
+    for (int k = 0; k < 48; k++) begin
+      int victim;
+      int recent;
+      trc_op op;
+      while (lookup_active || lookups.size() > 0 || dispatch_index < ops.size()) begin
+        step();
+      end
+      victim = model.least_recent(model.busy_mask());
+      if (victim < 0) begin
+        fail("no victim to predict");
+        break;
+      end
+      recent = model.name[(victim + 17 + k) % NUM_SLOTS];
+      if (recent == model.name[victim]) begin
+        recent = model.name[(victim + 18) % NUM_SLOTS];
+      end
+      if (k % 2 == 0) begin
+        op = add_phased_op(next_name, model.name[victim], recent, model.name[victim], k);
+      end else begin
+        op = add_phased_op(next_name, model.name[victim], model.name[victim], recent, k);
+      end
+      next_name++;
+      if (k == 24) begin
+        l2_spill_pct = 100;
+      end
+    end
+    run_until_done();
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    int total;
+    int window;
+    cycle_limit = 60000;
+    startup(32'h0100_0000 | (seed & 32'hFFFF));
+    total = 150;
+    window = 0;
+    for (int i = 0; i < total; i++) begin
+      int names [4];
+      trc_op op;
+      if (i % 25 == 0) begin
+        dispatch_ahead = 1 + rng.below(6);
+        dispatch_gap_pct = rng.below(40);
+        request_gap_pct = rng.below(40);
+        l2_req_ready_pct = 30 + rng.below(71);
+        l2_fill_pct = 30 + rng.below(71);
+        l2_spill_pct = 20 + rng.below(81);
+        res_pct = 30 + rng.below(71);
+        res_after_reads = rng.chance(30);
+        replay_wait = rng.below(6);
+      end
+      window = (window + rng.below(3)) % 96;
+      for (int k = 0; k < 4; k++) begin
+        names[k] = rng.chance(75) ? (window + rng.below(40)) % 96 : rng.below(96);
+      end
+      if (rng.chance(15)) begin
+        names[3] = names[0];
+      end
+      if (i > 0 && rng.chance(15)) begin
+        names[rng.below(3)] = ops[ops.size() - 1].name[3];
+      end
+      op = add_op(names[0], names[1], names[2], names[3], rng.below(16), rng.below(16),
+                  rng.below(16), rng.below(16));
+      op.squash = rng.chance(6);
+    end
+    run_until_done();
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  task automatic test_conflict();
+    int total;
+    real average;
+    cycle_limit = 20000;
+    dispatch_ahead = 5;
+    startup(32'h0000_0C0F);
+    total = 60;
+    for (int i = 0; i < total; i++) begin
+      int bank;
+      bank = i % 4;
+      case (i % 3)
+        0: void'(add_op(20 + i % 6, 26 + i % 6, 32 + i % 6, 40 + i % 8, bank, bank + 4, bank + 8,
+                        bank + 12));
+        1: void'(add_op(20 + i % 6, 20 + i % 6, 32 + i % 6, 40 + i % 8, bank, bank, bank,
+                        (bank + 1) % 4));
+        default: void'(add_op(26 + i % 6, 32 + i % 6, 20 + i % 6, 40 + i % 8, bank,
+                              (bank + 1) % 4, bank + 4, bank + 8));
+      endcase
+    end
+    run_until_done();
+    average = real'(accept_cycles[total - 1] - accept_cycles[10]) / real'(total - 11);
+    note($sformatf("%0.2f cycles per operation with start rows sharing banks", average));
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  // Dispatch until no slot is left, squash everything while dsp_ready is low
+  task automatic test_squash();
+    trc_op held [$];
+    trc_op op;
+    int low_cycles;
+    cycle_limit = 20000;
+    startup(32'h0000_5005);
+    for (int k = 0; k < 16; k++) begin
+      op = add_op(500 + 4 * k, 501 + 4 * k, 502 + 4 * k, 503 + 4 * k, 0, 1, 2, 3);
+      op.hold = 1'b1;
+      held.push_back(op);
+    end
+    op = add_op(600, 601, 602, 603, 0, 1, 2, 3);
+    dispatch_ahead = 20;
+    while (held[15].lookups_answered < 4) begin
+      step();
+    end
+
+    // the next lookup cannot transfer while every count is held
+    low_cycles = 0;
+    for (int k = 0; k < 200; k++) begin
+      step();
+      if (dsp_ready !== 1'b0) begin
+        low_cycles = -1000;
+      end
+      low_cycles++;
+      if (op.lookups_sent != 0) begin
+        fail("a lookup transferred while all 64 slots had pending uses");
+        break;
+      end
+    end
+    if (low_cycles <= 0) begin
+      fail("dsp_ready rose while all 64 slots had pending uses");
+    end
+
+    // squash every held operation with releases
+    foreach (held[k]) begin
+      held[k].squash = 1'b1;
+      held[k].hold = 1'b0;
+    end
+    run_until_done();
+    wait_quiet();
+
+    // the squashed tiles are still cached and hit, new ones take free slots
+    void'(add_op(500, 504, 508, 700, 0, 1, 2, 3));
+    void'(add_op(701, 702, 512, 703, 1, 2, 3, 0));
+    run_until_done();
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  // A base write in mid-traffic is refused, then a flush and a new context
+  task automatic test_flush();
+    logic [31:0] first_base;
+    logic [31:0] second_base;
+    cycle_limit = 30000;
+    first_base = 32'h0000_F1F1;
+    second_base = 32'h0002_F2F2;
+    dispatch_ahead = 4;
+    res_pct = 60;
+    startup(first_base);
+    for (int i = 0; i < 40; i++) begin
+      void'(add_op(800 + rng.below(20), 800 + rng.below(20), 800 + rng.below(20),
+                   800 + rng.below(20), rng.below(16), rng.below(16), rng.below(16),
+                   rng.below(16)));
+    end
+    while (accepted_count < 10) begin
+      step();
+    end
+    apb_write(REG_BASE, second_base, 1'b1);
+    apb_expect(REG_BASE, first_base, 1'b0);
+    while (accepted_count < 20) begin
+      step();
+    end
+
+    // flush with operations still in flight
+    cancel_undispatched();
+    flush_and_compare();
+    apb_expect(REG_STATUS, 32'h1, 1'b0);
+    apb_write(REG_BASE, second_base, 1'b0);
+    apb_expect(REG_BASE, second_base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+
+    // the same names in the new context come from the new base
+    for (int i = 0; i < 30; i++) begin
+      void'(add_op(800 + rng.below(20), 800 + rng.below(20), 800 + rng.below(20),
+                   800 + rng.below(20), rng.below(16), rng.below(16), rng.below(16),
+                   rng.below(16)));
+    end
+    run_until_done();
+
+    // setting enable during a flush lets the flush finish first
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    flush_running = 1'b1;
+    begin
+      logic [31:0] status;
+      bit error;
+      int polls;
+      status = 32'h2;
+      polls = 0;
+      while (status[1] === 1'b1 && polls < 2000) begin
+        apb_read(REG_STATUS, status, error);
+        polls++;
+      end
+      if (status !== 32'h0) begin
+        fail($sformatf("STATUS %h after a flush with enable set again, expected 0", status));
+      end
+      flush_running = 1'b0;
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (model.dirty[s]) begin
+          fail($sformatf("slot %0d still dirty after the flush", s));
+        end
+        model.valid[s] = 1'b0;
+      end
+    end
+    void'(add_op(801, 802, 803, 804, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  // Offer one directed request for the next edge, outside the issue agent
+  function automatic void directed_request(input trc_op op, input bit expect_replay,
+                                           input string reason);
+    if (req_ready !== 1'b1) begin
+      fail("req_ready is 0 where a directed request was to transfer");
+      return;
+    end
+    op.directed = 1'b1;
+    offer_request(op);
+    response_op = op;
+    response_pending = 1'b1;
+    response_cycle = cycle + 1;
+    response_e0 = cycle + 1;
+    op.request_cycle = cycle + 1;
+    response_must_replay = expect_replay;
+    response_must_hit = 1'b0;
+    response_reason = reason;
+  endfunction
+
+  task automatic test_bypass();
+    trc_op holder;
+    trc_op stale;
+    trc_op writer;
+    trc_op reader;
+    trc_op mismatch;
+    cycle_limit = 30000;
+    startup(32'h0000_B1B1);
+    for (int k = 0; k < 16; k++) begin
+      void'(add_phased_op(4 * k, 4 * k + 1, 4 * k + 2, 4 * k + 3, k));
+    end
+    run_until_done();
+    wait_quiet();
+    expect_exact_victim = 1'b1;
+
+    // a request for the old name registers at the edge that allocates its slot
+    holder = add_op(1, 2, 3, 100, 0, 1, 2, 3);
+    holder.hold = 1'b1;
+    while (holder.lookups_sent < 4) begin
+      step();
+    end
+    step();
+    stale = new(op_count);
+    op_count++;
+    stale.name[0] = 0;
+    stale.name[1] = 1;
+    stale.name[2] = 2;
+    stale.name[3] = 3;
+    for (int i = 0; i < 4; i++) begin
+      stale.slot[i] = SLOT_W'(i);
+      stale.row[i] = ROW_W'(i);
+    end
+    directed_request(stale, 1'b1, "slot 0 is allocated to tile 100 at this edge");
+    step();
+    if (holder.slot[3] != 0) begin
+      fail($sformatf("tile 100 went to slot %0d, the least recently used slot is 0",
+                     holder.slot[3]));
+    end
+
+    // a request for the new name at the next edge replays, the fill is not done
+    stale = new(op_count);
+    op_count++;
+    stale.name[0] = 100;
+    stale.name[1] = 1;
+    stale.name[2] = 2;
+    stale.name[3] = 3;
+    for (int i = 0; i < 4; i++) begin
+      stale.slot[i] = SLOT_W'(i);
+      stale.row[i] = ROW_W'(i);
+    end
+    while (req_ready !== 1'b1) begin
+      step();
+    end
+    directed_request(stale, 1'b1, "the fill of slot 0 has not finished");
+    step();
+
+    // the holder replays while the fill is held back, then hits
+    l2_fill_hold = 1'b1;
+    holder.hold = 1'b0;
+    wait_cycles(150);
+    if (holder.accepted) begin
+      fail("an operation hit while its fill was held back");
+    end
+    if (holder.replays == 0) begin
+      fail("no replay was seen while the fill was held back");
+    end
+    l2_fill_hold = 1'b0;
+    run_until_done();
+    wait_quiet();
+
+    // name mismatch: A names the slot of its B tile
+    holder = add_op(5, 6, 7, 8, 0, 1, 2, 3);
+    holder.hold = 1'b1;
+    while (holder.lookups_answered < 4) begin
+      step();
+    end
+    mismatch = new(op_count);
+    op_count++;
+    mismatch.name = holder.name;
+    mismatch.row = holder.row;
+    mismatch.slot = holder.slot;
+    mismatch.slot[0] = holder.slot[1];
+    while (req_ready !== 1'b1) begin
+      step();
+    end
+    directed_request(mismatch, 1'b1, "A names a slot that holds another tile");
+    step();
+    step();
+    holder.hold = 1'b0;
+    run_until_done();
+    wait_quiet();
+
+    // reads of a slot with result rows outstanding replay, as A, B and C
+    for (int position = 0; position < 3; position++) begin
+      res_hold = 1'b1;
+      writer = add_op(9, 10, 11, 20 + position, 0, 1, 2, 3);
+      case (position)
+        0: reader = add_op(20, 9, 10, 30, 1, 2, 3, 0);
+        1: reader = add_op(9, 21, 10, 31, 1, 2, 3, 0);
+        default: reader = add_op(9, 10, 22, 32, 1, 2, 3, 0);
+      endcase
+      while (!writer.accepted) begin
+        step();
+      end
+      wait_cycles(100);
+      if (reader.accepted) begin
+        fail($sformatf("%s hit while the result rows of %s were held back", reader.describe(),
+                       writer.describe()));
+      end
+      if (reader.replays == 0) begin
+        fail("no replay was seen while result rows were outstanding");
+      end
+      res_hold = 1'b0;
+      run_until_done();
+    end
+    wait_quiet();
+    expect_exact_victim = 1'b0;
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  // Traffic over a small set of tiles, for the reset test
+  task automatic add_reset_traffic(input int count);
+    for (int i = 0; i < count; i++) begin
+      void'(add_phased_op(900 + rng.below(12), 900 + rng.below(12), 900 + rng.below(12),
+                          900 + rng.below(12), i));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] base;
+    logic [31:0] value;
+    bit error;
+    trc_op first;
+    longint reset_effect;
+    cycle_limit = 40000;
+    base = 32'h0000_4E5E;
+    dispatch_ahead = 4;
+    startup(base);
+    add_reset_traffic(30);
+    while (accepted_count < 8) begin
+      step();
+    end
+
+    // core reset alone, in mid-traffic, with APB accesses during it
+    core_reset_assert();
+    wait_cycles(6);
+    apb_write(REG_BASE, 32'h0000_0BAD, 1'b1);
+    apb_expect(REG_CTRL, 32'h0, 1'b1);
+
+    // a request held through reset transfers in the first cycle that req_ready is 1
+    first = new(op_count);
+    op_count++;
+    first.name[0] = 900;
+    first.name[1] = 901;
+    first.name[2] = 902;
+    first.name[3] = 903;
+    for (int i = 0; i < 4; i++) begin
+      first.slot[i] = SLOT_W'(i);
+      first.row[i] = ROW_W'(i);
+    end
+    first.directed = 1'b1;
+    offer_request(first);
+    request_op = first;
+    request_pending = 1'b1;
+    request_offered = 1'b1;
+    core_reset_release();
+    while (first.request_cycle == 0) begin
+      step();
+      if (cycle > core_rise_cycle + 3 && first.request_cycle == 0) begin
+        fail("the request held through reset did not transfer when req_ready rose");
+        break;
+      end
+    end
+    if (first.request_cycle != 0) begin
+      note($sformatf("first request after core reset transferred %0d cycles after rst_n rose",
+                     first.request_cycle - core_rise_cycle));
+    end
+
+    // the first APB access that the specification allows after the core reset
+    apb_start_edge = 5;
+    apb_expect(REG_CTRL, 32'h0, 1'b0);
+    apb_expect(REG_BASE, 32'h0, 1'b0);
+    apb_expect(REG_STATUS, 32'h1, 1'b0);
+    apb_expect(REG_ECC_LAST, 32'h0, 1'b0);
+    apb_write(REG_BASE, base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+
+    // traffic again: what was cached is lost and L2's data come back
+    add_reset_traffic(20);
+    while (accepted_count < 16) begin
+      step();
+    end
+
+    // APB reset alone, in mid-access, with core traffic running
+    apb_cmd_write = 1'b1;
+    apb_cmd_addr = REG_CTRL;
+    apb_cmd_wdata = 32'h1;
+    apb_done = 1'b0;
+    apb_start = 1'b1;
+    while (apb_phase != 2) begin
+      step();
+    end
+    apb_reset_cycles = 5;
+    while (!apb_done) begin
+      step();
+    end
+    if (!apb_aborted) begin
+      fail("the APB access was not cut short by presetn");
+    end
+
+    // an access offered before presetn rises starts in the first cycle after it
+    apb_cmd_write = 1'b0;
+    apb_cmd_addr = REG_BASE;
+    apb_done = 1'b0;
+    apb_start = 1'b1;
+    while (!apb_done) begin
+      step();
+    end
+    if (apb_aborted || apb_result_err !== 1'b0 || apb_result_data !== base) begin
+      fail($sformatf("APB read right after the APB reset: %h pslverr %b, expected %h and 0",
+                     apb_result_data, apb_result_err, base));
+    end
+    apb_expect(REG_CTRL, 32'h1, 1'b0);
+    run_until_done();
+    wait_quiet();
+
+    // an APB access under way when the core enters reset
+    add_reset_traffic(10);
+    while (accepted_count < 24) begin
+      step();
+    end
+    apb_cmd_write = 1'b0;
+    apb_cmd_addr = REG_BASE;
+    apb_done = 1'b0;
+    apb_start = 1'b1;
+    while (apb_phase != 2 && !apb_done) begin
+      step();
+    end
+    core_reset_assert();
+    reset_effect = cycle + 3;
+    while (!apb_done) begin
+      step();
+    end
+    if (apb_result_err !== 1'b1 || apb_result_data !== 32'h0) begin
+      fail($sformatf("APB read under way at core reset: %h pslverr %b, expected 0 and 1",
+                     apb_result_data, apb_result_err));
+    end
+    wait_cycles(4);
+    core_reset_release();
+    wait_cycles(8);
+
+    // an access one pclk cycle into the access phase when the core reset strikes
+    apb_cmd_write = 1'b1;
+    apb_cmd_addr = REG_ECC_INJECT;
+    apb_cmd_wdata = ecc_inject_value(1'b0, 1, 3, 0, 1'b0);
+    apb_done = 1'b0;
+    apb_start = 1'b1;
+    while (apb_phase != 2 && !apb_done) begin
+      step();
+    end
+    wait_cycles(11);
+    core_reset_assert();
+    reset_effect = cycle + 3;
+    while (!apb_done) begin
+      step();
+    end
+    if (apb_result_err !== 1'b1) begin
+      fail($sformatf("APB write under way at core reset: pslverr %b, expected 1", apb_result_err));
+    end
+    wait_cycles(4);
+    core_reset_release();
+    wait_cycles(8);
+    apb_start_edge = 5;
+    apb_expect(REG_ECC_INJECT, 32'h0, 1'b0);
+    apb_expect(REG_BASE, 32'h0, 1'b0);
+
+    // the block works after all this
+    apb_write(REG_BASE, base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    add_reset_traffic(12);
+    run_until_done();
+    wait_quiet();
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  task automatic clear_ecc_counts();
+    apb_write(REG_ECC_CORR, 32'h0, 1'b0);
+    apb_write(REG_ECC_UNCORR, 32'h0, 1'b0);
+  endtask
+
+  task automatic expect_ecc_counts(input int corrected, input int uncorrectable, input string step_name);
+    logic [31:0] value;
+    bit error;
+    apb_read(REG_ECC_CORR, value, error);
+    if (error || value !== 32'(corrected)) begin
+      fail($sformatf("%s: ECC_CORR %0d, expected %0d", step_name, value, corrected));
+    end
+    apb_read(REG_ECC_UNCORR, value, error);
+    if (error || value !== 32'(uncorrectable)) begin
+      fail($sformatf("%s: ECC_UNCORR %0d, expected %0d", step_name, value, uncorrectable));
+    end
+  endtask
+
+  // ECC_LAST, ignoring the bits outside the mask
+  task automatic expect_ecc_last(input logic [31:0] expected, input logic [31:0] mask,
+                                 input string step_name);
+    logic [31:0] value;
+    bit error;
+    apb_read(REG_ECC_LAST, value, error);
+    if (error || (value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: ECC_LAST %h, expected %h (mask %h)", step_name, value, expected, mask));
+    end
+  endtask
+
+  task automatic arm_injection(input logic [31:0] value);
+    logic [31:0] read_back;
+    bit error;
+    apb_write(REG_ECC_INJECT, value, 1'b0);
+    apb_read(REG_ECC_INJECT, read_back, error);
+    if (read_back[0] !== 1'b1) begin
+      fail($sformatf("ECC_INJECT reads %h right after arming with %h", read_back, value));
+    end
+  endtask
+
+  task automatic expect_injection_done();
+    logic [31:0] value;
+    bit error;
+    apb_read(REG_ECC_INJECT, value, error);
+    if (value[0] !== 1'b0) begin
+      fail($sformatf("ECC_INJECT still armed (%h) after its row was written", value));
+    end
+  endtask
+
+  function automatic void poison_truth(input tile_addr_t addr, input int row,
+                                       input word_mask_t words);
+    row_state_t value;
+    value = model.truth.get(addr, row);
+    value.poison |= words;
+    model.truth.put(addr, row, value);
+  endfunction
+
+  task automatic test_ecc();
+    trc_op op;
+    trc_op reader;
+    logic [31:0] base;
+    logic [31:0] value;
+    bit error;
+    int victim;
+    int victim_tile;
+    int bad_row;
+    int polls;
+    int recent [3];
+    cycle_limit = 60000;
+    base = 32'h0000_ECC0;
+    startup(base);
+    apb_expect(REG_ECC_CORR, 32'h0, 1'b0);
+    apb_expect(REG_ECC_UNCORR, 32'h0, 1'b0);
+    apb_expect(REG_ECC_LAST, 32'h0, 1'b0);
+    apb_expect(REG_ECC_INJECT, 32'h0, 1'b0);
+    res_after_reads = 1'b1;
+    res_spacing = 6;
+    void'(add_op(1, 2, 3, 4, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+
+    // single error in check bit 2 of word 3, on result row 5 of tile 4
+    arm_injection(ecc_inject_value(1'b0, 3, 66, 0, 1'b0));
+    void'(add_op(1, 2, 3, 4, 0, 1, 2, 5));
+    run_until_done();
+    wait_quiet();
+    expect_injection_done();
+    expect_ecc_counts(0, 0, "before reading the row with a single error");
+    void'(add_op(4, 1, 2, 5, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    expect_ecc_counts(1, 0, "bank read of a single check bit error");
+    expect_ecc_last(ecc_last_value(8'h04, 3, 5, model.find(4), 1, 1'b0), '1,
+                    "bank read of a single check bit error");
+
+    // double error in data bits 10 and 40 of word 6, on result row 9 of tile 5
+    clear_ecc_counts();
+    arm_injection(ecc_inject_value(1'b0, 6, 10, 40, 1'b1));
+    void'(add_op(1, 2, 3, 5, 0, 1, 2, 9));
+    run_until_done();
+    wait_quiet();
+    expect_injection_done();
+    poison_truth(tile_address(base, 5), 9, 8'h40);
+    void'(add_op(2, 5, 1, 4, 0, 0, 2, 3));
+    run_until_done();
+    wait_quiet();
+    expect_ecc_counts(0, 1, "bank read of a double data bit error");
+    expect_ecc_last(ecc_last_value(injected_syndrome(10, 40, 1'b1), 6, 9, model.find(5), 1, 1'b1),
+                    '1, "bank read of a double data bit error");
+
+    // single error in data bit 33 of word 7, on the first fill row of tile 6
+    clear_ecc_counts();
+    arm_injection(ecc_inject_value(1'b0, 7, 33, 0, 1'b0));
+    void'(add_op(6, 1, 2, 4, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    expect_injection_done();
+    expect_ecc_counts(1, 0, "stream read of a fill row with a single data bit error");
+    expect_ecc_last(ecc_last_value(code_column(33), 7, 0, model.find(6), 0, 1'b0), '1,
+                    "stream read of a fill row with a single data bit error");
+
+    // result row 2 of tile 7 comes back with eng_res_err
+    clear_ecc_counts();
+    op = add_op(1, 2, 3, 7, 0, 1, 2, 2);
+    op.result_err[2] = 1'b1;
+    run_until_done();
+    wait_quiet();
+    void'(add_op(7, 1, 2, 4, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    expect_ecc_counts(0, 1, "read of a result row stored with eng_res_err");
+    expect_ecc_last(ecc_last_value(8'h03, 0, 2, model.find(7), 2, 1'b1), '1,
+                    "read of a result row stored with eng_res_err");
+
+    // fill row 3 of tile 8 comes with l2_fill_err
+    clear_ecc_counts();
+    begin
+      row_state_t bad;
+      bad = model.l2.get(tile_address(base, 8), 3);
+      bad.poison = '1;
+      model.l2.put(tile_address(base, 8), 3, bad);
+      model.truth.put(tile_address(base, 8), 3, bad);
+    end
+    void'(add_op(8, 1, 2, 4, 3, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    expect_ecc_counts(0, 1, "read of a fill row with l2_fill_err");
+    expect_ecc_last(ecc_last_value(8'h03, 0, 3, model.find(8), 3, 1'b1), '1,
+                    "read of a fill row with l2_fill_err");
+
+    // flush: tiles 5 and 7 spill poisoned words, and a buffer write gets a single error
+    clear_ecc_counts();
+    arm_injection(ecc_inject_value(1'b1, 2, 69, 0, 1'b0));
+    flush_and_compare();
+    expect_injection_done();
+    expect_ecc_counts(1, 4, "flush with poisoned rows and a buffer single error");
+    expect_ecc_last(32'h8000_0000, 32'h8000_0000, "flush with poisoned rows");
+
+    // a double error in the buffer, forwarded to a fill before its drain
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    res_after_reads = 1'b0;
+    res_spacing = 0;
+    fill_cache(100);
+    wait_quiet();
+    victim = model.least_recent(model.busy_mask());
+    victim_tile = model.name[victim];
+    for (int k = 0; k < 3; k++) begin
+      recent[k] = model.name[(victim + 20 + 7 * k) % NUM_SLOTS];
+    end
+    clear_ecc_counts();
+    l2_spill_hold = 1'b1;
+    arm_injection(ecc_inject_value(1'b1, 4, 3, 60, 1'b1));
+    void'(add_op(300, recent[0], recent[1], recent[2], 0, 1, 2, 3));
+    run_until_done();
+    reader = add_op(recent[0], victim_tile, recent[1], recent[2], 1, 0, 2, 3);
+    reader.hold = 1'b1;
+    polls = 0;
+    value = '0;
+    while (value == 0 && polls < 100) begin
+      apb_read(REG_ECC_UNCORR, value, error);
+      polls++;
+    end
+    expect_injection_done();
+    apb_read(REG_ECC_LAST, value, error);
+    bad_row = value[14:11];
+    if ((value & 32'h81E0_07FF) !== (ecc_last_value(injected_syndrome(3, 60, 1'b1), 4, bad_row, 0, 4, 1'b1) & 32'h81E0_07FF) ||
+        value[18:15] !== value[14:11]) begin
+      fail($sformatf("buffer forward of a double error: ECC_LAST %h", value));
+    end
+    poison_truth(tile_address(base, victim_tile), bad_row, 8'h10);
+    foreach (model.evictions[i]) begin
+      if (model.evictions[i].addr == tile_address(base, victim_tile)) begin
+        model.evictions[i].rows.rows[bad_row].poison |= 8'h10;
+      end
+    end
+    reader.hold = 1'b0;
+    while (!op_finished(reader)) begin
+      step();
+    end
+    expect_ecc_counts(0, 2, "buffer forward and stream read of a forwarded double error");
+    l2_spill_hold = 1'b0;
+    wait_quiet();
+    expect_ecc_counts(0, 3, "drain of a double error in the buffer");
+    expect_ecc_last(ecc_last_value(injected_syndrome(3, 60, 1'b1), 4, bad_row, bad_row, 4, 1'b1),
+                    32'hFFE7_FFFF, "drain of a double error in the buffer");
+    flush_and_compare();
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run selection and watchdog
+  // ---------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("max_errors=%d", max_errors)) begin
+      max_errors = 1;
+    end
+    rng = new(seed * 7919 + test_name.len());
+    cycle_limit = 100000;
+    if (test_name != "smoke" && test_name != "workload" && test_name != "victim" &&
+        test_name != "evict" && test_name != "random" && test_name != "ecc" &&
+        test_name != "squash" && test_name != "flush" && test_name != "bypass" &&
+        test_name != "resets" && test_name != "conflict") begin
+      #1;
+      fail($sformatf("unknown test %s", test_name));
+      $finish;
+    end
+  end
+
+  // One thread per test keeps each one's code apart
+  initial begin
+    #1;
+    if (test_name == "smoke") test_smoke();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "workload") test_workload();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "victim") test_victim();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "evict") test_evict();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "random") test_random();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "ecc") test_ecc();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "squash") test_squash();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "flush") test_flush();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "bypass") test_bypass();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "resets") test_resets();
+  end
+
+  initial begin
+    #1;
+    if (test_name == "conflict") test_conflict();
+  end
+
+  // Last resort if the clocks stop
+  initial begin
+    #(200000.0);
+    $display("BENCH FAIL watchdog at %0t", $time);
+    $finish;
+  end
+
+endmodule
