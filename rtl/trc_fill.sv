@@ -250,10 +250,12 @@ module trc_fill
   // A job starts moving rows once the spill of the slot's old tile has read
   // all 16 rows, and a forwarding job also waits until its entry holds all
   // 16 rows.
+  // L2 may answer in the cycle its request transfers, so the readiness for
+  // L2 rows counts a request that loads at this edge as made.
   assign head_ready = job_valid[head] && !job_wait_spill[head];
-  assign head_from_l2 = head_ready && !job_from_wb[head] && job_requested[head];
+  assign head_from_l2 = head_ready && !job_from_wb[head] && (job_requested[head] || (request_load && request_job == head));
   assign head_from_wb = head_ready && job_from_wb[head] && wb_written[job_entry[head]];
-  assign any_requested = |(job_valid & job_requested);
+  assign any_requested = |(job_valid & job_requested) || request_load;
 
   // L2 rows
   // Ready is registered, so it is worked out one cycle ahead, and it stays
