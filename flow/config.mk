@@ -46,8 +46,9 @@ export PDN_TCL = $(TRC_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TRC_SCRIPTS)/post_pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRC_SCRIPTS)/first_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRC_SCRIPTS)/post_place.tcl
 
 # clock tree
 # The tree is built on the registers alone and the SRAM clock pins join its

@@ -28,7 +28,8 @@ def read_def(path):
                              special):
         layer, width = match.group(1), int(match.group(2)) / units
         y = int(match.group(4)) / units
-        if match.group(6) == "*" and layer in PITCH:
+        horizontal = match.group(6) == "*" or int(match.group(6)) == int(match.group(4))
+        if horizontal and layer in PITCH:
             supply.setdefault(layer, []).append((y - width / 2, y + width / 2))
     return units, die, macros, supply
 

@@ -6,15 +6,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M6 straps take about a tenth of the M6 tracks, because the east-west buses
-# need the rest. M7 straps are wide and close, since the feed points land on
-# them and nothing above spreads the current.
+# M5 straps stand 2.7 um apart, because the thin M1 and M2 rails between
+# them set most of the static drop. M6 straps take about a tenth of the M6
+# tracks (12%), since the east-west buses need the rest. M7 straps are wide,
+# a quarter of the M7 tracks, as the feed points land on them and nothing
+# above spreads the current.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.672 -spacing 0.2 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

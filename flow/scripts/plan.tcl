@@ -70,7 +70,7 @@ set bank_width [expr {($bank_macros - $check_macros) * $data_width + $check_macr
   + ($pairs + $lone) * $pin_channel + ($pairs - 1) * $back_gap}]
 
 # The west region holds the spill logic, the writeback buffer and the tags.
-set spill_strip 12.0
+set spill_strip 20.0
 set west_min [expr {$spill_strip + $buffer_width + $pin_channel}]
 set row_width [expr {$banks_per_row * $bank_width + ($banks_per_row - 1) * $bank_gap}]
 set spare [expr {$core_x1 - $core_x0 - $row_width}]
