@@ -32,7 +32,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_RUN = $(PNR_FLOW) run TRC_OUT=$(abspath $(PNR_DIR))
 
 .PHONY: pnr-platform floorplan place cts grt route final eco gds def lef liberty spef netlist \
-  pnr-picture pnr-report pnr-cuts pnr-clean-stamps
+  pnr-picture pnr-report pnr-cuts pnr-ir pnr-clean-stamps
 .PHONY: FORCE
 FORCE:
 
@@ -52,7 +52,7 @@ endef
 
 PNR_FLOORPLAN_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,floorplan.tcl plan.tcl pins.tcl post_floorplan.tcl \
   macros.tcl pdn.tcl post_pdn.tcl) $(wildcard $(PNR_SCRIPTS)/scan_swap.tcl)
-PNR_PLACE_SCRIPTS := $(PNR_SCRIPTS)/first_place.tcl $(wildcard $(PNR_SCRIPTS)/scan_stitch.tcl)
+PNR_PLACE_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,first_place.tcl post_place.tcl plan.tcl) $(wildcard $(PNR_SCRIPTS)/scan_stitch.tcl)
 PNR_CTS_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,pre_cts.tcl post_cts.tcl)
 PNR_GRT_SCRIPTS := $(PNR_SCRIPTS)/pre_global_route.tcl
 
@@ -168,3 +168,8 @@ pnr-cuts: $(PNR_RESULTS)/5_1_grt.odb
 	python3 $(PNR_SCRIPTS)/cut_usage.py --def $(PNR_RESULTS)/5_1_grt.def --guides $(PNR_RESULTS)/route.guide \
 	  --lef $(addprefix $(PNR_PLATFORM)/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_64x256.lef fakeram7_64x28.lef) \
 	  --cuts $(CUTS)
+
+# static IR drop of a saved stage with the feed points and macro powers
+# (make pnr-ir STAGE=3_place)
+pnr-ir:
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/ir_drop.tcl) RUN_LOG_NAME_STEM=ir_$(STAGE) IR_STAGE=$(STAGE)
