@@ -1,0 +1,8 @@
+run,commit,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),DRC count,area (um2)
+run1_outline,292c4c1,global route,14.2,0.0,8.1,15730,,
+run2_scan_outline,d7b00be,global route,-1.8,-1.8,-7.1,15110,,47860
+run3_layer_capacity,d7b00be,global route,3.1,0.0,-6.6,2588,,48036
+run4_density,d7b00be,global route,-1.1,-1.1,4.7,1021,,48304
+run5_density,d7b00be,global route,-1.1,-1.1,1.2,481,,48810
+run6_channel_cap,7252459,global route,-11.6,-12.7,10.1,441,,49248
+run7_spill_strip,7252459,global route,5.9,0.0,0.6,191,,48749
