@@ -1,10 +1,10 @@
-// Bank scheduler. Accepted operations wait in a one-entry register and run
-// their A, B and C read streams one operation after another, each stream one
-// row per cycle while its bank is free. The banks that the streams leave free
-// take, in this order, staged fill rows, spill reads and queued result rows,
-// whose data wait in the engine port. All bank commands are registered at
-// E1, and an operation accepted while nothing runs takes its first commands
-// straight from the request register so that its first rows leave at E6.
+// Accepted operations wait in a one-entry register and run their A, B and C
+// read streams one operation after another, each stream one row per cycle
+// while its bank is free. The banks that the streams leave free take staged
+// fill rows first, then spill reads, then queued result rows, whose data wait
+// in the engine port. All bank commands are registered at E1, and an
+// operation accepted while nothing runs takes its first commands straight
+// from the request register, so that its first rows leave at E6.
 module trc_scheduler
   import trc_pkg::*;
 #(
