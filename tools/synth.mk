@@ -14,8 +14,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/trc.v
 synth: $(SYNTH_NETLIST)
 
 # The stamp changes only when a source, the script, the constraints, the
-# settings or the program change, so a fresh checkout or a touched file alone
-# does not start a new run.
+# settings or the program change, so a file that is only touched, or checked
+# out again, does not start a new run.
 $(SYNTH_DIR)/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
 	@{ gatesyn --version; \
