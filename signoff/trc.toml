@@ -45,3 +45,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after floorplan and global placement"
+
+# Shift mode keeps the functional budgets on the functional ports, timed
+# against the 10 ns shift clocks.
+[[timing.port]]
+name = ["req_*", "rsp_*", "dsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "eng_*"
+modes = ["shift"]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
