@@ -45,7 +45,7 @@ flow-gate:
 	rm -rf $(CHECK_OUT)/gate
 	$(PNR_FLOW) run RUN_SCRIPT=$(abspath scripts/flow_reports.tcl) RUN_LOG_NAME_STEM=$(GATE_STAGE)_gate \
 	  TRC_GATE_DIR=$(abspath $(CHECK_OUT)/gate) TRC_GATE_STAGE=$(GATE_STAGE)
-	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate --drc $(CHECK_DRC)
+	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate $(if $(filter 5_route,$(GATE_STAGE)),--drc $(CHECK_DRC))
 
 # Each bad input must fail, and name the fault it holds.
 # expect_failure CASE, COMMAND, KEYS
