@@ -63,7 +63,7 @@ set check_macros [expr {[llength [dict get $masters_found $bank_check_master]] /
 # check macros stand in the middle of their bank.
 set pin_channel 10.0
 set back_gap 0.54
-set bank_gap 12.0
+set bank_gap 8.0
 set pairs [expr {$bank_macros / 2}]
 set lone [expr {$bank_macros % 2}]
 set bank_width [expr {($bank_macros - $check_macros) * $data_width + $check_macros * $check_width \
