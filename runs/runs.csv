@@ -6,3 +6,5 @@ run4_density,d7b00be,global route,-1.1,-1.1,4.7,1021,,48304
 run5_density,d7b00be,global route,-1.1,-1.1,1.2,481,,48810
 run6_channel_cap,7252459,global route,-11.6,-12.7,10.1,441,,49248
 run7_spill_strip,7252459,global route,5.9,0.0,0.6,191,,48749
+run7b_reserve,834a888,global route,2.2,0.0,-5.8,51,,49093
+run8_bank_gap,b8b254d,global route,-4.0,-4.0,10.1,16,,49544
