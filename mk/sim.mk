@@ -49,16 +49,16 @@ sim-build: $(SIM_DIR)/obj/trc_tb
 TEST ?= smoke
 SEED ?=
 test-one: $(SIM_DIR)/obj/trc_tb
-	mkdir -p $(SIM_DIR)/logs
-	$(SIM_DIR)/obj/trc_tb +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(SIM_PERIOD_NS) \
+	@mkdir -p $(SIM_DIR)/logs
+	@$(SIM_DIR)/obj/trc_tb +test=$(TEST) $(if $(SEED),+seed=$(SEED)) +period_ns=$(SIM_PERIOD_NS) \
 	  > $(SIM_DIR)/logs/$(TEST)$(SEED).log 2>&1; \
 	grep -v '^- ' $(SIM_DIR)/logs/$(TEST)$(SEED).log | tail -3; \
 	grep -v '^- ' $(SIM_DIR)/logs/$(TEST)$(SEED).log | tail -1 | grep -qx 'BENCH PASS'
 
 # Every run; a run passes when its last line of its own is BENCH PASS
 test: $(SIM_DIR)/obj/trc_tb
-	mkdir -p $(SIM_DIR)/logs
-	failed=0; \
+	@mkdir -p $(SIM_DIR)/logs
+	@failed=0; \
 	for run in $(SIM_RUNS); do \
 	  log=$(SIM_DIR)/logs/$$(echo $$run | tr '=,' '_-').log; \
 	  start=$$(date +%s%N); \

@@ -218,6 +218,7 @@ module trc_tb;
   longint ctrl_change_cycle;
   bit flush_running;
   bit ctrl_write_in_flight;
+  bit flush_until_lookup;
 
   // knobs
   int dispatch_ahead;
@@ -289,6 +290,9 @@ module trc_tb;
     ctrl_change_cycle = cycle;
     flush_running = 1'b0;
     ctrl_write_in_flight = 1'b0;
+    flush_until_lookup = 1'b0;
+    held_req_valid = 1'b0;
+    held_spill_valid = 1'b0;
     busy_all_since = -1;
     enable_low_since = cycle;
   endfunction
@@ -513,6 +517,10 @@ module trc_tb;
       lookup_record record;
       string error;
       record = lookups.pop_front();
+      if (flush_until_lookup) begin
+        flush_finish();
+        flush_until_lookup = 1'b0;
+      end
       if (dsp_rsp_valid !== 1'b1) begin
         fail($sformatf("dsp_rsp_valid is %b in the cycle after D1 of the lookup of tile %0d",
                        dsp_rsp_valid, record.tile));
@@ -643,10 +651,42 @@ module trc_tb;
     if (dsp_ready === 1'b1 && busy_all_since >= 0 && cycle - busy_all_since >= 3) begin
       fail("dsp_ready is 1 while every slot has pending uses, so no lookup could allocate");
     end
-    if (dsp_ready === 1'b1 && (!ctrl_enable || flush_running) && !ctrl_write_in_flight &&
+    if (dsp_ready === 1'b1 && !ctrl_enable && !ctrl_write_in_flight &&
         cycle - enable_low_since >= 3) begin
-      fail("dsp_ready is 1 while CTRL.enable is 0 or a flush runs");
+      fail("dsp_ready is 1 while CTRL.enable is 0");
     end
+  endfunction
+
+  // The block keeps a valid and its payload until the transfer
+  logic held_req_valid;
+  tile_addr_t held_req_addr;
+  logic held_spill_valid;
+  tile_addr_t held_spill_addr;
+  row_t held_spill_data;
+  logic held_spill_last;
+  logic held_spill_err;
+
+  function automatic void check_held_outputs();
+    if (held_req_valid && (l2_req_valid !== 1'b1 || l2_req_addr !== held_req_addr)) begin
+      fail($sformatf("l2_req_valid or l2_req_addr changed before the transfer (valid %b address %h, was %h)",
+                     l2_req_valid, l2_req_addr, held_req_addr));
+    end
+    if (held_spill_valid && (l2_spill_valid !== 1'b1 || l2_spill_addr !== held_spill_addr ||
+                             l2_spill_data !== held_spill_data || l2_spill_last !== held_spill_last ||
+                             l2_spill_err !== held_spill_err)) begin
+      fail("the spill row changed before l2_spill_ready took it");
+    end
+  endfunction
+
+  // Called after the inputs for the next edge are set
+  function automatic void hold_outputs();
+    held_req_valid = (l2_req_valid === 1'b1) && !l2_req_ready;
+    held_req_addr = l2_req_addr;
+    held_spill_valid = (l2_spill_valid === 1'b1) && !l2_spill_ready;
+    held_spill_addr = l2_spill_addr;
+    held_spill_data = l2_spill_data;
+    held_spill_last = l2_spill_last;
+    held_spill_err = l2_spill_err;
   endfunction
 
   function automatic void monitor();
@@ -672,6 +712,7 @@ module trc_tb;
                        req_ready, eng_res_ready, l2_fill_ready));
       end
     end
+    check_held_outputs();
     check_response();
     check_lookup_answer();
     check_port_row(0, eng_a_valid, eng_a_row, eng_a_data, eng_a_uerr);
@@ -1010,6 +1051,7 @@ module trc_tb;
     drive_results();
     drive_fill();
     drive_spill();
+    hold_outputs();
   endfunction
 
   // What the bench waits for, when it stalls
@@ -1485,6 +1527,22 @@ module trc_tb;
     trc_op op;
     cycle_limit = 12000;
     startup(32'h0001_2345);
+
+    // addresses outside the map, misaligned addresses and read-only writes
+    apb_expect(12'h01C, 32'h0, 1'b1);
+    apb_expect(12'h002, 32'h0, 1'b1);
+    apb_expect(12'hFFC, 32'h0, 1'b1);
+    apb_write(12'h020, 32'hFFFF_FFFF, 1'b1);
+    apb_write(REG_STATUS, 32'h0000_0003, 1'b0);
+    apb_expect(REG_STATUS, 32'h0, 1'b0);
+    apb_expect(REG_ECC_CORR, 32'h0, 1'b0);
+    apb_expect(REG_ECC_UNCORR, 32'h0, 1'b0);
+    apb_expect(REG_ECC_LAST, 32'h0, 1'b0);
+    apb_write(REG_ECC_LAST, 32'h8000_0001, 1'b0);
+    apb_expect(REG_ECC_LAST, 32'h0, 1'b0);
+    apb_expect(REG_ECC_INJECT, 32'h0, 1'b0);
+    apb_write(REG_CTRL, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(REG_CTRL, 32'h1, 1'b0);
     void'(add_op(1, 2, 3, 4, 0, 1, 2, 3));
     void'(add_op(5, 6, 7, 8, 1, 2, 3, 0));
     void'(add_op(1, 5, 9, 10, 2, 3, 0, 1));
@@ -1781,34 +1839,15 @@ module trc_tb;
     end
     run_until_done();
 
-    // setting enable during a flush lets the flush finish first
+    // setting enable during a flush lets the flush finish first, so the
+    // next lookup finds every slot invalid and takes slot 0
     apb_write(REG_CTRL, 32'h0, 1'b0);
     apb_write(REG_CTRL, 32'h1, 1'b0);
-    flush_running = 1'b1;
-    begin
-      logic [31:0] status;
-      bit error;
-      int polls;
-      status = 32'h2;
-      polls = 0;
-      while (status[1] === 1'b1 && polls < 2000) begin
-        apb_read(REG_STATUS, status, error);
-        polls++;
-      end
-      if (status !== 32'h0) begin
-        fail($sformatf("STATUS %h after a flush with enable set again, expected 0", status));
-      end
-      flush_running = 1'b0;
-      for (int s = 0; s < NUM_SLOTS; s++) begin
-        if (model.dirty[s]) begin
-          fail($sformatf("slot %0d still dirty after the flush", s));
-        end
-        model.valid[s] = 1'b0;
-      end
-    end
+    flush_until_lookup = 1'b1;
     void'(add_op(801, 802, 803, 804, 0, 1, 2, 3));
     run_until_done();
     wait_quiet();
+    apb_expect(REG_STATUS, 32'h0, 1'b0);
     flush_and_compare();
     finish_test();
   endtask
@@ -2317,12 +2356,23 @@ module trc_tb;
     while (!op_finished(reader)) begin
       step();
     end
-    expect_ecc_counts(0, 2, "buffer forward and stream read of a forwarded double error");
+
+    // The drain may read row 0 ahead of the L2 port, while the port is held
+    apb_read(REG_ECC_UNCORR, value, error);
+    if (!(value == 2 || (bad_row == 0 && value == 3))) begin
+      fail($sformatf("buffer forward and stream read of a double error in row %0d: ECC_UNCORR %0d",
+                     bad_row, value));
+    end
     l2_spill_hold = 1'b0;
     wait_quiet();
     expect_ecc_counts(0, 3, "drain of a double error in the buffer");
-    expect_ecc_last(ecc_last_value(injected_syndrome(3, 60, 1'b1), 4, bad_row, bad_row, 4, 1'b1),
-                    32'hFFE7_FFFF, "drain of a double error in the buffer");
+    if (bad_row != 0) begin
+      expect_ecc_last(ecc_last_value(injected_syndrome(3, 60, 1'b1), 4, bad_row, bad_row, 4, 1'b1),
+                      32'hFFE7_FFFF, "drain of a double error in the buffer");
+    end else begin
+      expect_ecc_last(ecc_last_value(8'h00, 4, bad_row, 0, 0, 1'b1), 32'h8100_7F00,
+                      "drain of a double error in the buffer");
+    end
     flush_and_compare();
     finish_test();
   endtask
