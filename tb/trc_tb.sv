@@ -213,6 +213,15 @@ module trc_tb;
   int spill_tiles;
   int fill_requests;
 
+  // the block's own valids waiting for a transfer
+  logic held_req_valid;
+  tile_addr_t held_req_addr;
+  logic held_spill_valid;
+  tile_addr_t held_spill_addr;
+  row_t held_spill_data;
+  logic held_spill_last;
+  logic held_spill_err;
+
   // register state as software knows it
   bit ctrl_enable;
   longint ctrl_change_cycle;
@@ -658,13 +667,6 @@ module trc_tb;
   endfunction
 
   // The block keeps a valid and its payload until the transfer
-  logic held_req_valid;
-  tile_addr_t held_req_addr;
-  logic held_spill_valid;
-  tile_addr_t held_spill_addr;
-  row_t held_spill_data;
-  logic held_spill_last;
-  logic held_spill_err;
 
   function automatic void check_held_outputs();
     if (held_req_valid && (l2_req_valid !== 1'b1 || l2_req_addr !== held_req_addr)) begin
