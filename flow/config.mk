@@ -64,6 +64,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(TRC_SCRIPTS)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # finishing
 export PWR_NETS_VOLTAGES = VDD 0.63
