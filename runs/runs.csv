@@ -8,3 +8,4 @@ run6_channel_cap,7252459,global route,-11.6,-12.7,10.1,441,,49248
 run7_spill_strip,7252459,global route,5.9,0.0,0.6,191,,48749
 run7b_reserve,834a888,global route,2.2,0.0,-5.8,51,,49093
 run8_bank_gap,b8b254d,global route,-4.0,-4.0,10.1,16,,49544
+run8b_route_noise,130c077,global route,-3.4,-3.4,3.4,6,,
