@@ -239,6 +239,7 @@ package trc_ref_pkg;
     tile_rows expected [3];
     int rows_seen [3];
     longint first_row_cycle;
+    bit latency_probe;
     int results_sent;
     bit result_err [ROWS];
     longint results_done_cycle;

@@ -228,6 +228,8 @@ module trc_tb;
   bit flush_running;
   bit ctrl_write_in_flight;
   bit flush_until_lookup;
+  bit errors_injected;
+  bit block_idle;
 
   // knobs
   int dispatch_ahead;
@@ -300,6 +302,7 @@ module trc_tb;
     flush_running = 1'b0;
     ctrl_write_in_flight = 1'b0;
     flush_until_lookup = 1'b0;
+    block_idle = 1'b0;
     held_req_valid = 1'b0;
     held_spill_valid = 1'b0;
     busy_all_since = -1;
@@ -333,6 +336,8 @@ module trc_tb;
     res_after_reads = 1'b0;
     res_spacing = 0;
     last_result_cycle = 0;
+    errors_injected = 1'b0;
+    block_idle = 1'b0;
     l2_fill_hold = 1'b0;
     l2_spill_hold = 1'b0;
     res_hold = 1'b0;
@@ -507,6 +512,12 @@ module trc_tb;
                        op.describe(), s, model.fill_rows[s] < 0 ? 0 : model.fill_rows[s]));
       end
     end
+    if (block_idle && op.replays == 0 && fill_queue.size() == 0 && model.evictions.size() == 0 &&
+        op.row[0] % 4 != op.row[1] % 4 && op.row[0] % 4 != op.row[2] % 4 &&
+        op.row[1] % 4 != op.row[2] % 4) begin
+      op.latency_probe = 1'b1;
+    end
+    block_idle = 1'b0;
     model.accept(op, cycle + 1);
     port_ops_a.push_back(op);
     port_ops_b.push_back(op);
@@ -608,6 +619,10 @@ module trc_tb;
     want = op.expected[port].rows[index];
     if (op.first_row_cycle < 0) begin
       op.first_row_cycle = cycle;
+      if (op.latency_probe && cycle - op.request_cycle > 6) begin
+        fail($sformatf("first row of %s came %0d cycles after the request registered on an idle block, the limit is 6",
+                       op.describe(), cycle - op.request_cycle));
+      end
     end
     if (row !== ROW_W'(index)) begin
       fail($sformatf("port %s of %s gave row %0d, expected row %0d", port_name, op.describe(),
@@ -1384,11 +1399,24 @@ module trc_tb;
            !response_pending && !request_offered && !lookup_active;
   endfunction
 
+  // With nothing in flight every ready is up
+  function automatic void check_idle_readies();
+    if (req_ready !== 1'b1 || eng_res_ready !== 1'b1) begin
+      fail($sformatf("req_ready %b eng_res_ready %b with nothing in flight", req_ready,
+                     eng_res_ready));
+    end
+    if (ctrl_enable && !flush_running && dsp_ready !== 1'b1) begin
+      fail("dsp_ready is 0 with lookups enabled, no use pending and the writeback buffer empty");
+    end
+  endfunction
+
   task automatic wait_quiet();
     while (!quiet()) begin
       step();
     end
     wait_cycles(WRITE_SETTLE + 8);
+    check_idle_readies();
+    block_idle = 1'b1;
   endtask
 
   // Every tile the run touched must read the same in L2 as in the reference
@@ -1465,6 +1493,11 @@ module trc_tb;
     end while (!flush_poll(polls));
     flush_finish();
     compare_l2();
+    if (!errors_injected) begin
+      apb_expect(REG_ECC_CORR, 32'h0, 1'b0);
+      apb_expect(REG_ECC_UNCORR, 32'h0, 1'b0);
+      apb_expect(REG_ECC_LAST, 32'h0, 1'b0);
+    end
   endtask
 
   task automatic finish_test();
@@ -2228,6 +2261,7 @@ module trc_tb;
     int polls;
     int recent [3];
     cycle_limit = 60000;
+    errors_injected = 1'b1;
     base = 32'h0000_ECC0;
     startup(base);
     apb_expect(REG_ECC_CORR, 32'h0, 1'b0);
