@@ -4,7 +4,11 @@ Alphecca-TRC design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each fault below was fixed in the plan, and
-*Alphecca-TRC specification* describes the design with the fixes.
+*Alphecca-TRC specification* describes the design with the fixes. Runs named
+``+test=...`` are runs of the testbench. ``make model`` runs the two protocol
+models that *Alphecca-TRC protocol models* describes, and
+``make model-faults`` runs them with single rules broken on purpose, each of
+which must fail.
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +26,13 @@ working concrete cases through it. Each fault below was fixed in the plan, and
        count was just raised. The operation replays for ever.
      - High
      - The victim is recomputed every cycle from next-state eligibility and
-       leaves out the slot that the current lookup touches. ``dsp_ready``
-       also falls for a cycle after a lookup that touched the offered
-       victim.
-     - ``+test=victim``, and any counterexample of the protocol model as a
-       test
+       leaves out the slot that the lookup being answered touches.
+       ``dsp_ready`` keeps room for two lookups in flight, and also falls
+       for a cycle after a lookup that touched the offered victim.
+     - ``+test=victim``. ``make model`` (dispatch model), which checks a
+       stall after every lookup, and ``make model-faults``, which shows the
+       plan's wait alone failing. The next-state victim of the RTL passed
+       only a variant of that model that is not among the model files.
    * - DR2
      - Result rows written in arrival order lose a bank cycle at each change
        of phase between operations (operation 1 in banks 0, 1, 2 and 3,
@@ -34,8 +40,9 @@ working concrete cases through it. Each fault below was fixed in the plan, and
        exactly 16 free bank cycles, so the loss never recovers and an
        operation takes about 19 cycles.
      - High
-     - A result queue of at least four rows, written out of order to the
-       bank that the reads leave free, the older row first for one address.
+     - A result queue of at least four rows (five in the design), written
+       out of order to the bank that the reads leave free, the older row
+       first for one address.
      - ``+test=workload`` (``bench_op_cycles`` at most 16), ``+test=conflict``
    * - DR3
      - A dirty tile is evicted, its spill waits for bank cycles, and the same
@@ -44,11 +51,14 @@ working concrete cases through it. Each fault below was fixed in the plan, and
        marked clean with wrong data.
      - High
      - The buffer entry is reserved under the victim's address when the
-       victim is chosen. A fill from an entry waits until its spill has
-       written all 16 rows, and the entry stays until every fill from it has
-       read its last row.
-     - ``+test=evict``, ``+test=random``, and any counterexample of the
-       protocol model as a test
+       back end takes the victim's transfer, in order with every later
+       transfer. A fill from an entry waits until its spill has written all
+       16 rows, and the entry stays until every fill from it has read its
+       last row.
+     - ``+test=evict``, ``+test=random +seed=1``,
+       ``+test=random +seed=2``, ``make model`` (message model, newest data
+       and drain order) and ``make model-faults`` (forwarding from an entry
+       still being spilled, or from the oldest entry)
    * - DR4
      - An uncorrectable word on a spill, a buffer forward or a result is
        encoded again as good data, and neither the engine nor L2 can mark a
@@ -68,7 +78,9 @@ working concrete cases through it. Each fault below was fixed in the plan, and
      - ``dsp_ready`` is registered and high only when any lookup can
        complete. Releases have their own valid and slot and are always
        taken.
-     - ``+test=squash``
+     - ``+test=squash``, ``make model`` (the cache can always drain, and
+       ``dsp_ready`` can always return) and ``make model-faults`` (releases
+       made to wait for ``dsp_ready``)
    * - DR6
      - The save-area base is written while four dirty tiles drain. The rest
        drain to the new base over another context's tiles, and cached slots
@@ -115,7 +127,9 @@ working concrete cases through it. Each fault below was fixed in the plan, and
      - An APB access under way when the core enters reset might both report
        an error and take effect.
      - None
-     - The access completes with ``apb_pslverr``, and every register reads
-       its reset value after the core reset, so the write has no lasting
-       effect.
+     - The outcome is defined. The access completes with ``apb_pslverr``
+       when the reset acts 32 ns or more before it completes, and can
+       complete normally when the reset acts later. Every register reads its
+       reset value after the core reset, so no write has a lasting effect,
+       and a refused access is never carried out later.
      - ``+test=resets``

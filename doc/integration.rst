@@ -17,10 +17,12 @@ Block at a glance
    * - Item
      - Value
    * - Outline
-     - Rectangle, west-to-east width 1.5 times the height, about 320 by
-       214 um of core. The first routed layout fixes it.
+     - Rectangle, west-to-east width 1.5 times the height, about 333 by
+       222 um of core as derived from the synthesized area. The README
+       gives the routed outline.
    * - Content
-     - About 80,000 standard cells and 25 SRAM macros
+     - 89,497 cells in the synthesis run of the current RTL, the 25 SRAM
+       macros included
    * - Metal
      - M1 to M7. Nothing above M7.
    * - Supplies
@@ -90,10 +92,14 @@ of that clock. The block leaves a reset two or three cycles of its clock after
 the pin rises.
 
 While the core is in reset, every ready and valid output of the core ports is
-0, and the block accepts nothing. A neighbour that leaves reset earlier than
-the block simply sees ready low until the block is out. The APB slave keeps
-working during a core reset and answers every access with ``apb_pslverr``.
-A reset of ``presetn`` alone leaves the core running with its registers.
+0, and the block accepts nothing. The one exception is ``l2_req_valid``, which
+can stay 1 through the first cycle of the reset. A neighbour that leaves reset
+earlier than the block simply sees ready low until the block is out. The APB
+slave keeps working during a core reset and answers every access that starts
+during it with ``apb_pslverr``. An access that the reset meets shortly before
+it completes can still complete without error, but its write does not survive
+the reset. A reset of ``presetn`` alone leaves the core running with its
+registers.
 
 Pins
 ====
@@ -165,13 +171,17 @@ and a use that will not reach the request port (a squashed operation) must
 be released on ``dsp_rel_valid``. A request may name only slots whose counts
 it holds. A replayed operation keeps its counts and is sent again. An issue
 queue that holds counts for ever also holds the slots for ever and stops a
-flush from finishing.
+flush from finishing. Lookups stop when a flush starts, so the issue queue
+must release the uses of any operation that it has only partly dispatched.
 
 L2
 --
 
 L2 returns the 16 rows of each fill in order, row 0 first, and the fills in
-the order of their requests. Up to four fill requests are outstanding.
+the order of their requests. Up to four fill requests are outstanding. The
+fill port takes at most one row every other cycle, and a row may come back
+in the cycle of its request. While no fill request is outstanding the port
+is ready, and a row sent then is dropped.
 
 L2 must return, for each fill request, the data of every spill of that tile
 address whose last row (``l2_spill_last``) it accepted at an earlier edge.
@@ -199,9 +209,11 @@ APB
 ---
 
 The APB slave runs on ``pclk`` and reaches the registers through a
-handshake with the core clock, so every access has wait states, at most eight
-``pclk`` cycles with the functional clocks. After a core reset the APB side
-may still answer with ``apb_pslverr`` for up to four ``pclk`` cycles. After
+handshake with the core clock, so every access has wait states. In simulation
+with the functional clocks an access phase took at most eight ``pclk``
+cycles, and the first access after ``presetn`` rises up to nine. After a core
+reset the APB side may still answer with ``apb_pslverr`` for up to four
+``pclk`` cycles. After
 reset software writes BASE and then sets ``CTRL.enable``. To change context it
 clears the enable, waits for ``STATUS.idle``, writes BASE and sets the enable
 again.
@@ -218,7 +230,7 @@ Scan and modes
    * - ``scan_en``
      - 1 in shift mode, 0 in functional mode. It also opens every clock gate.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Chains 0 to 15, on ``clk``, about 1,250 flops each
+     - Chains 0 to 15, on ``clk``, about 1,480 flops each
    * - ``scan_in[16]``, ``scan_out[16]``
      - Chain 16, on ``pclk``
 

@@ -97,63 +97,82 @@ Lookup
 ------
 
 A lookup transfers at D0 when ``dsp_valid`` and ``dsp_ready`` are both 1. It
-is carried out at D1, and ``dsp_rsp_valid`` is 1 with ``dsp_rsp_slot`` in the
-cycle after D1. ``dsp_rsp_valid`` is 1 for exactly that one cycle per lookup
-and 0 in every other cycle. A new lookup may transfer at D1, so with
-``dsp_ready`` held high one lookup is answered in every cycle.
+is carried out and answered at D1, so ``dsp_rsp_valid`` is 1 with
+``dsp_rsp_slot`` in the cycle after D1. ``dsp_rsp_valid`` is 1 for exactly
+that one cycle per lookup and 0 in every other cycle. A new lookup may
+transfer at D1, so with ``dsp_ready`` held high one lookup is answered in
+every cycle.
 
 On a hit, when some valid slot holds the name, that slot's pending-use count
 rises by one at D1. On a miss the victim slot is allocated at D1. Its tag takes
 the name, it becomes valid and not filled, its count becomes 1 and its fill
 starts. If the victim held a dirty tile, that tile is first spilled to a
 writeback entry, and the new tile is filled only after the spill has read all
-16 rows. A lookup sees every tag that earlier lookups wrote, so a name looked
-up twice in a row is allocated once and hit the second time.
+16 rows. A tile is dirty once the last result row of an operation that writes
+it has been written, and a newly allocated tile is clean. A lookup sees every
+tag that earlier lookups wrote, so a name looked up twice in a row is
+allocated once and hit the second time.
 
 The fill takes the tile from the newest writeback entry holding the same tile
-address, if there is one, and otherwise requests it from L2. A slot filled
-from a writeback entry is clean. Whichever way it is filled, the slot's data
-are those of the newest version of the tile.
+address, if there is one, and otherwise requests it from L2. The source is
+chosen when the fill and writeback units take the allocation, and an entry
+chosen then is kept for the fill even if it drains to L2 in the meantime. A
+slot filled from a writeback entry is clean. Whichever way it is filled, the
+slot's data are those of the newest version of the tile.
 
 The victim is chosen among eligible slots. A slot is eligible when it is
-invalid, or when it is valid with a count of 0 and no fill, spill or result
-write in progress. Invalid slots are taken first, the lowest-numbered first.
-Among valid eligible slots the least recently used is taken. Every lookup makes
-the slot it hits or allocates the most recently used. After reset every slot
-is invalid, so the first lookups after reset that miss take slots 0, 1, 2 and
-so on. The victim for a lookup is chosen from the state after the previous
-edge, so a slot that one lookup hits or allocates is never the victim of the
-lookup that transfers one cycle later.
+invalid, or when it is valid and filled with a count of 0, no spill of its
+tile under way and no result write outstanding. The victim is the least
+recently used eligible slot. Every lookup makes the slot it hits or allocates
+the most recently used, and nothing else changes that order. Reset and the
+flush's invalidation make every lower-numbered slot older than every higher
+one, so invalid slots always come before valid ones, the lowest-numbered
+first. After reset the first lookups that miss take slots 0, 1, 2 and so on.
 
-``dsp_ready`` is 0 in any cycle in which one of the following holds at the
-edge that starts it:
+The victim offered to a lookup that transfers at D0 is registered at D0. It is
+chosen among the slots that were eligible after the edge before D0, leaving
+out the slot that the lookup answered at D0 hits or allocates. Two lookups
+that transfer in consecutive cycles therefore never take the same slot, and a
+miss right after a hit on the offered victim takes another slot. A slot whose
+count falls to 0 at edge t can be offered to a lookup that transfers at t + 1
+or later. After a release sampled at t that is t + 2, because the count falls
+one edge after the release is sampled.
 
-* the core is in reset,
-* ``CTRL.enable`` is 0 or a flush is running,
-* no slot is eligible to be the next victim, or only one is and a lookup
-  transferred at that edge,
-* no writeback entry is free, counting entries reserved for spills that have
-  not started,
-* some count has reached 126, so that two lookups in flight cannot take it
-  past its 7-bit maximum of 127,
-* the queue of fills and spills that wait to start has room for fewer than
-  two more,
-* the previous lookup hit or allocated the slot that was then offered as
-  victim, in which case ``dsp_ready`` is 0 for one cycle while the victim is
-  chosen again.
+``dsp_ready`` is registered. The value registered at edge X, which holds in
+the cycle after X, is 1 only when all of the following hold, and 0 otherwise:
 
-When none of these holds, ``dsp_ready`` is 1. So ``dsp_ready`` never depends
-on the name offered, and a lookup that transfers always completes.
+* the core is not in reset,
+* ``CTRL.enable`` was 1 in the cycle before X, and no flush is running after
+  X,
+* at least one slot is eligible for the next victim in the sense above, after
+  the edge before X and leaving out the slot that the lookup answered at X
+  touched, and at least two are if a lookup transfers at X,
+* at least one writeback entry was free after the edge before X, counting
+  entries reserved for spills,
+* no more than two fills or spills that lookups have started are still waiting
+  after X to be taken by the fill and writeback units (they take one only
+  while two fill jobs and two writeback entries are free),
+* every count after X is 125 or less,
+* the lookup answered at X, if there is one, neither hit nor allocated the slot
+  that was offered to it as victim.
+
+Two lookups can be in flight when ``dsp_ready`` is registered, one being
+compared and one transferring at X, and the limits leave room for both. So
+``dsp_ready`` never depends on the name offered, and a lookup that transfers
+always completes. A miss always takes the offered victim, so by the last
+condition ``dsp_ready`` is 0 for one cycle after every miss is answered.
+Lookups that hit other slots can transfer in every cycle, and two misses in
+consecutive cycles are followed by two cycles in which no lookup transfers.
 
 Release
 -------
 
 A release is sampled at any rising edge at which ``dsp_rel_valid`` is 1, and
-lowers the count of ``dsp_rel_slot`` at the next edge. Releases have no ready and
-are never refused, also while ``dsp_ready`` is 0. The issue queue sends one
-release for each use of a squashed operation that has not transferred on the
-request port, so squashing never waits behind a stalled lookup. Releases are
-ignored while the core is in reset.
+lowers the count of ``dsp_rel_slot`` at the next edge. Releases have no ready
+and are never refused, also while ``dsp_ready`` is 0. The issue queue sends
+one release for each use of a squashed operation that has not transferred on
+the request port, so squashing never waits behind a stalled lookup. Releases
+are ignored while the core is in reset.
 
 Counts
 ------
@@ -163,9 +182,11 @@ hits or allocates the slot. It falls by one for each release, for each read
 stream of an accepted operation that has issued the read of its last row (one
 for each of A, B and C that name the slot), and when the last result row of an
 operation that writes the slot has been written. Several changes that take
-effect at one edge add up, and the sum never goes below 0, so a wrong release
-cannot wrap a count. A release of a slot whose count is 0 is an integration
-error and leaves the count at 0.
+effect at one edge add up, and the sum is held between 0 and 127, so a wrong
+release cannot wrap a count. A release of a slot whose count is 0 is an
+integration error and leaves the count at 0. If such a release takes effect at
+the edge at which the slot is allocated, the two cancel and the count after
+that edge is 0, so the new use is not counted.
 
 Each use that the issue queue holds must be backed by a count. An operation on
 the request port may name only slots that dispatch returned for its own
@@ -242,10 +263,12 @@ block changes, no count moves and the issue queue sends it again later.
 
 The checks use the slot state as it is just after E0, including every change
 made at E0. A tag allocated or invalidated at E0, a fill that finishes at E0,
-and a result write that ends at E0 are all seen. Of two requests that transfer
-in consecutive cycles, the first is accepted at the second one's E0 and its
-result write counts from that edge, so the second replays if it reads the
-slot that the first one writes.
+and a result write that ends at E0 are all seen. A request that transfers at
+the edge at which its slot is allocated sees the new name, but the new tile's
+fill has not finished, so it replays whichever name it carries. Of two
+requests that transfer in consecutive cycles, the first is accepted at the
+second one's E0 and its result write counts from that edge, so the second
+replays if it reads the slot that the first one writes.
 
 One operation may name the same slot for several operands, the result tile
 included. An operation that writes a slot it also reads is accepted normally,
@@ -260,15 +283,17 @@ A stream sends rows ``a_row``, ``a_row + 1`` and so on modulo 16. The
 operation's 16 result rows are expected on the result input in the same order,
 starting at ``w_row``.
 
-Operations stream in the order they were accepted. The streams of an operation
-begin after the previous operation's last read has been issued. A stream sends
-one row per cycle while its bank is free. When the start rows of A, B and C
-fall in three different banks, the three streams never meet and an operation's
-reads take 16 cycles. Start rows in the same bank are legal. A stream that
-finds its bank taken waits a cycle, and which stream waits is the design's
-choice. With a steady supply of hitting operations whose start rows fall in
-different banks, and an engine that returns results, one operation is
-accepted every 16 cycles (every 32 with two banks).
+Operations stream in the order they were accepted. The streams of an
+operation begin in the cycle after the previous operation's last read has
+been issued, so reads of consecutive operations follow without a gap. A
+stream sends one row per cycle while its bank is free. When the start rows of
+A, B and C fall in three different banks, the three streams never meet and an
+operation's reads take 16 cycles. Start rows in the same bank are legal. When
+two streams want one bank in a cycle, A goes before B and C, and B before C,
+and the stream that loses waits a cycle. With a steady supply of hitting
+operations whose start rows fall in different banks, and an engine that
+returns results, one operation is accepted every 16 cycles (every 32 with two
+banks).
 
 Latency of a hit
 ----------------
@@ -298,25 +323,39 @@ The first rows therefore reach the east edge six cycles after the request
 registers. The result rows may come back at any time after the first row has
 gone out.
 
+An operation that is accepted while no earlier operation has reads left takes
+its first read commands straight from the request register. In that first
+cycle it leaves a bank to a fill row, a spill read or a result row that wants
+the same bank, and the stream that meets one of them starts a cycle later. The
+six-cycle latency holds when none of them meets the operation's first reads.
+
 ``req_ready``
 -------------
 
-``req_ready`` is 0 in a cycle in which one of these holds at the edge that
-starts it:
+``req_ready`` is registered. The value registered at edge X is 1 only when all
+of these hold, and 0 otherwise:
 
-* the core is in reset,
-* an accepted operation is waiting for the streams of the one before it,
-* a request transferred at that edge and the block could not take a second
-  operation if both hit,
-* a fill row or spill read has waited ``NUM_BANKS`` cycles in a row for a
-  bank (this holds back new operations until it is served, so that fills and
-  spills cannot starve),
-* the block's queue of operations whose result rows are not all written is
-  full. It holds at least four operations.
+* the core is not in reset,
+* no accepted operation is waiting after X for the reads of the one before it,
+* no request transferred at X, or no accepted operation still has reads to
+  issue after X,
+* fewer than four accepted operations have result rows left to write after X,
+  and fewer than three if a request transferred at X,
+* no fill row or spill read has waited ``NUM_BANKS`` cycles in a row for a
+  bank.
 
-Otherwise ``req_ready`` is 1. While the block has no accepted operation
-waiting, it takes requests in back-to-back cycles. Requests are taken and
-answered while ``CTRL.enable`` is 0 too. With every slot invalid they replay.
+An accepted operation that cannot start its reads at once waits in a register
+of one entry, and the second and third conditions keep a second operation
+from arriving while that register may be taken. The fourth bounds the
+operations whose result rows are still expected. The last holds back new
+operations while a fill or spill that has waited too long is served, so that
+fills and spills cannot starve.
+
+On an idle block requests can transfer in two consecutive cycles. While an
+operation reads, one more request can transfer, and it waits in the register
+if it hits. A request that replays while an operation reads can be sent again
+two cycles later. Requests are taken and answered while ``CTRL.enable`` is 0
+too. With every slot invalid they replay.
 
 Engine port
 ===========
@@ -393,18 +432,22 @@ A result row transfers when ``eng_res_valid`` and ``eng_res_ready`` are both
 1. The engine returns exactly 16 result rows for every accepted operation, in
 acceptance order, and for each operation in row order from its ``w_row``. It
 may send a row as soon as the operation's first row has gone out on the row
-ports, and it may pause between rows. Rows wait in a result queue of at least
-four rows, and ``eng_res_ready`` is 0 while that queue is full or the core is
-in reset. A result row that is sent while no accepted operation is waiting for
-one is an integration error, and what follows is undefined.
+ports, and it may pause between rows. Rows wait in a result queue of five
+rows. ``eng_res_ready`` is registered, and the value registered at edge X is 1
+exactly when the core is not in reset and the queue holds at most four rows
+after X, counting a row that transferred at X and leaving out a row written
+at X. A result row that is sent while no accepted operation is waiting for one
+is an integration error, and what follows is undefined.
 
 A row with ``eng_res_err`` set is stored poisoned. It later reads out with
 ``uerr`` set and drains to L2 with ``l2_spill_err`` set.
 
-The block writes a result row only after every read of its own operation has
-been issued. Queued rows are written out of order, each to a bank that the
-reads leave free, and of two queued rows for the same slot and row the older
-is written first. The write order is otherwise not visible at the ports.
+The block writes one result row per cycle. It takes the oldest queued row
+whose operation has issued every read and whose bank is left free by the
+streams, the fill rows and the spill reads. Queued rows are therefore written
+out of order, but of two queued rows for the same slot and row the older is
+always written first, because they share a bank. The write order shows at the
+ports only in timing.
 
 L2 port
 =======
@@ -493,30 +536,44 @@ Fill
 ----
 
 The block sends a fill request for each allocation that does not forward from
-the writeback buffer. ``l2_req_valid`` stays 1 with a stable address until
+the writeback buffer, in allocation order. A request goes out as soon as the
+fill unit has taken the allocation, also while the slot's old tile is still
+being spilled. ``l2_req_valid`` stays 1 with a stable address until
 ``l2_req_ready`` is 1. At most four fill requests are outstanding, counting
 from the request's transfer to the transfer of its 16th row.
 
 L2 returns the 16 rows of each fill in order, row 0 first, and returns the
 fills in the order of their requests. A row transfers when ``l2_fill_valid``
-and ``l2_fill_ready`` are both 1. The fill rows cross the bank area in two
-halves, so after a row transfers ``l2_fill_ready`` is 0 for at least the next
-cycle, and the port takes at most one row every other cycle. ``l2_fill_ready``
-may also stay 0 for longer while the banks are busy. A row with
-``l2_fill_err`` set is stored with every word poisoned.
+and ``l2_fill_ready`` are both 1, and a row may transfer at the same edge as
+its request. ``l2_fill_ready`` is registered. The fill rows cross the bank
+area in two halves, so in the cycle after a row transfers ``l2_fill_ready``
+is 0, and the port takes at most one row every other cycle. Otherwise it
+is 1 in two cases:
+
+* No fill request is offered or outstanding. A row that arrives then is an
+  integration error. It is taken and dropped.
+* The oldest fill that is not finished comes from L2, its request has been
+  offered, the spill of its slot's old tile has read all 16 rows, it still has
+  rows to come, and the bank of its next row can take a row.
+
+So ``l2_fill_ready`` stays 0 while a fill from the writeback buffer runs ahead
+of the L2 fill, while the slot's old tile is still being spilled, and after a
+fill's 16th row until its rows have all been written into the banks. A row
+with ``l2_fill_err`` set is stored with every word poisoned.
 
 Spill
 -----
 
 The writeback buffer holds four tiles. Entries drain to L2 in the order in
 which their victims were chosen, each as its 16 rows in order from row 0, and
-an entry begins to drain only after its spill has read all 16 rows from the
-banks. A row transfers when ``l2_spill_valid`` and ``l2_spill_ready`` are both
-1. The block can offer a row in every cycle. ``l2_spill_addr`` is the same for
-the 16 rows of an entry, and ``l2_spill_last`` is 1 on row 15 only. Data are
-corrected, and ``l2_spill_err`` is 1 for a row in which some word was
-uncorrectable or poisoned. An entry is freed once its row 15 has transferred
-and no fill from it is still reading.
+an entry begins to drain only after its spill has written all 16 rows into
+the buffer. A row transfers when ``l2_spill_valid`` and ``l2_spill_ready`` are
+both 1. The block can offer a row in every cycle. ``l2_spill_addr`` is the same
+for the 16 rows of an entry, and ``l2_spill_last`` is 1 on row 15 only. Data
+are corrected, and ``l2_spill_err`` is 1 for a row in which some word was
+uncorrectable or poisoned. Entries are freed in the order they were reserved,
+each once its row 15 has transferred and no fill that chose it still has rows
+to read.
 
 Order between spills and fills
 ------------------------------
@@ -650,10 +707,13 @@ that cycle for any access.
 
 The registers live in the core clock domain. Each access crosses to it and
 back through a request and acknowledge handshake, so every access has wait
-states. With both clocks running at their functional periods an access phase
-lasts at most eight ``pclk`` cycles. The number is not fixed, and the master
-must wait for ``apb_pready``. An access that is on the bus when the slave
-leaves reset is carried out as a normal access.
+states. The access completes one ``pclk`` cycle after the acknowledge has
+fallen again on the APB side. The number of wait states is not fixed, and the
+master must wait for ``apb_pready``. In simulation over a sweep of the phase
+between the clocks, with both at their functional periods, an access phase
+took at most eight ``pclk`` cycles, and the first access after ``presetn``
+rises took up to nine. An access that is on the bus when the slave leaves
+reset is carried out as a normal access.
 
 Register map
 ------------
@@ -717,7 +777,7 @@ after the core-side write, which is before the APB access completes.
 Clearing ``enable`` starts a flush, described below. Writing 0 while
 ``enable`` is already 0 does nothing. Writing 1 while a flush runs sets the
 bit at once, but the flush still runs to its end and lookups start only after
-it.
+it. ``STATUS.idle`` is then not set at the end of the flush.
 
 STATUS
 ------
@@ -749,11 +809,13 @@ ECC_CORR and ECC_UNCORR
 
 Each counts decoded rows, and saturates at 0xFFFF. ECC_CORR counts rows with at
 least one corrected word, ECC_UNCORR rows with at least one uncorrectable
-word, and a row with both counts in both. Every decode counts, which means
-each read of a bank row by a stream or a spill and each read of a writeback
-buffer row by a fill or a drain. Poisoned words decode as uncorrectable and are counted every
-time they are read. Any write clears the register. Rows decoded at the edge
-of the clearing write count in the new value.
+word, and a row with both counts in both. A row counts once for each time it
+leaves a decoder: each read of a bank row by a stream or a spill, each
+writeback buffer row forwarded to a fill, and each buffer row drained to L2.
+A drain row that the buffer reads a second time, because ``l2_spill_ready``
+held the port, counts once. Poisoned words decode as uncorrectable and are
+counted every time they are read. Any write clears the register. Rows decoded
+at the edge of the clearing write count in the new value.
 
 ECC_LAST
 --------
@@ -829,8 +891,10 @@ every later read of it sees it. The row chosen is the first one whose write
 command is issued after the core-side write of ECC_INJECT. A row written
 while the APB access is still under way may or may not be the one. When two
 bank writes are issued at one edge, the lower-numbered bank takes the
-injection. ``arm`` clears when the injection is done, and a new write to
-ECC_INJECT replaces an armed one.
+injection. A buffer injection goes to the next spill row written into the
+buffer. ``arm`` clears when the injection is done, and a new write to
+ECC_INJECT replaces an armed one. A write that takes effect at the same edge
+as the injection it replaces leaves the new value armed.
 
 Error correction
 ================
@@ -860,21 +924,43 @@ a spill or for a fill from the writeback buffer. An error is therefore never
 turned into good data. Words in error are not scrubbed, and a stored word
 keeps its error until it is written again.
 
+One more flipped bit in a poisoned word gives the syndrome 0x03 XOR that
+bit's column, and when this equals a column the word decodes as a single
+error and loses its poison. This is the limit of a fixed pattern. A flip of
+check bit 0 or 1, or of data bits 0 to 5 (whose columns hold check bits 0 and
+1), decodes as a corrected check bit. A flip of a data bit whose column holds
+only one of check bits 0 and 1 gives the column of another data bit, which
+the decoder then flips. In every such case the word leaves as corrected,
+without its error flag.
+
 Flush and context change
 ========================
 
-Clearing ``CTRL.enable`` runs a flush. The block stops taking lookups, so
-``dsp_ready`` falls, and ``STATUS.flushing`` becomes 1. Lookups that
-transferred before then complete normally. The block goes on taking requests
-and releases. Once every count is 0 and no accepted operation has a read or a
-result row left, it spills every dirty slot to the writeback buffer,
-invalidates every slot and waits for the buffer to drain. Then
-``STATUS.flushing`` returns to 0 and ``STATUS.idle`` becomes 1. Requests that
-arrive after a slot is invalidated replay.
+Clearing ``CTRL.enable`` runs a flush. From the cycle after the core-side
+write, ``dsp_ready`` is 0 and ``STATUS.flushing`` is 1. A lookup that
+transfers at that edge or earlier completes normally. The block goes on taking
+requests and releases throughout the flush, which runs in three steps:
+
+#. Drain. The block waits until no lookup is in flight, every count is 0, no
+   fill or spill is waiting or under way, and no accepted operation has a read
+   or a result row left.
+#. Write back. It spills every dirty slot to the writeback buffer,
+   lowest-numbered first and one each cycle while the transfer queue has
+   room. The slots stay valid.
+#. Settle. It waits until those spills have read all their rows and the
+   writeback buffer has drained to L2 and is empty.
+
+It then invalidates every slot at one edge and makes lower-numbered slots
+older again. At that edge ``STATUS.flushing`` returns to 0 and
+``STATUS.idle`` becomes 1. A request that transfers at that edge or later
+replays. Because the drain waits for fills too, a fill started for a slot
+whose use has been released finishes before the flush goes on.
 
 The flush waits for the counts, so the issue queue must run or release every
-operation it holds. Software changes context by clearing ``enable``, waiting
-for ``STATUS.idle``, writing BASE and setting ``enable`` again.
+operation it holds. Lookups stop as soon as the flush starts, so it must also
+release the uses of an operation that it has only partly dispatched. Software
+changes context by clearing ``enable``, waiting for ``STATUS.idle``, writing
+BASE and setting ``enable`` again.
 
 Resets
 ======
@@ -894,8 +980,8 @@ ECC_INJECT to their reset values. STATUS reads 0x00000001 after it. Data in the
 banks and in the writeback buffer are not cleared, and no slot or entry holds
 them any more.
 
-While the core is in reset, every core port refuses transfers and no output
-is active:
+While the core is in reset, every core port refuses transfers, and the
+outputs are these:
 
 .. list-table::
    :header-rows: 1
@@ -905,32 +991,52 @@ is active:
      - Value during core reset
    * - ``req_ready``, ``dsp_ready``, ``l2_fill_ready``, ``eng_res_ready``
      - 0
-   * - ``rsp_valid``, ``dsp_rsp_valid``, ``l2_req_valid``,
-       ``l2_spill_valid``
+   * - ``rsp_valid``, ``dsp_rsp_valid``, ``l2_spill_valid``
      - 0
+   * - ``l2_req_valid``
+     - 0 from the second edge of the reset
    * - ``eng_a_valid``, ``eng_b_valid``, ``eng_c_valid``
      - 0
 
-Releases are ignored during core reset. A transfer in the two or three cycles
-between the fall of ``rst_n`` and the reset taking effect is lost with the
-rest of the state. The neighbours share ``rst_n``, so they are in reset too.
+These outputs are 0 from the first edge at which the core is in reset, except
+``l2_req_valid``, which comes straight from its register and clears one edge
+later. In the first cycle of a core reset it can still offer a request, and a
+request that L2 takes at the end of that cycle is lost with the rest of the
+state. ``rsp_hit`` counts only while ``rsp_valid`` is 1. A release sampled at
+an edge at which the core is in reset is dropped. A transfer in the two or
+three cycles between the fall of ``rst_n`` and the reset taking effect is lost
+with the rest of the state. The neighbours share ``rst_n``, so they are in
+reset too.
 
 The APB slave keeps running. An APB access that starts while the core is in
-reset, or that is under way when the core reset takes effect, completes with
-``apb_pslverr`` 1 and ``apb_prdata`` 0. Whether such a write reached its
-register before the reset does not matter, because the reset returns every
-register to its reset value, and every register reads its reset value after
-the core reset ends. The APB side learns of the core reset through a
-synchronizer, so an access that starts up to four ``pclk`` cycles after
-``rst_n`` rises may still complete with ``apb_pslverr`` 1 and no effect. From
-the fifth rising ``pclk`` edge after ``rst_n`` rises, accesses complete
-normally.
+reset completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and has no
+effect. The core side keeps telling the APB side that it is in reset until
+the APB side has seen it and no access is pending, so even a short core reset
+is seen, and an access that the core side refused is never carried out after
+the reset.
+
+The APB side learns of a core reset through a synchronizer, so an access that
+is under way when the core reset acts has two outcomes. When the reset acts
+32 ns or more before the ``pclk`` edge at which the access completes, the
+access completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0. When it acts
+closer to that edge, up to about three ``pclk`` cycles, the access can
+complete normally with ``apb_pslverr`` 0, and a read then returns the value
+from before the reset. These windows were measured in simulation over a sweep
+of the reset's timing. In both cases the core-side access took place before
+the reset or not at all, and the reset returns every register to its reset
+value, so every register reads its reset value after the core reset ends and
+no write survives it.
+
+After ``rst_n`` rises, an access that starts up to four ``pclk`` cycles later
+may still complete with ``apb_pslverr`` 1 and no effect. From the fifth rising
+``pclk`` edge after ``rst_n`` rises, accesses complete normally.
 
 After the core reset ends, ``req_ready``, ``eng_res_ready`` and
 ``l2_fill_ready`` are 1 from the first edge at which the core is out of
 reset, and a transfer in that first cycle is taken normally. A request then
-replays, because every slot is invalid. ``dsp_ready`` stays 0 until CTRL
-enables lookups.
+replays, because every slot is invalid. CTRL.enable is 0 after the reset, so
+``dsp_ready`` stays 0 until a write sets it, and rises in the cycle after the
+core-side write at the earliest.
 
 APB reset alone
 ---------------
@@ -944,14 +1050,15 @@ never any other.
 
 The master may start an access in the first cycle after ``presetn`` rises. It
 sees wait states until the slave leaves reset and the core side acknowledges,
-and then completes normally.
+and then completes normally. This first access can take one access-phase
+cycle more than later ones. ``apb_pready`` and ``apb_pslverr`` are 0 from the
+first ``pclk`` edge at which the APB slave is in reset.
 
 Requests that meet
 ==================
 
 These are the cases in which two requests can meet on one slot, address or
-resource, with the outcome of each. Where the order is free, the table says
-so.
+resource, with the outcome of each.
 
 .. list-table::
    :header-rows: 1
@@ -960,18 +1067,28 @@ so.
    * - Case
      - Outcome
    * - Lookup and release of one slot that take effect at one edge
-     - Both apply. The count becomes ``count + 1 - 1``, never below 0.
+     - Both apply. The count becomes ``count + 1 - 1``, held between 0 and
+       127.
+   * - Allocation of a slot and a release of it whose count is 0 (an
+       integration error) at one edge
+     - They cancel, and the count after the edge is 0.
    * - Lookup and the end of a read stream or a result write on one slot
        at one edge
      - Both apply, by the same rule.
    * - Two lookups of one name in consecutive cycles
      - The first allocates or hits, the second hits the same slot. Two
        lookups never allocate one slot.
+   * - Two misses in consecutive cycles
+     - They take different slots. ``dsp_ready`` is then 0 for two cycles.
    * - Lookup that hits the slot offered as victim
      - The hit stands, and the next lookup gets another victim.
-       ``dsp_ready`` may be 0 for one cycle after it.
+       ``dsp_ready`` is 0 for one cycle after the hit is answered.
+   * - Lookup that transfers at the edge after the write that clears
+       ``enable``
+     - It completes, and the flush waits for it.
    * - Request naming a slot whose tag is allocated or invalidated at E0
-     - The check sees the new tag, so a request for the old name replays.
+     - The check sees the new tag and the unfinished fill, so the request
+       replays whichever name it carries.
    * - Request naming a slot whose fill finishes at E0
      - The fill counts as finished.
    * - Request reading a slot that an accepted operation writes
@@ -985,10 +1102,16 @@ so.
        written first, so the newer one stays.
    * - Two queued result rows for one slot and row
      - The older is written first.
-   * - Result rows, fill rows and spill rows wanting one bank
-     - The order is free. Only timing shows it.
+   * - Result rows, fill rows and spill rows wanting one bank that the
+       streams leave free
+     - A fill row goes first, then a spill read, then a result row. Only
+       timing shows it.
    * - Read streams of one operation wanting one bank
-     - One waits a cycle. Which one is free.
+     - A goes before B and C, and B before C. The other waits a cycle.
+   * - First reads of an operation that starts from the request register,
+       and a fill row, spill read or result row wanting the same bank
+     - The fill row, spill read or result row goes first, and the stream
+       starts a cycle later.
    * - Allocation of a tile that is still being spilled from its old slot
      - The fill waits until the spill has written all 16 rows to the
        writeback entry, then forwards from it.
@@ -1000,14 +1123,25 @@ so.
        the newer data.
    * - Fill request and the last spill row of the same tile address
      - Never at one edge. The request follows the spill's row 15.
+   * - Fill row and its own fill request at one edge
+     - Both transfer, and the row is taken.
+   * - Fill row while no fill request is outstanding (an integration
+       error)
+     - The row is taken and dropped.
    * - Write of BASE while ``STATUS.idle`` is 0
      - ``apb_pslverr`` 1, BASE unchanged.
    * - Setting ``enable`` while a flush runs
-     - The flush finishes first. Lookups start after it.
+     - The flush finishes first. Lookups start after it, and
+       ``STATUS.idle`` is not set.
+   * - Request that transfers at the edge at which the flush invalidates
+       the slots
+     - It replays.
    * - ECC_INJECT write and a write command of its target at about the
        same time
      - The injection goes to the first row written after the core-side
        write of ECC_INJECT.
+   * - ECC_INJECT write at the edge at which an armed injection is taken
+     - The armed injection is made, and the new value stays armed.
    * - Clearing write of ECC_CORR or ECC_UNCORR and a decoded error at one
        edge
      - The register holds the number of rows decoded at that edge.
@@ -1015,7 +1149,11 @@ so.
      - Each counts. ECC_LAST takes an uncorrectable one first, then the
        lowest source.
    * - APB access as the core reset strikes
-     - ``apb_pslverr`` 1, ``apb_prdata`` 0, registers at their reset
-       values afterwards.
+     - ``apb_pslverr`` 1 and ``apb_prdata`` 0 when the reset acts 32 ns or
+       more before the completing edge. Closer to it the access can
+       complete normally. Registers read their reset values afterwards.
+   * - Release and the start of a core reset
+     - A release sampled at an edge at which the core is in reset is
+       dropped.
    * - APB access as the APB reset strikes
      - No completion. The register holds the old or the new value.

@@ -1,4 +1,5 @@
-Model checks of the protocol
+============================
+Alphecca-TRC protocol models
 ============================
 
 Two Murphi models check the rules by which the tile register cache
@@ -211,18 +212,23 @@ Rules that the models fixed
 ---------------------------
 
 The models refuted the following rules as they were first written. The
-rules below replace them, and the specification states them.
+rules below replace them, and *Alphecca-TRC specification* states them in
+its section "Decided rules".
 
 Dispatch rate and the victim register
-   ``dsp_ready`` is 0 in the cycle after every lookup transfer, and the
-   victim register is loaded each cycle from the eligibility during that
-   cycle. The next lookup therefore meets a victim register loaded after
-   the previous lookup was applied. Lookups run at most every other
-   cycle, so an operation's four uses take 8 cycles against the 16 that
-   its reads take. The rule first written, a one-cycle stall only after
-   a lookup that touched the offered victim, comes one cycle too late:
-   the stall is known only in the compare cycle, when the next lookup has
-   already been accepted.
+   The rule first written, a one-cycle stall only after a lookup that
+   touched the offered victim, comes one cycle too late. The stall is
+   known only in the compare cycle, when the next lookup has already
+   been accepted. The model checks two fixes. In the one that
+   ``make model`` runs, ``dsp_ready`` is 0 in the cycle after every
+   lookup transfer, and the victim register is loaded each cycle from the
+   eligibility during that cycle, so the next lookup meets a victim
+   register loaded after the previous lookup was applied. Lookups then
+   run at most every other cycle. In the other, the victim register is
+   loaded from next-state eligibility, leaving out the slot that the
+   lookup being compared touches, and lookups run back to back. The
+   design uses this second fix, described below, and keeps the one-cycle
+   wait after a lookup that touched the offered victim as well.
 
 ``dsp_ready`` conditions
    Each condition leaves room for the lookup still in its compare cycle,
@@ -233,7 +239,10 @@ Dispatch rate and the victim register
    request registered at the last edge, if it spills, and the lookup in
    its compare cycle). The back end must therefore give the number of
    free entries, not a single level. The flush's writebacks use the same
-   count.
+   count. The RTL meets this need in another way. Its back end gives a
+   single level (one entry free), and the tag unit's transfer queue hands
+   a transfer over only while two entries are free, which covers the
+   lookup in flight.
 
 Flush
    The flush waits until every count is zero and the back end is idle
@@ -251,13 +260,21 @@ Writeback entries
    so a later lookup that misses on that tile always finds the entry. A
    fill chooses its source when it starts, after its own slot's spill:
    the newest entry holding its tile (an entry that has drained but
-   still has readers counts), else L2.
+   still has readers counts), else L2. The RTL chooses when the back end
+   takes the transfer and holds that entry from then on. This gives the
+   same entry, because no newer copy of the tile can appear while its
+   only slot waits for the fill.
 
-The alternative of the architecture, a victim register loaded from
-next-state eligibility with back-to-back lookups, was also checked. It is
-correct when the ``dsp_ready`` conditions count the lookup transferring
-at the edge as well as the one in its compare cycle (5,941,684 states,
-132 s, no error). We keep the stall because it reads registers only.
+The second fix, the alternative of the architecture, is correct when the
+``dsp_ready`` conditions count the lookup transferring at the edge as
+well as the one in its compare cycle (5,941,684 states, 132 s, no error).
+That variant of the dispatch model is not among the model files, so
+``make model`` checks the stall and not the rule of the RTL. The RTL
+differs from the variant also in its transfer queue, which the model
+does not have. The queue holds the transfers of allocations until the
+fill and writeback units have two jobs and two entries free, so a spill
+never finds the buffer full, and ``dsp_ready`` keeps room in the queue
+for the two lookups in flight.
 
 The bypass of the selected tag name (the design review's case DR8) never
 changes a result at the ports. A tag written by an allocation has its
@@ -284,9 +301,8 @@ testbench's own reference model and L2 model check the data.
      - After reset, write BASE and set the enable. Drive ``dsp_valid``
        with two new names in two consecutive cycles from the first cycle
        in which ``dsp_ready`` is 1.
-     - ``dsp_ready`` is 0 in the cycle after the first transfer, so the
-       second lookup transfers one cycle later. The two answers carry
-       different slots.
+     - The two lookups transfer in consecutive cycles, and the answers
+       carry slots 0 and 1. ``dsp_ready`` is then 0 for two cycles.
    * - Hit on the offered victim, then a miss (DR1)
      - Fill all 64 slots with distinct names and end every use, so that
        the victim is the least recently used valid slot. Look up that
@@ -303,8 +319,9 @@ testbench's own reference model and L2 model check the data.
      - Hold ``l2_spill_ready`` at 0 until three entries are full. Look up
        two new names whose victims are dirty as fast as ``dsp_ready``
        allows, then raise ``l2_spill_ready``.
-     - The second lookup waits until a drain frees an entry. No spill is
-       lost.
+     - Both lookups are answered, since one entry is still free. Their
+       spills wait in the transfer queue until drains leave two entries
+       free, and no spill is lost.
    * - Count limit
      - Look up one name repeatedly with no request and no release.
      - Exactly 127 lookups are answered, then ``dsp_ready`` stays 0 until

@@ -25,10 +25,12 @@ the full tile name, so the hit check at the request is one compare against one
 tag. Each slot also keeps a pending-use count, and only slots whose count is
 zero can be chosen as victims, least recently used first.
 
-The design is one flat sign-off level, ``trc``, of about 80,000 cells and 25
-SRAM macros on a cost-reduced ASAP7 stack that ends at M7. It runs at
-1.11 GHz (900 ps). Keeping it flat avoids a block boundary inside the
-six-cycle read pipeline and a split of the 3% IR-drop budget between levels.
+The design is one flat sign-off level, ``trc``, with 25 SRAM macros on a
+cost-reduced ASAP7 stack that ends at M7. The synthesis run of the current RTL
+gives 89,497 cells, against the requirements' estimate of about 80,000 (see
+`Sizing`_). It runs at 1.11 GHz (900 ps). Keeping it flat avoids a block
+boundary inside the six-cycle read pipeline and a split of the 3% IR-drop
+budget between levels.
 
 What the ports and registers do, cycle by cycle, is given in *Alphecca-TRC
 ports and registers*. This document explains how the design does it and why
@@ -57,20 +59,38 @@ Reset and the flush's invalidation set the matrix so that lower-numbered slots
 are older, so an empty cache fills from slot 0 upwards, and invalid slots are
 always older than any slot used since.
 
-The victim register is loaded from next-state eligibility. The slot that a
-lookup touches in one cycle is left out of the choice made in the same cycle,
-so it is never offered to the lookup in the next cycle. This is the fix for
-DR1 (see *Alphecca-TRC design review*), where a victim one cycle old gave the
-A and B misses of the first operation the same slot.
+The victim register is loaded from next-state eligibility. Each cycle it
+takes the least recently used of the slots that were eligible after the last
+edge, leaving out the slot that the lookup being compared in that cycle hits
+or allocates, so that slot is never offered to the lookup in the next cycle.
+This is the fix for DR1 (see *Alphecca-TRC design review*), where a victim one
+cycle old gave the A and B misses of the first operation the same slot. The
+plan also allowed a simpler fix, a one-cycle wait after a lookup that touched
+the offered victim. On its own that wait comes a cycle late, because the
+lookup that follows has already transferred when the touch is known
+(*Alphecca-TRC protocol models*, section "Rules that the models fixed").
 
 ``dsp_ready`` is registered and must not depend on the name offered, since the
 name arrives 360 ps into the cycle. It is therefore high only when any lookup
 could complete, whatever its name. Two lookups can be under way when it is
-computed (one being compared and one transferring), so it also needs a second
-eligible slot while a lookup is in flight, a free writeback entry, room in the
-transfer queue, and no count at 126 or more. Releases have their own valid and
-slot and are never refused, so an operation that is squashed before the
-request port takes it gives its counts back even while lookups stall (DR5).
+computed (one being compared and one transferring), so it needs two eligible
+slots when a lookup transfers, a free writeback entry, room for two more in
+the transfer queue, and no count above 125. We keep the plan's one-cycle wait
+after a lookup that hit or took the offered victim as well. Every miss takes
+the victim, so two misses in consecutive cycles are followed by two idle
+cycles. Operations whose four lookups all miss can still be dispatched one
+every eight cycles, well inside the 16 of their reads. Releases have their
+own valid and slot and are never refused, so an operation that is squashed
+before the request port takes it gives its counts back even while lookups
+stall (DR5).
+
+Each lookup that allocates puts one transfer (slot, whether to spill, the old
+and new names) into a four-entry queue in the tag unit. The queue sends a
+transfer only in the cycle after the back end's ready was seen high, so every
+transfer it sends is taken, and it keeps them in order, so a victim's spill is
+always ahead of any later fill of the same tile. The back end is ready while
+two fill jobs and two writeback entries are free, which covers the lookup in
+flight.
 
 Requests, hit and replay
 ------------------------
@@ -133,25 +153,35 @@ shows an operation with start rows 0, 1 and 2 for A, B and C.
      - A row 3
 
 The free bank moves by one every cycle, so over 16 cycles each bank is free
-four times and 16 bank cycles are left for result rows, fills and spills.
-Start rows in the same bank are legal. A stream that loses its bank waits one
-cycle, which puts it one row behind and out of the way for the rest of the
+four times and 16 bank cycles are left for result rows, fills and spills. A
+bank that the streams leave free goes to a staged fill row first, then to a
+spill read, then to a queued result row. Start rows in the same bank are
+legal. A wins a bank over B and C, and B over C. The stream that loses waits
+one cycle, which puts it one row behind and out of the way for the rest of the
 operation, so a conflict costs one or two cycles.
 
-The scheduler issues the next operation's first bank commands right after the
-last read command of the current one, so operations follow without a gap.
-Each read command is registered at E1 and carries the port (A, B, C or spill),
-slot and row with it down the bank pipeline, so that the row arrives at the
-port chain labelled with its destination.
+The scheduler issues the next operation's first bank commands in the cycle
+after the last read command of the current one, so operations follow without
+a gap. An operation accepted while nothing reads takes its first commands
+straight from the request register, which is what makes the first row leave
+at E6. Its streams are known too late in that cycle for the other choices, so
+in that one cycle they yield to a fill row, spill read or result row that
+wants the same bank. The six-cycle latency therefore holds only when none of
+those meets the first reads. Each read command is registered at E1 and carries
+the port (A, B, C or spill), slot and row with it down the bank pipeline, so
+that the row arrives at the port chain labelled with its destination.
 
 Result writes
 -------------
 
 The engine returns exactly 16 result rows for each accepted operation, in
 acceptance order, and they wait in a result queue in the east region. Each
-cycle the scheduler writes one queued row whose bank the reads leave free, the
-older of two rows for the same slot and row first, and only rows whose
-operation has issued all its reads.
+cycle the scheduler writes the oldest queued row whose operation has issued
+all its reads and whose bank is free. Two rows for the same slot and row share
+a bank and an order, so the older of them always goes first. Each accepted
+operation holds one of four write descriptors (result slot, start row, rows
+written) until its 16th result row is written, and ``req_ready`` falls before
+a fifth operation could be accepted.
 
 Written in arrival order, result rows would lose a bank cycle at every change
 of phase between operations. Take operation 1 with A, B, C and W in banks 0,
@@ -161,33 +191,51 @@ arrive for banks 3, 0, 1, 2, so the head row never finds its bank free. With
 exactly 16 free bank cycles in every 16-cycle window, a lost slot never comes
 back and throughput settles near 19 cycles per operation (DR2). Four
 consecutive result rows of one operation fall in four different banks, so a
-queue of four rows always holds a row for the free bank. That is why the
-result queue holds at least four rows.
+queue of four rows always holds a row for the free bank. The queue holds five
+rows, one more, because ``eng_res_ready`` is registered and an entry freed by
+a write is refilled a cycle late. With four rows and a registered ready,
+operations settled near 16.6 cycles at phase changes in simulation.
 
 Fill, spill and the writeback buffer
 ------------------------------------
 
-A transfer from the tags to the back end names a slot, whether to spill it
-and the spilled tile's name, and whether to fill it and the new tile's name.
-Transfers leave the tags' queue in the order they were made, so a victim's
-spill is always ahead of any later fill of the same tile.
+A transfer from the tags names a slot, whether to spill it and the spilled
+tile's name, and that the slot is to be filled with the new tile's name (a
+flush transfer only spills). The back end takes transfers in the order they
+were made.
 
-A spill reserves a writeback entry at once, under the tile address
-``{BASE, name}``, and reads the slot's 16 rows from the banks in cycles that
-the streams leave free. Spill reads are issued at most once every two cycles
-over all banks together, because each row leaves the bank in two 256-bit
-halves on the spill chain. The writeback buffer re-encodes each row and
-writes it at ``{entry, row}``. Only after the spill has read all 16 rows is
-the slot filled.
+A spill reserves a writeback entry as the transfer is taken, under the tile
+address ``{BASE, name}``, and reads the slot's 16 rows from the banks in cycles
+that the streams leave free. Spill reads are issued at most once every two
+cycles over all banks together, because each row leaves its bank in two
+256-bit halves on the spill chain, the low half in the cycle after E4 and the
+high half in the cycle after that. One spill is read at a time, in reservation
+order. Each read takes the lowest-numbered free bank that still has an unread
+row of the tile, and that bank's lowest unread row, so the rows are read out
+of order. The writeback buffer re-encodes each row and writes it at
+``{entry, row}``, so the drain still sends them in row order. Only after the
+spill has read all 16 rows is the slot filled.
 
-A fill takes the tile from the newest writeback entry with the same tile
-address, if any, and from L2 otherwise. A fill from an entry whose spill is
-still under way waits until the spill has written all 16 rows (DR3). The entry
-stays until its drain has sent row 15 and every fill from it has read its
-last row. A slot filled from the buffer is clean, because that entry still
-drains to L2. Up to four L2 fill requests are outstanding. Fill rows cross the
-bank span as 256-bit halves, two cycles a row, and each bank assembles a row
-in a fill staging register before the fill write command.
+Fills run as four jobs in allocation order. A job takes the base when its slot
+is allocated, and chooses its source as the transfer is taken: the newest
+writeback entry with the same 42-bit tile address, counting entries that are
+only reserved, or L2 otherwise. A job moves rows only after the spill of its
+slot's old tile has read all 16 rows, and a job that forwards also waits until
+its entry holds all 16 rows (DR3). The next job starts only after the current
+one's 16 write commands have issued. Up to four L2 fill requests are
+outstanding, sent in job order ahead of the rows. Fill rows cross the bank
+span as 256-bit halves, two cycles a row, and each bank assembles a row in a
+fill staging register before the fill write command. The L2 fill port
+therefore takes at most one row every other cycle. A slot filled from the
+buffer is clean, because that entry still drains to L2.
+
+A forwarding fill holds its entry from the transfer until it has read row 15.
+Entries are freed in order, each once it has drained, no forward from it is
+outstanding and none starts in that cycle. The buffer's macros are
+single-port, and each cycle they serve a spill write first, then a forward
+read, then a drain read. A drain row that finds the L2 output register still
+full is dropped with the read behind it, and the drain starts again from that
+row, which keeps the drain at one row per cycle without a skid buffer.
 
 Entries drain to L2 in the order they were reserved, 16 rows each at up to one
 row per cycle. Each entry keeps the tile address it took at spill time, so a
@@ -197,9 +245,9 @@ row L2 accepted before the request. The cache never sends such a request at
 the same edge as that last row, because while the entry exists the fill
 forwards from it.
 
-A fill row or spill read that has waited four cycles in a row for a bank
-holds back acceptance of the next operation (``req_ready`` falls), so that
-between operations all four banks become free for it and it cannot starve.
+A fill row or spill read that has waited ``NUM_BANKS`` cycles in a row for a
+bank holds back acceptance of the next operation (``req_ready`` falls), so
+that between operations every bank becomes free for it and it cannot starve.
 
 Error correction and poison
 ---------------------------
@@ -223,8 +271,9 @@ error keeps its error until it is written again.
 A poisoned word is a double error by construction, so one more bit flip in it
 gives an odd syndrome. If that syndrome equals a column, the decoder corrects a
 bit and reports the word as corrected, and the poison is lost. This is the
-usual limit of SEC-DED against three errors. Tests must not inject into
-poisoned rows.
+usual limit of SEC-DED against three errors, and *Alphecca-TRC ports and
+registers*, section "Error correction", lists the flips that do it for the
+fixed pattern 0x03. Tests must not inject into poisoned rows.
 
 The injection register flips one or two chosen bits of the next row written
 into a bank or into the buffer, after encoding. The testbench reaches every
@@ -233,14 +282,26 @@ decoder through it without reaching inside the design.
 Flush and context change
 ------------------------
 
-Clearing the enable stops lookups and starts a flush. The tags wait until
-every count is zero and the back end is idle, queue a spill of every dirty
-slot, wait until the spills have finished and the buffer has drained, and then
-invalidate every slot at once and return to idle. The save-area base can be
-written only while idle, and a write at any other time fails with
-``apb_pslverr`` (DR6). Software changes context by clearing the enable,
-waiting for idle, writing the base and setting the enable again. Setting the
-enable during a flush lets the flush finish first.
+Clearing the enable stops lookups and starts a flush in the tag unit. It
+first waits until no lookup is in flight, every count is zero, no slot waits
+for its fill or spill, the transfer queue is empty and the back end is idle
+(no accepted operation, no result row outstanding, no fill or spill queued or
+running). Zero counts alone are not enough, because a fill still outstanding
+for a released slot would then land on a slot that the flush has invalidated.
+It then queues a spill of every dirty slot, one per cycle and lowest-numbered
+first, and marks each clean as its spill is queued. Last it waits until the
+spills have finished, the back end is idle and the buffer has drained, and
+then invalidates every slot at once, restores the age order and returns to
+idle. A lookup that transferred in the cycle the enable fell still completes,
+and the flush waits for it.
+
+The save-area base can be written only while idle, and a write at any other
+time fails with ``apb_pslverr`` (DR6). Software changes context by clearing
+the enable, waiting for idle, writing the base and setting the enable again.
+Setting the enable during a flush does not cut it short. It takes effect when
+the flush ends, lookups resume, and the idle status is not set. Because
+lookups stop during a flush, the issue queue must squash any operation that it
+has only partly dispatched, or the counts never reach zero.
 
 Units
 =====
@@ -300,12 +361,14 @@ Units
      - 1,500
 
 The estimates total about 75,500 cells before placement buffers and hold
-cells. The row ECC modules (``trc_row_encode``, ``trc_row_decode``, built from
-``trc_secded_enc`` and ``trc_secded_dec``) are shared by the banks and the
-writeback buffer. SRAMs, clock gates and synchronizers sit behind the
-wrappers ``trc_sram_256x128``, ``trc_sram_256x64``, ``trc_sram_64x256``,
-``trc_sram_64x28``, ``trc_clock_gate`` and ``trc_sync``. The top module
-``trc`` only connects the units.
+cells. The synthesis run of the current RTL gives 89,497 cells in all, 23,799
+of them registers, as `Sizing`_ lists. The row ECC modules
+(``trc_row_encode``, ``trc_row_decode``, built from ``trc_secded_enc`` and
+``trc_secded_dec``) are shared by the banks and the writeback buffer. SRAMs,
+clock gates and synchronizers sit behind the wrappers ``trc_sram_256x128``,
+``trc_sram_256x64``, ``trc_sram_64x256``, ``trc_sram_64x28``,
+``trc_clock_gate`` and ``trc_sync``. The top module ``trc`` only connects the
+units.
 
 The units talk through a few narrow interfaces:
 
@@ -483,21 +546,35 @@ on a synchronizer's first stage.
 ``rst_n`` is the core's reset, shared with the issue queue, the L2 interface
 and the engine. It clears every tag, count, stream, queue and writeback entry
 and every register behind APB. ``presetn`` resets only the APB slave. The
-port outputs of the core domain are gated with the synchronized reset, so they
-fall in the first cycle of a reset, and no port accepts a transfer while the
-logic behind it is in reset.
+valid and ready outputs of the core domain are gated with the synchronized
+reset, so they fall in the first cycle of a reset, and no port accepts a
+transfer while the logic behind it is in reset. ``l2_req_valid`` is the
+exception. It comes straight from its register and falls one cycle later.
 
 An APB access reaches the registers through a four-phase handshake. The APB
 side raises a request and holds address, write flag and data stable. The core
 side synchronizes the request, performs the access, and raises an acknowledge
 with the read data and error held stable. The APB side synchronizes the
-acknowledge, completes the access and drops the request, and the core side
-drops the acknowledge when it sees that. The core side also sends a
-core-in-reset level to the APB side through a synchronizer, so that an access
-during a core reset, or one cut by it, completes with ``apb_pslverr``. Only
-these levels cross between the domains. Every multi-bit value that crosses is
-held stable while its level is up, so it is sampled a full synchronizer
-delay after it settled.
+acknowledge, takes the read data and drops the request, and the core side
+drops the acknowledge when it sees that. The access completes one ``pclk``
+cycle after the APB side sees the acknowledge fall.
+
+The core side also sends a core-in-reset level to the APB side through a
+synchronizer, and the APB side echoes it back. After a core reset the core
+side keeps the level high until the echo has come back and no request is
+pending, so a short reset is always seen, and the request synchronizer on the
+core side leaves reset at 1, so a request held over the reset is refused
+rather than carried out later. While it waits for the acknowledge, the APB
+side fails an access only on a reset indication sampled at least one ``pclk``
+period after it raised the request. After the acknowledge it fails the access
+on any indication that it sees before completing. An access that a core reset
+meets late can therefore still complete without error, as *Alphecca-TRC ports
+and registers* gives in section "Core reset alone", but never with a write
+that survives the reset. During an APB reset the echo reads 1, so the core
+side is not held by a slave that cannot answer. ``apb_pready`` and
+``apb_pslverr`` are gated with the APB reset. Only these levels cross between
+the domains. Every multi-bit value that crosses is held stable while its level
+is up, so it is sampled a full synchronizer delay after it settled.
 
 Clock gates (the kit's integrated clock gate behind ``trc_clock_gate``, test
 enable on ``scan_en``) gate the raw and corrected row registers, the staging
@@ -505,11 +582,11 @@ registers, the port chain and engine output registers, the result queue and
 the buffer's registers. A gated register that has a reset gets the reset in
 its gate's enable. In shift mode ``scan_en`` opens every gate.
 
-There are 16 scan chains on ``clk`` and one on ``pclk``. With about 20,000
-scan flops a ``clk`` chain is about 1,250 flops long, which shifts in 12.5 us
-at 100 MHz. Chains are stitched by location after the first global
-placement. ASAP7's scan flop has only an inverted output, so the chains
-invert.
+There are 16 scan chains on ``clk`` and one on ``pclk``. The synthesis run of
+the current RTL has 23,799 flops, about 120 of them on ``pclk``, so a ``clk``
+chain is about 1,480 flops long and shifts in about 15 us at 100 MHz. Chains
+are stitched by location after the first global placement. ASAP7's scan flop
+has only an inverted output, so the chains invert.
 
 Floorplan
 =========
@@ -519,24 +596,37 @@ Core size
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Area (um2)
-   * - 25 macros
+     - Plan (um2)
+     - Synthesis (um2)
+   * - 25 macros, from their LEF outlines
      - 28,656
-   * - About 20,000 scan flops at 0.3645 um2
-     - 7,290
-   * - About 55,000 other cells at about 0.093 um2
-     - 5,110
+     - 28,656
+   * - Flops at the size of their scan twin, 0.3645 um2 each
+     - 7,290 (about 20,000)
+     - 8,675 (23,799)
+   * - Other cells
+     - 5,110 (about 55,000 at about 0.093 um2)
+     - 7,091 (65,673)
    * - Macros and cells
      - 41,056
-   * - Core at 60% utilization (41,056 / 0.6)
+     - 44,422
+   * - Core at 60% utilization
      - 68,427
+     - 74,037
 
-The core is about 68,500 um2, which at 1.5 to 1 is 320 by 214 um (68,480
-um2). The first synthesis fixes the cell figures, and the utilization stays at
-60% to leave room for the buses, the hold cells and the tree.
+The plan estimated the core at about 68,500 um2, which at 1.5 to 1 is 320 by
+214 um. The synthesis run of the current RTL gives the figures in the last
+column, and the same derivation then gives about 74,000 um2, or about 333 by
+222 um. The flow sizes the core in exactly this way from the netlist that it
+places, rounded to whole rows and sites, and the README gives the outline of
+the placed design. The utilization stays at 60% to leave room for the buses,
+the hold cells and the tree. Synthesis itself counts the macros at 28,028 um2,
+the area in their timing views, which is a little below their LEF outlines.
+The rest of this section keeps the plan's dimensions, which were derived for
+the 214 um height.
 
 Macro placement
 ---------------
@@ -544,7 +634,8 @@ Macro placement
 The height follows from the bank rows. The 16 data macros form two rows flush
 with the north and south core edges, banks 0 and 1 in the north row and banks
 2 and 3 in the south row. Two macro heights of 84 um leave a middle channel of
-214 - 168 = 46 um between the rows, running west to east.
+214 - 168 = 46 um between the rows, running west to east (about 54 um at the
+height that the synthesized area gives).
 
 Each bank's five macros stand side by side with their long sides upright and
 the check macro in the middle. The rows are mirrored top to bottom, so that in
@@ -724,10 +815,10 @@ As a check of the M7 pitch, a strap 0.544 um wide blocks about 9.5 tracks of
 0.064 um, so a pair every 6 um covers about 19 of every 94 tracks, 20%. A
 strap segment between two feed points 30 um apart carries the current of a 6
 by 30 um strip, about 0.76 mA, and with about 0.74 ohm per um its drop at
-mid-span is about 0.76 mA x 30 um x 0.74 ohm/um / 8 = 2.1 mV. That leaves most of the 18.9 mV to
-the vias, M6, M5 and the rails, where the sign-off analysis decides. The macro
-rows draw about three times the average current density, so the M5 straps are
-denser over them.
+mid-span is about 0.76 mA x 30 um x 0.74 ohm/um / 8 = 2.1 mV. That leaves most
+of the 18.9 mV to the vias, M6, M5 and the rails, where the sign-off analysis
+decides. The macro rows draw about three times the average current density, so
+the M5 straps are denser over them.
 
 Two stack checks run on the routed block. The GDS must hold no shape above
 M7, and the straps must take at most 30% of M7 tracks and 20% of M6 tracks.
@@ -964,26 +1055,75 @@ Sizing
 
 The bank count ``NUM_BANKS`` is 4 as planned and may be 2. Three would need a
 modulo-3 row map. At 2 each bank is 512 rows deep in eight data and two check
-macros, addressed ``{s, r[3:1]}`` with the top address bit choosing between
-the two sets of macros, so the macro count stays 25. An operation then takes 32 cycles, and the bank
-logic halves, which saves about 17,000 cells. The first synthesis sets the
-parameter to the value whose cell count is nearest 80,000. Sign-off fits one
-level of up to about 110,000 synthesized cells on ASAP7, and the
-specification's ceiling is 160,000.
+macros, addressed ``{s, r[3:1]}``. The top address bit, which is slot bit 5,
+chooses between the two stacked sets of macros, so the macro count stays 25.
+An operation then takes 32 cycles, and the bank logic halves.
 
-Protocol model
-==============
+The first synthesis sets the parameter to the value whose cell count is
+nearest 80,000. The figures below come from the synthesis run of the current
+RTL, at both values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``NUM_BANKS`` = 4
+     - ``NUM_BANKS`` = 2
+   * - Cells, macros included
+     - 89,497
+     - 69,761
+   * - Distance from 80,000
+     - 9,497
+     - 10,239
+   * - Registers
+     - 23,799
+     - 18,850
+   * - Macros
+     - 25
+     - 25
+   * - Area, macros included (um2)
+     - 42,058, of which macros 28,028
+     - 38,864, of which macros 28,028
+   * - SLVT share of instances
+     - 7.5% (28% allowed)
+     - 6.3%
+
+Four banks are nearest 80,000, so ``NUM_BANKS`` stays 4. Going to two banks
+would save 19,736 cells, about 22%, where the requirements expected about a
+third. The 89,497 cells lie within the roughly 110,000 synthesized cells that
+sign-off fits in one level on ASAP7, and within the specification's ceiling
+of 160,000.
+
+Protocol models
+===============
 
 The protocol of slots, transfers, the writeback buffer, L2 and the flush is a
-main job of this block, so it is model-checked at the smallest size at which
-requests collide: two slots, three tile names, two writeback entries, two rows
-per tile, two outstanding L2 requests and two operations. The model checks
-that one tile has at most one slot, that counts equal the pending uses, that
-no slot is reused while a use is pending, that every read, fill, spill and
-drain sees the newest copy of its tile, and that a stopped cache holds
-nothing that L2 lacks. It runs outside CI with ``make model``. Each
-counterexample it finds becomes a bench test, and each rule that its writer
-had to decide is listed below.
+main job of this block, so it is model-checked in Murphi at the smallest size
+at which requests collide. *Alphecca-TRC protocol models* describes the two
+models, their sizes, what they leave out and their results.
+
+The message model (section "Message model") holds two slots, three tile
+names, three writeback entries, two rows per tile, two L2 fill requests and
+two single-use operations. It checks that a tile has at most one slot, that
+counts equal the pending uses, that no slot is reused while a use is pending,
+that every read, fill, spill and drain sees the newest copy of its tile, that
+drains never put an older copy over a newer one, that a stopped cache holds
+nothing that L2 lacks, and that the cache can always drain. The dispatch
+pipeline model (section "Dispatch pipeline model") follows lookups and
+requests cycle by cycle with three slots, four names, three uses, two
+writeback entries and a count limit of two, and checks the victim and
+``dsp_ready`` rules against the same ownership properties. Both run outside
+CI with ``make model``, each within five minutes.
+
+The rules that the models decided are listed with the others under `Decided
+rules`_, and each counterexample is repeated as a test of the full design
+(section "Counterexamples as tests"). The dispatch model that ``make model``
+runs checks a one-cycle stall after every lookup. The design uses the
+next-state victim with back-to-back lookups instead, which a variant of that
+model passed (section "Rules that the models fixed"). That variant is not
+among the model files, so ``make model`` does not check the victim rule that
+the RTL uses.
 
 Verification
 ============
@@ -1000,19 +1140,20 @@ the block against the reference model.
    * - Run
      - What it covers
    * - ``+test=smoke``
-     - Reset, enable, a few lookups and hit operations, registers
+     - Reset, enable, the register map, a few lookups and hit operations, and
+       one hit on an idle block, which prints ``FIGURE read_latency``
    * - ``+test=workload``
      - Sustained hitting operations with changing start-row phases. Prints
-       ``FIGURE op_cycles`` and ``FIGURE read_latency`` and gives the
-       activity for power.
+       ``FIGURE op_cycles`` and gives the activity for power.
    * - ``+test=victim``
      - Back-to-back misses from reset, and a hit on the offered victim
        followed by a miss (DR1)
    * - ``+test=evict``
      - Eviction of a dirty tile and its dispatch again under full bank load
        (DR3)
-   * - ``+test=random``
-     - A small working set over 64 slots with random back-pressure
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - A small working set over 64 slots with random back-pressure and
+       squashes, from two seeds
    * - ``+test=ecc``
      - Single and double injected errors on bank and buffer writes, bad
        fill and result rows, and the error log (DR4)
@@ -1021,7 +1162,8 @@ the block against the reference model.
        again (DR5)
    * - ``+test=flush``
      - A refused base write in mid-traffic, flush to idle, base change and
-       new traffic with L2 addresses checked (DR6)
+       new traffic with L2 addresses checked (DR6), and the enable set again
+       during a flush
    * - ``+test=bypass``
      - A request in the cycle that its tag is written (DR8)
    * - ``+test=resets``
@@ -1037,9 +1179,14 @@ The locked goals hold ``bench_op_cycles`` to at most 16 and
 Decided rules
 =============
 
-These rules were decided while the design was specified, where the plan left
-a gap. Each is stated where it applies, in this document or in *Alphecca-TRC
-ports and registers*.
+These rules were decided where the plan left a gap, first while the design
+was specified and then while the RTL was written and the protocol models were
+run. Every rule that shows at the ports is also stated, in the form to verify
+against, in *Alphecca-TRC ports and registers*. The tables give each rule
+with its reason.
+
+Tags and dispatch
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -1047,30 +1194,225 @@ ports and registers*.
 
    * - Rule
      - Reason
-   * - Invalid slots are chosen lowest-numbered first.
-     - Reset and invalidation order the age matrix, so a test can predict
-       the first slots.
-   * - A release is sampled at one edge and counted at the next.
+   * - Count changes of one slot at one edge add up: +1 for a hit or an
+       allocation, -1 for each release, each read end and the write end. The
+       sum is held between 0 and 127, so an unmatched release on a zero
+       count leaves 0, also when it meets an allocation of that slot.
+     - Several ends can meet a lookup on one slot, and a wrong release must
+       not wrap a count.
+   * - Releases are registered at the pins and counted one edge after they
+       are sampled. Releases sampled during a core reset are dropped.
      - Releases come straight from the pins with 360 ps taken.
-   * - Same-edge count changes add up and stop at 0.
-     - An unmatched release must not wrap a count.
-   * - ``dsp_ready`` falls while any count has reached 126 or the transfer
-       queue is nearly full.
-     - Two lookups can be under way when it is registered.
-   * - Which stream waits on a bank conflict is left to the design.
-     - It shows only in timing.
+   * - The write-outstanding count of the result slot rises at E1 of the
+       accepted operation and falls at its write end, adding up on one slot.
+       A request that registers at E1 already sees it.
+     - A read must not overtake a write of the same tile, also when the two
+       requests come back to back.
+   * - The hit check uses the slot state after the E0 edge. Only the tag name
+       has a bypass, and a request that registers at the allocation edge
+       sees the new name but replays, because its fill has not finished.
+     - Everything that changed at E0 is then seen, and an allocated slot is
+       never readable at once, so the name is the only state that needs the
+       bypass.
+   * - An allocation takes only a free slot (invalid, or count 0, filled,
+       no spill and no write outstanding). It overrides a fill done, spill
+       done or write end of that slot at the same edge, and invalidation
+       overrides everything.
+     - A free slot has none of those events pending, so a fixed priority
+       costs nothing.
+   * - The transfer of an allocation spills when the old tile is valid and
+       dirty, with the old name, and always fills. The new tile is clean.
+       Dirty is set by a write end and cleared by an allocation, a flush
+       spill and invalidation.
+     - A clean tile is the same as its copy in L2 or in the writeback
+       buffer, which still drains.
+   * - The victim register is loaded every cycle from the free flags after
+       the edge, leaving out the slot that the lookup being answered hits or
+       allocates. A stream end at edge t can be offered from t + 1, and a
+       release one edge later.
+     - DR1. Two misses back to back never get the same slot, and a miss
+       right after a hit on the offered victim gets another slot. The
+       protocol models found the plan's wait alone to come a cycle late.
+   * - Every lookup makes its slot the most recent, and nothing else changes
+       the age order. Reset and the flush's invalidation make lower slots
+       older, so invalid slots go first, lowest-numbered first.
+     - An empty cache fills slots 0, 1, 2 and so on, which a test can
+       predict.
+   * - ``dsp_ready`` registered at X needs the enable set and no flush after
+       X, an eligible slot (two if a lookup transfers at X), ``wb_free``, at
+       most two transfers queued after X, and every count at 125 or less
+       after X.
+     - Two lookups can be under way when it is registered. The protocol
+       models found that the free writeback entries and the transfer queue
+       must cover the lookup in flight.
+   * - ``dsp_ready`` is also 0 for one cycle after a lookup that hit or took
+       the offered victim, so back-to-back misses run as two lookups and then
+       two idle cycles.
+     - Kept from the plan's fallback as a second guard. Even when every
+       lookup misses, an operation's four lookups take eight cycles, inside
+       the 16 of its reads.
+   * - Transfers wait in a four-entry queue in the tag unit, in order, and
+       one is sent only in the cycle after ``xfer_ready`` was seen high.
+     - Every transfer sent is taken, and a victim's spill goes ahead of any
+       later fill of the same name.
+   * - The flush drains (no lookup in flight, every count zero, no fill or
+       spill pending, queue empty, back end idle), spills the dirty slots
+       one per cycle lowest first, settles (no spill pending, queue empty,
+       back end idle, buffer empty), and then invalidates every slot and
+       resets the age order.
+     - The protocol models found that zero counts are not enough, because a
+       fill outstanding for a released slot would land on an invalid slot.
+   * - A lookup allowed in the cycle the enable fell still completes, and the
+       flush waits for it. Releases are taken throughout the flush.
+     - ``dsp_ready`` is registered and cannot fall at once.
+   * - Setting the enable during a flush takes effect when the flush ends,
+       and STATUS.idle is then not set.
+     - A half-done flush would leave slots neither clean nor valid.
+   * - STATUS.idle is registered, is 1 when the flush logic is idle and the
+       enable is 0, and resets to 1.
+     - With the enable set, a lookup can allocate at any time, so the base
+       must not change.
+   * - ``req_ready``, ``rsp_valid``, ``dsp_ready`` and ``dsp_rsp_valid`` are
+       gated with the synchronized reset, so they are low in every reset
+       cycle. ``rsp_hit`` is not gated and counts only with ``rsp_valid``.
+     - No port may accept a transfer while the logic behind it is in reset,
+       and the reset net stays off the replay loop.
+
+Scheduler, fill and writeback
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule
+     - Reason
+   * - Of the streams, A wins a bank over B and C, and B over C. The loser
+       waits a cycle. The next operation's streams start in the cycle after
+       the current one's last read command.
+     - A fixed order is the smallest arbiter, and a conflict costs one or
+       two cycles whichever stream waits.
+   * - A bank that the streams leave free goes to a staged fill row, then a
+       spill read, then a result row. An operation that takes its first
+       commands from the request register yields its banks to these in that
+       first cycle.
+     - Fills and spills hold up dispatch and must not starve, while result
+       rows have a queue. The first cycle's streams are known too late for
+       the other choices, so the six-cycle latency holds only when none of
+       these meets them.
+   * - A fill row or spill read that has waited ``NUM_BANKS`` cycles in a row
+       holds back acceptance until it is served.
+     - Between operations every bank then becomes free for it.
+   * - ``sched_ready``, behind ``req_ready``, is registered and resets to 1.
+       It is 0 when the waiting register will be full, when a request
+       transferred at this edge could land in it, when none of the four write
+       descriptors is left (or only one, with a request in flight), and
+       while the starvation guard holds.
+     - A request that transfers at an edge is not yet known to hit, so it
+       counts as accepted.
+   * - Each cycle one result row is written, the oldest queued row whose
+       operation has issued all its reads and whose bank is free. Two rows
+       for one slot and row go older first.
+     - DR2.
+   * - The result queue holds five rows.
+     - With four and a registered ``eng_res_ready``, operations settled near
+       16.6 cycles at phase changes in simulation.
+   * - Spills are read one entry at a time in reservation order, at most one
+       read every other cycle over all banks. Each read takes the lowest free
+       bank that still has an unread row and that bank's lowest unread row.
+     - The spill chain carries a row as two halves, and any free bank will
+       do, so the rows are read out of order. They are written to their own
+       buffer rows and drain in row order.
+   * - Fills run as four jobs in allocation order, each taking the base at
+       allocation. A job chooses its source when the transfer is taken (the
+       newest entry with the same 42-bit address, reserved entries included,
+       else L2) and holds that entry from then on.
+     - The protocol models choose the source when the fill starts, counting
+       an entry that has drained but is still read. Choosing at the transfer
+       gives the same entry, because no newer copy of the tile can appear
+       while its only slot waits for the fill.
+   * - A job moves rows only after its slot's spill has read all 16 rows, a
+       forwarding job also only after its entry is written, and the next job
+       starts only after the current job's 16 write commands.
+     - DR3. One fill register and one fill bus serve every job.
+   * - ``l2_fill_ready`` is 1 while no fill request is outstanding, and a row
+       that arrives then is dropped. It is 0 for one cycle after each row,
+       and a row returned in the cycle of its request is taken.
+     - The ready is registered, the fill bus takes a row in two cycles, and
+       L2 may answer at once.
+   * - Writeback entries are freed in order, once drained, with no forward
+       outstanding and none starting in that cycle. The buffer macros serve
+       a spill write first, then a forward read, then a drain read, and a
+       drain row that meets a full output is read again.
+     - The spill chain cannot stall, while forwards and drains can wait.
+   * - An ECC event is recorded once for each forwarded row and once for
+       each drained row.
+     - A drain row that is read twice must count once.
+   * - ``wb_free`` means at least one entry free after the edge, counting
+       reservations. ``xfer_ready`` means at least two fill jobs and two
+       entries free.
+     - A transfer is sent in the cycle after ``xfer_ready`` was seen, so
+       the back end keeps room for the one in flight and one more.
+   * - Bank injection goes to the lowest-numbered bank written in the cycle,
+       and buffer injection to the next spill row written.
+     - Only one row may take it.
    * - The engine may return result rows once the operation's first row has
-       gone out, and at least four operations may have result rows
+       gone out, and up to four operations may have result rows
        outstanding.
-     - An engine cannot compute earlier, and the write-descriptor queue
-       needs a bound.
+     - An engine cannot compute earlier, and there are four write
+       descriptors.
+
+Banks, error correction and registers
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Rule
+     - Reason
+   * - A bank command registered at E1 gives the corrected row at E4. A
+       spill row's low half leaves in the cycle after E4 and its high half
+       in the cycle after that.
+     - The spill chain is half a row wide (DR7).
+   * - At two banks, slot bit 5 chooses which of the two stacked macro sets
+       of a bank is used.
+     - The bank address stays ``{s, r[3:1]}`` and the macro count stays 25.
+   * - Each bank joins each port chain through an AND-OR stage.
+     - A port takes at most one bank per cycle and at most one spill half
+       is sent per cycle, so no priority is needed.
    * - The data of an uncorrectable word leaves as stored.
      - SEC-DED cannot know the right data, and the error bit marks it.
    * - The Hsiao weight-3 columns are in lexicographic order of their bit
        numbers, and the weight-5 columns are rotations of 0x1F.
      - Every row of the check matrix then has 26 data bits.
-   * - APB addresses that are not word-aligned fail with ``apb_pslverr``.
-       Writes to read-only registers are ignored without error.
+   * - A poisoned word with one more flipped bit can decode as a corrected
+       check bit and lose its poison.
+     - The fixed pattern 0x03 is two check bits, so the word is one flip
+       away from single-error syndromes. Tests do not inject into poisoned
+       rows.
+   * - After a core reset the core side keeps its in-reset level up until
+       the APB side has echoed it and no request is pending. The APB side
+       fails an access only on an indication sampled at least one ``pclk``
+       period after it raised the request. An access completes one cycle
+       after the acknowledge falls.
+     - A short reset is always seen, and a refused request is never carried
+       out later.
+   * - A core reset that acts less than about 32 ns before an APB access
+       completes can let it complete without error. The register still
+       returns to its reset value.
+     - The indication crosses a synchronizer. The window was measured in
+       simulation over a sweep of the reset's timing.
+   * - APB accesses starting from the fifth ``pclk`` edge after ``rst_n``
+       rises complete normally. Earlier ones may fail.
+     - The core-in-reset level crosses through a synchronizer.
+   * - ``apb_pready`` and ``apb_pslverr`` are gated with the APB reset.
+     - No access may complete while the slave is in reset.
+   * - An access cut by ``presetn`` leaves its register old or new.
+     - The core side either saw the request or did not.
+   * - APB addresses that are unknown or not word-aligned fail with
+       ``apb_pslverr`` and read 0. Writes to read-only registers are ignored
+       without error.
      - Only the listed offsets are registers.
    * - ECC_LAST reports the lowest-numbered word with an event, prefers an
        uncorrectable event and then the lowest source, and clears only on a
@@ -1078,15 +1420,10 @@ ports and registers*.
      - One event must win when several decoders report at once.
    * - A clearing write to an error count keeps the events of its own edge.
      - No event is lost.
-   * - Injection bit numbers from 72 flip nothing. When two bank writes
-       issue at one edge, the lower bank takes the injection.
-     - The field is 7 bits wide and only one row may take it.
-   * - Setting the enable during a flush lets the flush finish first.
-     - A half-done flush would leave slots neither clean nor valid.
-   * - An access cut by ``presetn`` leaves its register old or new.
-     - The core side either saw the request or did not.
-   * - APB accesses starting from the fifth ``pclk`` edge after ``rst_n``
-       rises complete normally. Earlier ones may fail.
-     - The core-in-reset level crosses through a synchronizer.
+   * - A write to ECC_INJECT that meets the end of an armed injection at one
+       edge leaves the new value armed.
+     - The newer setting is the one that software asked for.
+   * - Injection bit numbers from 72 flip nothing.
+     - The field is 7 bits wide.
    * - Resets are held for at least four cycles of their own clock.
      - The synchronizer and the output gating need them.
