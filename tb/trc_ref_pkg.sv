@@ -242,7 +242,6 @@ package trc_ref_pkg;
     bit latency_probe;
     int results_sent;
     bit result_err [ROWS];
-    longint results_done_cycle;
 
     function new(input int sequence_number);
       seq = sequence_number;
@@ -263,7 +262,6 @@ package trc_ref_pkg;
   class spill_record;
     tile_addr_t addr;
     tile_rows rows;
-    longint chosen_cycle;
   endclass
 
   // Slots, counts, tile contents and L2's image
@@ -277,7 +275,6 @@ package trc_ref_pkg;
     logic [NAME_W-1:0] name [NUM_SLOTS];
     tile_addr_t addr [NUM_SLOTS];
     bit dirty [NUM_SLOTS];
-    bit written [NUM_SLOTS];
 
     // uses that are sure to hold a count
     int dispatched [NUM_SLOTS];
@@ -312,7 +309,6 @@ package trc_ref_pkg;
         name[s] = '0;
         addr[s] = '0;
         dirty[s] = 1'b0;
-        written[s] = 1'b0;
         dispatched[s] = 0;
         writes_open[s] = 0;
         reads_open[s] = 0;
@@ -419,7 +415,6 @@ package trc_ref_pkg;
         spill = new();
         spill.addr = addr[slot];
         spill.rows = truth.snapshot(addr[slot]);
-        spill.chosen_cycle = cycle;
         evictions.push_back(spill);
       end
       tile_addr = tile_address(base, tile);
@@ -427,7 +422,6 @@ package trc_ref_pkg;
       name[slot] = tile;
       addr[slot] = tile_addr;
       dirty[slot] = 1'b0;
-      written[slot] = 1'b0;
       dispatched[slot] = 1;
       alloc_cycle[slot] = cycle;
       fill_done[slot] = 1'b0;
@@ -496,7 +490,6 @@ package trc_ref_pkg;
         reads_open[op.slot[i]]++;
       end
       writes_open[op.slot[OPERAND_W]]++;
-      written[op.slot[OPERAND_W]] = 1'b1;
       for (int r = 0; r < ROWS; r++) begin
         row_state_t value;
         value.data = result_row(op.seq, r);

@@ -187,11 +187,7 @@ module trc_tb;
   bit response_must_hit;
   bit response_must_replay;
   string response_reason;
-  longint response_e0;
   bit expect_exact_victim;
-
-  // one-off expectations for directed requests
-  bit directed_expect_replay;
 
   // engine
   trc_op port_ops_a [$];
@@ -224,7 +220,6 @@ module trc_tb;
 
   // register state as software knows it
   bit ctrl_enable;
-  longint ctrl_change_cycle;
   bit flush_running;
   bit ctrl_write_in_flight;
   bit flush_until_lookup;
@@ -254,8 +249,6 @@ module trc_tb;
   longint core_fall_cycle;
   longint core_rise_cycle;
   bit judging;
-  bit hold_request_through_reset;
-  longint first_ready_cycle;
   longint busy_all_since;
   longint enable_low_since;
 
@@ -284,7 +277,6 @@ module trc_tb;
     response_must_hit = 1'b0;
     response_must_replay = 1'b0;
     response_reason = "";
-    directed_expect_replay = 1'b0;
     port_ops_a.delete();
     port_ops_b.delete();
     port_ops_c.delete();
@@ -298,7 +290,6 @@ module trc_tb;
     spill_expect_valid = 1'b0;
     spill_from_flush = 1'b0;
     ctrl_enable = 1'b0;
-    ctrl_change_cycle = cycle;
     flush_running = 1'b0;
     ctrl_write_in_flight = 1'b0;
     flush_until_lookup = 1'b0;
@@ -319,8 +310,6 @@ module trc_tb;
     spill_tiles = 0;
     fill_requests = 0;
     judging = 1'b0;
-    hold_request_through_reset = 1'b0;
-    first_ready_cycle = -1;
     core_fall_cycle = 0;
     core_rise_cycle = -1;
     expect_exact_victim = 1'b0;
@@ -836,9 +825,7 @@ module trc_tb;
 
   function automatic void drive_requests();
     if (!request_offered) begin
-      if (!hold_request_through_reset) begin
-        req_valid = 1'b0;
-      end
+      req_valid = 1'b0;
       if (!request_pending && !response_pending) begin
         trc_op candidate;
         candidate = next_request_op();
@@ -858,13 +845,8 @@ module trc_tb;
       response_op = request_op;
       response_pending = 1'b1;
       response_cycle = cycle + 1;
-      response_e0 = cycle + 1;
       request_op.request_cycle = cycle + 1;
-      response_must_replay = model.must_replay(request_op, cycle + 1, response_reason) ||
-                             directed_expect_replay;
-      if (directed_expect_replay) begin
-        response_reason = "directed case";
-      end
+      response_must_replay = model.must_replay(request_op, cycle + 1, response_reason);
       response_must_hit = !response_must_replay && model.must_hit(request_op, cycle + 1);
       request_offered = 1'b0;
       request_op = null;
@@ -899,7 +881,6 @@ module trc_tb;
       last_progress_cycle = cycle;
       if (op.results_sent == ROWS) begin
         model.results_done(op, cycle + 1);
-        op.results_done_cycle = cycle + 1;
         void'(result_ops.pop_front());
       end
     end
@@ -1676,6 +1657,9 @@ module trc_tb;
   // A evicts a dirty tile and B brings it back, under load
   task automatic test_evict();
     int next_name;
+    trc_op evicting [$];
+    int predicted [$];
+    int reached;
     cycle_limit = 40000;
     dispatch_ahead = 4;
     startup(32'h0004_0404);
@@ -1703,12 +1687,27 @@ module trc_tb;
       end else begin
         op = add_phased_op(next_name, model.name[victim], model.name[victim], recent, k);
       end
+      evicting.push_back(op);
+      predicted.push_back(victim);
       next_name++;
       if (k == 24) begin
         l2_spill_pct = 100;
       end
     end
     run_until_done();
+
+    // the case is reached when A took the predicted slot, so B missed
+    reached = 0;
+    foreach (evicting[k]) begin
+      if (evicting[k].slot[0] == predicted[k]) begin
+        reached++;
+      end
+    end
+    note($sformatf("A evicted the tile of B in %0d of %0d operations", reached, evicting.size()));
+    if (reached < 36) begin
+      fail($sformatf("A took the least recently used slot in only %0d of %0d operations", reached,
+                     evicting.size()));
+    end
     wait_quiet();
     flush_and_compare();
     finish_test();
@@ -1734,6 +1733,7 @@ module trc_tb;
         res_pct = 30 + rng.below(71);
         res_after_reads = rng.chance(30);
         replay_wait = rng.below(6);
+        l2_latency = rng.below(12);
       end
       window = (window + rng.below(3)) % 96;
       for (int k = 0; k < 4; k++) begin
@@ -1899,7 +1899,6 @@ module trc_tb;
     response_op = op;
     response_pending = 1'b1;
     response_cycle = cycle + 1;
-    response_e0 = cycle + 1;
     op.request_cycle = cycle + 1;
     response_must_replay = expect_replay;
     response_must_hit = 1'b0;
@@ -2040,7 +2039,6 @@ module trc_tb;
     logic [31:0] value;
     bit error;
     trc_op first;
-    longint reset_effect;
     cycle_limit = 40000;
     base = 32'h0000_4E5E;
     dispatch_ahead = 4;
@@ -2146,7 +2144,6 @@ module trc_tb;
       step();
     end
     core_reset_assert();
-    reset_effect = cycle + 3;
     while (!apb_done) begin
       step();
     end
@@ -2169,7 +2166,6 @@ module trc_tb;
     end
     wait_cycles(11);
     core_reset_assert();
-    reset_effect = cycle + 3;
     while (!apb_done) begin
       step();
     end
