@@ -116,7 +116,7 @@ def main():
         if value is None:
             gate.item(name, False, f"no constrained {name} path")
         else:
-            gate.item(name, value >= 0, f"worst {name} slack {value:.1f} ps")
+            gate.item(name, value >= 0, f"worst {name} slack {value:.2f} ps")
 
     # placement and macros
     placement = read(folder, "placement.txt")

@@ -16,9 +16,13 @@ tee -file $out/sdc.txt -quiet [list source $::env(TRC_SDC)]
 set_propagated_clock [all_clocks]
 
 # parasitics: extracted once routed, estimated before
+# Timing reads the extraction through a SPEF, as in the flow's final report.
 if {[regexp {^(5_2_route|5_3|5_route|6_)} $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/$stage.spef
+  read_spef $out/$stage.spef
+  file delete $out/$stage.spef
 } elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {
@@ -27,10 +31,10 @@ if {[regexp {^(5_2_route|5_3|5_route|6_)} $stage]} {
 
 # constraints and slack
 check_setup -verbose > $out/check_setup.txt
-report_worst_slack -max -digits 1 > $out/setup.txt
-report_tns -max -digits 1 >> $out/setup.txt
-report_worst_slack -min -digits 1 > $out/hold.txt
-report_tns -min -digits 1 >> $out/hold.txt
+report_worst_slack -max -digits 3 > $out/setup.txt
+report_tns -max -digits 3 >> $out/setup.txt
+report_worst_slack -min -digits 3 > $out/hold.txt
+report_tns -min -digits 3 >> $out/hold.txt
 report_checks -path_delay max -group_path_count 5 -format end > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -format end > $out/hold_paths.txt
 
