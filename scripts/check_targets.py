@@ -77,13 +77,11 @@ def main():
     gates = [c for c in logic if c.master.startswith("ICG")]
     untested = [c.name for c in gates
                 if tracer.source_port(connectivity.net_of(c.name, "SE"), through_gates=False) != "scan_en"]
-    gated = 0
-    for gate in gates:
-        net = connectivity.net_of(gate.name, "GCLK")
-        gated += len(connectivity.readers(net)) if net else 0
-    report.item("clock_gating", gates and not untested,
-                f"{len(gates)} clock gates driving {gated} pins, {len(untested)} with the test enable off scan_en"
-                + (f" (first {untested[0]})" if untested else ""))
+    idle = [c.name for c in gates if not connectivity.readers(connectivity.net_of(c.name, "GCLK") or "")]
+    report.item("clock_gating", gates and not untested and not idle,
+                f"{len(gates)} clock gates, {len(untested)} with the test enable off scan_en, "
+                f"{len(idle)} driving nothing"
+                + (f" (first {(untested + idle)[0]})" if untested or idle else ""))
 
     report.item("macro_count", len(macros) == MACROS, f"{len(macros)} macros (the requirements give {MACROS})")
     report.note(f"{len(logic)} cell instances besides taps, fill and decap (estimate in the requirements: 80,000)")
