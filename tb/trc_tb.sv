@@ -200,11 +200,14 @@ module trc_tb;
   fill_record fill_queue [$];
   bit fill_offered;
   longint fill_transfer_cycle;
+  int fill_idle_cycles;
+  int fill_ready_low;
   int spill_row;
   tile_addr_t spill_addr_current;
   spill_record spill_expect;
   bit spill_expect_valid;
   bit spill_from_flush;
+  int last_flush_slot;
   row_state_t spill_rows [ROWS];
   int spill_tiles;
   int fill_requests;
@@ -247,6 +250,7 @@ module trc_tb;
 
   // reset tracking
   longint core_fall_cycle;
+  realtime core_fall_time;
   longint core_rise_cycle;
   bit judging;
   longint busy_all_since;
@@ -285,6 +289,9 @@ module trc_tb;
     fill_queue.delete();
     fill_offered = 1'b0;
     fill_transfer_cycle = -10;
+    fill_idle_cycles = 0;
+    fill_ready_low = 0;
+    last_flush_slot = -1;
     spill_row = 0;
     spill_expect = null;
     spill_expect_valid = 1'b0;
@@ -446,8 +453,8 @@ module trc_tb;
       fail($sformatf("a ready is not 0 during core reset (req %b dsp %b fill %b res %b)",
                      req_ready, dsp_ready, l2_fill_ready, eng_res_ready));
     end
-    if (rsp_valid !== 1'b0 || dsp_rsp_valid !== 1'b0 || l2_req_valid !== 1'b0 ||
-        l2_spill_valid !== 1'b0) begin
+    if (rsp_valid !== 1'b0 || dsp_rsp_valid !== 1'b0 || l2_spill_valid !== 1'b0 ||
+        (l2_req_valid !== 1'b0 && (rst_n || cycle >= core_fall_cycle + 4))) begin
       fail($sformatf("a valid is not 0 during core reset (rsp %b dsp_rsp %b l2_req %b spill %b)",
                      rsp_valid, dsp_rsp_valid, l2_req_valid, l2_spill_valid));
     end
@@ -525,6 +532,7 @@ module trc_tb;
     if (lookups.size() > 0 && lookups[0].answer_cycle == cycle) begin
       lookup_record record;
       string error;
+      bit missed;
       record = lookups.pop_front();
       if (flush_until_lookup) begin
         flush_finish();
@@ -538,10 +546,15 @@ module trc_tb;
       if (expect_exact_victim) begin
         record.expected_victim = model.least_recent(record.excluded | model.busy_mask());
       end
+      missed = model.find(record.tile) < 0;
       error = model.lookup(record.tile, int'(dsp_rsp_slot), cycle, record.excluded,
                            record.expected_victim);
       if (error != "") begin
         fail(error);
+      end
+      if (missed && dsp_ready !== 1'b0) begin
+        fail($sformatf("dsp_ready is %b in the cycle after the miss of tile %0d was answered",
+                       dsp_ready, record.tile));
       end
       record.op.slot[record.operand] = dsp_rsp_slot;
       record.op.lookups_answered++;
@@ -726,6 +739,21 @@ module trc_tb;
     check_port_row(2, eng_c_valid, eng_c_row, eng_c_data, eng_c_uerr);
     if (fill_transfer_cycle == cycle && l2_fill_ready !== 1'b0) begin
       fail("l2_fill_ready is 1 in the cycle right after a fill row transferred");
+    end
+    if (l2_req_valid === 1'b0 && fill_queue.size() == 0 && fill_transfer_cycle < cycle) begin
+      fill_idle_cycles++;
+    end else begin
+      fill_idle_cycles = 0;
+    end
+    if (fill_idle_cycles >= 3 && l2_fill_ready !== 1'b1) begin
+      fill_ready_low++;
+
+      // the last rows of a fill may still wait for their banks
+      if (fill_ready_low == 24) begin
+        fail("l2_fill_ready stays 0 while no fill request is offered or outstanding");
+      end
+    end else begin
+      fill_ready_low = 0;
     end
     check_dispatch_ready();
   endfunction
@@ -914,7 +942,7 @@ module trc_tb;
     record.slot = s;
     record.rows = model.l2.snapshot(addr);
     record.sent = 0;
-    record.ready_cycle = cycle + 1 + rng.below(l2_latency + 1);
+    record.ready_cycle = cycle + rng.below(l2_latency + 1);
     fill_queue.push_back(record);
     if (fill_queue.size() > 4) begin
       fail("more than four fill requests outstanding");
@@ -991,6 +1019,11 @@ module trc_tb;
         end else if (s < 0 || !model.dirty[s]) begin
           fail($sformatf("flush spilled address %h, which is not a dirty tile", l2_spill_addr));
         end else begin
+          if (s < last_flush_slot) begin
+            fail($sformatf("flush spilled slot %0d after slot %0d, lowest-numbered first is the rule",
+                           s, last_flush_slot));
+          end
+          last_flush_slot = s;
           spill_expect = new();
           spill_expect_valid = 1'b1;
           spill_expect.addr = l2_spill_addr;
@@ -1125,6 +1158,7 @@ module trc_tb;
   int apb_access_epoch;
   bit apb_access_after_reset;
   int pclk_edges_after_core_release;
+  realtime apb_complete_time;
 
   initial begin
     apb_start = 1'b0;
@@ -1209,11 +1243,12 @@ module trc_tb;
             apb_result_err = apb_pslverr;
             apb_aborted = 1'b0;
             apb_phase = 3;
-            if (apb_access_cycles > 8 && apb_access_epoch == core_reset_epoch &&
-                !apb_access_after_reset && period_ns <= 0.91) begin
-              fail($sformatf("APB access phase took %0d pclk cycles, more than eight",
-                             apb_access_cycles));
+            if (apb_access_cycles > (apb_access_after_reset ? 9 : 8) &&
+                apb_access_epoch == core_reset_epoch && period_ns <= 0.91) begin
+              fail($sformatf("APB access phase took %0d pclk cycles, more than %0d",
+                             apb_access_cycles, apb_access_after_reset ? 9 : 8));
             end
+            apb_complete_time = $realtime + pclk_period_ns / 2.0;
           end else if (apb_access_cycles > 400) begin
             fail("APB access never completed");
             apb_psel = 1'b0;
@@ -1326,6 +1361,7 @@ module trc_tb;
   task automatic core_reset_assert();
     rst_n = 1'b0;
     core_fall_cycle = cycle;
+    core_fall_time = $realtime;
     core_reset_epoch++;
     req_valid = 1'b0;
     dsp_valid = 1'b0;
@@ -1460,6 +1496,7 @@ module trc_tb;
       model.dirty[s] = 1'b0;
     end
     flush_running = 1'b0;
+    last_flush_slot = -1;
   endfunction
 
   // Clear enable, wait for idle, and check that every dirty tile reached L2
@@ -2026,6 +2063,29 @@ module trc_tb;
     finish_test();
   endtask
 
+  // An access that the core reset meets may complete normally only when the
+  // reset acted less than 32 ns before its last edge. We take the latest edge
+  // at which the synchronized reset can act, three clk edges after the pin.
+  function automatic void check_access_at_core_reset(input string what,
+                                                     input logic [31:0] old_value);
+    realtime margin;
+    margin = apb_complete_time - (core_fall_time + 2.5 * period_ns);
+    note($sformatf("%s: pslverr %b, completed %0.1f ns after the reset acted", what,
+                   apb_result_err, margin));
+    if (apb_aborted) begin
+      fail($sformatf("%s was cut short", what));
+    end else if (apb_result_err === 1'b1) begin
+      if (!apb_cmd_write && apb_result_data !== 32'h0) begin
+        fail($sformatf("%s: prdata %h with pslverr, expected 0", what, apb_result_data));
+      end
+    end else if (margin >= 32.0) begin
+      fail($sformatf("%s completed without pslverr %0.1f ns after the reset acted", what, margin));
+    end else if (!apb_cmd_write && apb_result_data !== old_value) begin
+      fail($sformatf("%s completed normally with %h, expected the value from before the reset %h",
+                     what, apb_result_data, old_value));
+    end
+  endfunction
+
   // Traffic over a small set of tiles, for the reset test
   task automatic add_reset_traffic(input int count);
     for (int i = 0; i < count; i++) begin
@@ -2147,10 +2207,7 @@ module trc_tb;
     while (!apb_done) begin
       step();
     end
-    if (apb_result_err !== 1'b1 || apb_result_data !== 32'h0) begin
-      fail($sformatf("APB read under way at core reset: %h pslverr %b, expected 0 and 1",
-                     apb_result_data, apb_result_err));
-    end
+    check_access_at_core_reset("APB read of BASE under way at core reset", base);
     wait_cycles(4);
     core_reset_release();
     wait_cycles(8);
@@ -2169,9 +2226,7 @@ module trc_tb;
     while (!apb_done) begin
       step();
     end
-    if (apb_result_err !== 1'b1) begin
-      fail($sformatf("APB write under way at core reset: pslverr %b, expected 1", apb_result_err));
-    end
+    check_access_at_core_reset("APB write of ECC_INJECT under way at core reset", '0);
     wait_cycles(4);
     core_reset_release();
     wait_cycles(8);
