@@ -29,7 +29,22 @@ remove_fillers
 global_route -start_incremental
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Cells that the repair left alone are locked while the new and resized ones
+# find legal places, so that few wires need routing again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Nets of new, moved or resized cells, and nets that gained or lost pins,
 # lose their wires and are routed again.

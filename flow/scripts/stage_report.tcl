@@ -13,7 +13,9 @@ if {[string index $stage 0] >= 4} {
   set ::clock_tree_built 1
   source $::env(TRC_SDC)
 }
-if {$routed} {
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {$routed} {
   # global routes are not kept in the database, so they are made again
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30
