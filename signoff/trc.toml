@@ -1,5 +1,5 @@
 # Sign-off of the tile register cache, one flat level
-include = "signoff/trc.limits.toml"
+include = ["signoff/trc.limits.toml", "signoff/trc.feeds.toml"]
 design = "design.json"
 patience = 3
 
@@ -71,3 +71,11 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Scan ports are timed against the clock of their chain, with 30% of its
+# period outside the block, in both modes.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
