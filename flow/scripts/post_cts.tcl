@@ -59,8 +59,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-# Each SRAM gets a copy of its nearest leaf cell, fed from that leaf's input,
-# so its clock arrives with the registers around it.
+# Each SRAM gets a copy of its nearest leaf cell, fed from that leaf's input
+# and placed beside it, so its clock arrives with the registers around it.
+# The copy drives the wire to the SRAM: placed at the SRAM's pin instead, it
+# hung a long wire on the leaf's input and came 70 ps late at the fast corner.
 set count 0
 foreach entry $::trc_sram_clocks {
   lassign $entry sram root_name
@@ -108,13 +110,7 @@ foreach entry $::trc_sram_clocks {
       }
     }
     $pin connect $net
-    set outline [$sram getBBox]
-    if {$pin_x - [$outline xMin] < [$outline xMax] - $pin_x} {
-      set x [expr {[$outline xMin] - [$master getWidth] - 2 * $dbu}]
-    } else {
-      set x [expr {[$outline xMax] + 2 * $dbu}]
-    }
-    $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setLocation {*}[$best getLocation]
     $buffer setPlacementStatus PLACED
   } else {
     # An inverter's input has the other polarity, so the SRAM shares its output.
