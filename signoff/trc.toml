@@ -8,6 +8,19 @@ synth = "build/synth/trc.v"
 def = "build/flow/trc.def"
 gds = "build/flow/trc.gds"
 
+# The derived technology: the kit's with M8, M9, V7 and V8 removed, made by
+# the technology derivation under flow/tech at build time
+[platform]
+lef = [
+  "build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+  "build/platform/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+  "build/platform/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/trc_func.sdc"]
