@@ -3,7 +3,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb $stage.sdc
+
+# the ECO stage keeps the constraints of the final stage
+set sdc $stage.sdc
+if {![file exists $::env(RESULTS_DIR)/$sdc]} {
+  set sdc 6_final.sdc
+}
+load_design $stage.odb $sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
