@@ -53,6 +53,28 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside resets, each through a two-flop synchronizer in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req", "u_apb.u_core_reset_sync.q", "u_regs.apb_ack", "u_regs.core_in_reset"]
+reason = "the four-phase APB handshake levels and the core reset status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_req_addr", "u_apb.apb_req_wdata", "u_apb.apb_req_write"]
+reason = "held stable by the APB side while its request is high, and taken by the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_ack_rdata"]
+to = ["u_apb.read_data"]
+reason = "held stable by the core side while its acknowledge is high, and taken by the APB side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_ack_err"]
+to = ["u_apb.error"]
+reason = "held stable with the acknowledge, and taken after the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
