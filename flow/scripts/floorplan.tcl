@@ -25,12 +25,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at the starting utilization, width 1.5 times height
+# core at the starting utilization inside an outline 1.5 times as wide as tall
+# With a margin m all round, (1.5 h - 2 m) (h - 2 m) = core area for a die
+# height h.
 set utilization [expr {$::env(TRC_UTILIZATION) / 100.0}]
 set width_over_height $::env(TRC_WIDTH_OVER_HEIGHT)
+set margin $::env(TRC_CORE_MARGIN)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($core_area / $width_over_height)}]
-set core_width [expr {$core_height * $width_over_height}]
+set a $width_over_height
+set b [expr {-2.0 * $margin * ($a + 1)}]
+set c [expr {4.0 * $margin * $margin - $core_area}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_width [expr {$a * $die_height - 2 * $margin}]
 
 # whole rows and sites
 set site NULL
@@ -48,13 +55,12 @@ set core_width [expr {$sites * $site_width}]
 
 # The margin is a whole number of rows and of M1 and M3 track pitches, so the
 # kit's track pattern stays in step with the rows.
-set margin $::env(TRC_CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%d rows), %.1f%% utilization" \
-  $cell_area $macro_area $core_width $core_height $rows \
+puts [format "Outline: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um (%.4f), core %.3f x %.3f um (%d rows), %.1f%% utilization" \
+  $cell_area $macro_area $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -88,7 +88,7 @@ foreach bank $bank_ids {
 # toward the spill port logic, data macros below and check macros above.
 set buffer_x [expr {$core_x0 + $spill_strip}]
 set buffer_y $core_y0
-set stack_gap 1.08
+set stack_gap 0.48
 foreach name [list $buffer_data_master $buffer_check_master] {
   foreach inst [sort_by_name [dict get $masters_found $name]] {
     place_trc_macro $inst $buffer_x $buffer_y R0
