@@ -10,7 +10,6 @@ PNR_CONFIG := flow/config.mk
 PNR_DIR ?= $(BUILD)/flow
 PNR_WORK := $(PNR_DIR)/work
 PNR_RESULTS := $(PNR_WORK)/results/asap7/trc/base
-PNR_LOGS := $(PNR_WORK)/logs/asap7/trc/base
 PNR_REPORTS := $(PNR_WORK)/reports/asap7/trc/base
 PNR_STAMPS := $(PNR_DIR)/stamps
 PNR_PLATFORM := $(BUILD)/platform/asap7
