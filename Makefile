@@ -14,10 +14,16 @@ include $(wildcard tools/*.mk)
 
 all: views
 
-views: gds def lef liberty spef netlist
+# The hand-off database is the ECO's once it exists, and make reads that
+# choice when it starts, so the ECO runs in a make call of its own.
+views:
+	$(MAKE) synth
+	$(MAKE) eco
+	$(MAKE) def gds lef liberty netlist spef pnr-picture
 
 signoff: views
 	signoff run signoff/trc.toml
+	$(MAKE) checks
 
 signoff-early: place
 	signoff run signoff/trc.toml --early $(BUILD)/flow/placed.def
