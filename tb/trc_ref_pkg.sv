@@ -20,6 +20,9 @@ package trc_ref_pkg;
   localparam int OPERAND_C = 2;
   localparam int OPERAND_W = 3;
 
+  // bank count as built, NUM_BANKS of the top
+  localparam int BANKS = 4;
+
   // register offsets
   localparam logic [11:0] REG_CTRL = 12'h000;
   localparam logic [11:0] REG_STATUS = 12'h004;

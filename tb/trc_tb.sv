@@ -245,6 +245,7 @@ module trc_tb;
   bit l2_fill_hold;
   bit l2_spill_hold;
   bit res_hold;
+  int res_budget;
   bit requests_hold;
   bit dispatch_hold;
 
@@ -255,6 +256,11 @@ module trc_tb;
   bit judging;
   longint busy_all_since;
   longint enable_low_since;
+
+  // misses since the last core reset, and refills from the writeback buffer
+  // by allocation order modulo the four outstanding fills
+  int allocations;
+  int forwards_by_position [4];
 
   // figures
   longint accepted_count;
@@ -305,6 +311,8 @@ module trc_tb;
     held_spill_valid = 1'b0;
     busy_all_since = -1;
     enable_low_since = cycle;
+    allocations = 0;
+    forwards_by_position = '{0, 0, 0, 0};
   endfunction
 
   initial begin
@@ -337,6 +345,7 @@ module trc_tb;
     l2_fill_hold = 1'b0;
     l2_spill_hold = 1'b0;
     res_hold = 1'b0;
+    res_budget = -1;
     requests_hold = 1'b0;
     dispatch_hold = 1'b0;
     model = new();
@@ -427,6 +436,22 @@ module trc_tb;
       end
     end
     return count;
+  endfunction
+
+  // Drop finished operations once every one has been looked up, to keep the
+  // per-cycle scans short in long runs of lookups
+  function automatic void prune_finished_ops();
+    trc_op kept [$];
+    if (lookup_active || lookups.size() > 0 || dispatch_index != ops.size()) begin
+      return;
+    end
+    foreach (ops[i]) begin
+      if (!op_finished(ops[i])) begin
+        kept.push_back(ops[i]);
+      end
+    end
+    ops = kept;
+    dispatch_index = ops.size();
   endfunction
 
   // Oldest operation that still has to be requested
@@ -552,9 +577,22 @@ module trc_tb;
       if (error != "") begin
         fail(error);
       end
+      if (missed) begin
+        if (!model.fill_expect_l2[dsp_rsp_slot]) begin
+          forwards_by_position[allocations % 4]++;
+        end
+        allocations++;
+      end
       if (missed && dsp_ready !== 1'b0) begin
         fail($sformatf("dsp_ready is %b in the cycle after the miss of tile %0d was answered",
                        dsp_ready, record.tile));
+      end
+
+      // The bench's count is never above the block's, since it drops a use
+      // as soon as its release or acceptance is sent.
+      if (model.dispatched[dsp_rsp_slot] > 125 && dsp_ready !== 1'b0) begin
+        fail($sformatf("dsp_ready is %b after a lookup raised the count of slot %0d to %0d",
+                       dsp_ready, dsp_rsp_slot, model.dispatched[dsp_rsp_slot]));
       end
       record.op.slot[record.operand] = dsp_rsp_slot;
       record.op.lookups_answered++;
@@ -886,7 +924,7 @@ module trc_tb;
     trc_op op;
     if (!result_offered) begin
       eng_res_valid = 1'b0;
-      if (result_ops.size() > 0 && !res_hold) begin
+      if (result_ops.size() > 0 && !res_hold && res_budget != 0) begin
         op = result_ops[0];
         if (op.first_row_cycle >= 0 &&
             (!res_after_reads || (op.rows_seen[0] == ROWS && op.rows_seen[1] == ROWS &&
@@ -906,6 +944,9 @@ module trc_tb;
       op.results_sent++;
       result_offered = 1'b0;
       last_result_cycle = cycle + 1;
+      if (res_budget > 0) begin
+        res_budget--;
+      end
       last_progress_cycle = cycle;
       if (op.results_sent == ROWS) begin
         model.results_done(op, cycle + 1);
@@ -1719,7 +1760,12 @@ module trc_tb;
       if (recent == model.name[victim]) begin
         recent = model.name[(victim + 18) % NUM_SLOTS];
       end
-      if (k % 2 == 0) begin
+      // Every third operation allocates a third new tile, which moves the
+      // refill of B through the positions of the four outstanding fills.
+      if (k % 3 == 2) begin
+        op = add_phased_op(next_name, model.name[victim], next_name + 1, model.name[victim], k);
+        next_name++;
+      end else if (k % 2 == 0) begin
         op = add_phased_op(next_name, model.name[victim], recent, model.name[victim], k);
       end else begin
         op = add_phased_op(next_name, model.name[victim], model.name[victim], recent, k);
@@ -1744,6 +1790,15 @@ module trc_tb;
     if (reached < 36) begin
       fail($sformatf("A took the least recently used slot in only %0d of %0d operations", reached,
                      evicting.size()));
+    end
+    note($sformatf("refills from the writeback buffer by allocation position: %0d %0d %0d %0d",
+                   forwards_by_position[0], forwards_by_position[1], forwards_by_position[2],
+                   forwards_by_position[3]));
+    foreach (forwards_by_position[i]) begin
+      if (forwards_by_position[i] < 4) begin
+        fail($sformatf("only %0d refills from the writeback buffer at allocation position %0d",
+                       forwards_by_position[i], i));
+      end
     end
     wait_quiet();
     flush_and_compare();
@@ -1819,18 +1874,93 @@ module trc_tb;
     finish_test();
   endtask
 
+  function automatic int lookups_answered_of(input trc_op group [$]);
+    int total;
+    total = 0;
+    foreach (group[k]) begin
+      total += group[k].lookups_answered;
+    end
+    return total;
+  endfunction
+
+  // Lookups of the tile in one slot raise its count to 127. dsp_ready falls
+  // once a count above 125 is answered, so only 127 of 128 lookups transfer
+  // until releases bring the count back to 125.
+  task automatic count_to_maximum(input int slot);
+    trc_op counted [$];
+    trc_op op;
+    int waited;
+    if (!model.valid[slot]) begin
+      fail($sformatf("slot %0d holds no tile for the count test", slot));
+      return;
+    end
+    for (int k = 0; k < 32; k++) begin
+      op = add_op(model.name[slot], model.name[slot], model.name[slot], model.name[slot], 0, 1, 2, 3);
+      op.hold = 1'b1;
+      counted.push_back(op);
+    end
+    waited = 0;
+    while (lookups_answered_of(counted) < 127 && waited < 400) begin
+      step();
+      waited++;
+    end
+    for (int k = 0; k < 8; k++) begin
+      step();
+      if (lookups_answered_of(counted) != 127) begin
+        fail($sformatf("%0d lookups of the tile in slot %0d were answered, its count stops at 127",
+                       lookups_answered_of(counted), slot));
+        break;
+      end
+      if (dsp_ready !== 1'b0) begin
+        fail($sformatf("dsp_ready is 1 while the count of slot %0d is 127", slot));
+        break;
+      end
+    end
+    if (counted[0].slot[0] != slot) begin
+      fail($sformatf("the tile of slot %0d was found in slot %0d", slot, counted[0].slot[0]));
+    end
+
+    // two releases bring the count to 125, and the last lookup goes through
+    counted[0].squash = 1'b1;
+    counted[0].hold = 1'b0;
+    waited = 0;
+    while (counted[31].lookups_answered < 4 && waited < 40) begin
+      step();
+      waited++;
+    end
+    if (counted[31].lookups_answered < 4) begin
+      fail($sformatf("the last lookup did not transfer after releases lowered the count of slot %0d",
+                     slot));
+    end
+    foreach (counted[k]) begin
+      counted[k].squash = 1'b1;
+      counted[k].hold = 1'b0;
+    end
+    run_until_done();
+    prune_finished_ops();
+  endtask
+
   // Dispatch until no slot is left, squash everything while dsp_ready is low
   task automatic test_squash();
     trc_op held [$];
+    trc_op single;
     trc_op op;
     int low_cycles;
-    cycle_limit = 20000;
+    int waited;
+    cycle_limit = 30000;
     startup(32'h0000_5005);
-    for (int k = 0; k < 16; k++) begin
+
+    // slot 0 holds four uses of one tile, slots 1 to 63 one use of each other tile
+    single = add_op(499, 499, 499, 499, 0, 1, 2, 3);
+    single.hold = 1'b1;
+    for (int k = 0; k < 15; k++) begin
       op = add_op(500 + 4 * k, 501 + 4 * k, 502 + 4 * k, 503 + 4 * k, 0, 1, 2, 3);
       op.hold = 1'b1;
       held.push_back(op);
     end
+    op = add_op(560, 561, 561, 562, 0, 1, 2, 3);
+    op.hold = 1'b1;
+    held.push_back(op);
     op = add_op(600, 601, 602, 603, 0, 1, 2, 3);
     dispatch_ahead = 20;
     while (held[15].lookups_answered < 4) begin
@@ -1854,6 +1984,33 @@ module trc_tb;
       fail("dsp_ready rose while all 64 slots had pending uses");
     end
 
+    // Releasing slot 0 frees exactly one slot, below the last group of
+    // eight. The first miss takes it, and no second lookup may follow.
+    single.squash = 1'b1;
+    single.hold = 1'b0;
+    waited = 0;
+    while (op.lookups_answered == 0 && waited < 100) begin
+      step();
+      waited++;
+    end
+    if (op.lookups_answered == 0) begin
+      fail("no lookup transferred after the only free slot was released");
+    end else if (op.slot[0] != single.slot[0]) begin
+      fail($sformatf("the miss took slot %0d, the only free slot is %0d", op.slot[0],
+                     single.slot[0]));
+    end
+    for (int k = 0; k < 100; k++) begin
+      step();
+      if (op.lookups_sent > 1) begin
+        fail("a second lookup transferred after the only free slot was taken");
+        break;
+      end
+      if (dsp_ready !== 1'b0) begin
+        fail("dsp_ready is 1 after the only free slot was taken");
+        break;
+      end
+    end
+
     // squash every held operation with releases
     foreach (held[k]) begin
       held[k].squash = 1'b1;
@@ -1863,8 +2020,17 @@ module trc_tb;
     wait_quiet();
 
     // the squashed tiles are still cached and hit, new ones take free slots
-    void'(add_op(500, 504, 508, 700, 0, 1, 2, 3));
-    void'(add_op(701, 702, 512, 703, 1, 2, 3, 0));
+    void'(add_op(504, 508, 512, 700, 0, 1, 2, 3));
+    void'(add_op(701, 702, 516, 703, 1, 2, 3, 0));
+    run_until_done();
+    wait_quiet();
+
+    // Every slot in turn: lookups of its tile raise the count to the maximum
+    dispatch_ahead = 40;
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      count_to_maximum(slot);
+    end
+    void'(add_op(520, 521, 522, 523, 0, 1, 2, 3));
     run_until_done();
     wait_quiet();
     flush_and_compare();
@@ -2034,6 +2200,52 @@ module trc_tb;
     run_until_done();
     wait_quiet();
 
+    // A request at each operand position names a slot at the edge that
+    // allocates it, first with the old name and then with the new one, and
+    // the two names differ in every bit. Both replay.
+    for (int position = 0; position < 4; position++) begin
+      int victim;
+      int old_name;
+      int new_name;
+      victim = model.least_recent(model.busy_mask());
+      old_name = model.name[victim];
+      new_name = ~old_name & 10'h3FF;
+      holder = add_op(model.name[(victim + 1) % NUM_SLOTS], model.name[(victim + 2) % NUM_SLOTS],
+                      model.name[(victim + 3) % NUM_SLOTS], new_name, 0, 1, 2, 3);
+      holder.hold = 1'b1;
+      while (holder.lookups_sent < 4) begin
+        step();
+      end
+      step();
+      for (int name_kind = 0; name_kind < 2; name_kind++) begin
+        stale = new(op_count);
+        op_count++;
+        for (int i = 0; i < 4; i++) begin
+          stale.name[i] = holder.name[i % 3];
+          stale.slot[i] = holder.slot[i % 3];
+          stale.row[i] = ROW_W'(i);
+        end
+        stale.name[position] = NAME_W'(name_kind == 0 ? old_name : new_name);
+        stale.slot[position] = SLOT_W'(victim);
+        if (name_kind == 1) begin
+          while (req_ready !== 1'b1) begin
+            step();
+          end
+        end
+        directed_request(stale, 1'b1, name_kind == 0 ?
+                         $sformatf("slot %0d is allocated to tile %0d at this edge", victim, new_name) :
+                         $sformatf("the fill of slot %0d has not finished", victim));
+        step();
+      end
+      if (holder.slot[3] != victim) begin
+        fail($sformatf("tile %0d went to slot %0d, the least recently used slot is %0d",
+                       new_name, holder.slot[3], victim));
+      end
+      holder.hold = 1'b0;
+      run_until_done();
+      wait_quiet();
+    end
+
     // reads of a slot with result rows outstanding replay, as A, B and C
     for (int position = 0; position < 3; position++) begin
       res_hold = 1'b1;
@@ -2099,6 +2311,7 @@ module trc_tb;
     logic [31:0] value;
     bit error;
     trc_op first;
+    int polls;
     cycle_limit = 40000;
     base = 32'h0000_4E5E;
     dispatch_ahead = 4;
@@ -2240,6 +2453,46 @@ module trc_tb;
     add_reset_traffic(12);
     run_until_done();
     wait_quiet();
+
+    // A core reset in mid-flush: eight dirty tiles, and the spill port held so
+    // that the buffer fills and later spills wait. The flush after the reset
+    // finds nothing to write back and must reach idle at once.
+    for (int k = 0; k < 8; k++) begin
+      void'(add_phased_op(900 + k, 901 + k, 902 + k, 920 + k, k));
+    end
+    run_until_done();
+    wait_quiet();
+    l2_spill_hold = 1'b1;
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    wait_cycles(200);
+    apb_expect(REG_STATUS, 32'h2, 1'b0);
+    if (l2_spill_valid !== 1'b1) begin
+      fail("no spill row is offered in mid-flush while the spill port is held");
+    end
+    core_reset_assert();
+    l2_spill_hold = 1'b0;
+    wait_cycles(6);
+    core_reset_release();
+    wait_cycles(8);
+    apb_start_edge = 5;
+    apb_expect(REG_STATUS, 32'h1, 1'b0);
+    apb_write(REG_BASE, base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    polls = 0;
+    do begin
+      apb_issue(1'b0, REG_STATUS, '0);
+      apb_wait();
+      polls++;
+    end while (apb_result_data[0] !== 1'b1 && polls < 20);
+    if (apb_result_data[0] !== 1'b1) begin
+      fail("the flush after a core reset in mid-flush did not reach idle");
+    end
+    flush_finish();
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    add_reset_traffic(12);
+    run_until_done();
+    wait_quiet();
     flush_and_compare();
     finish_test();
   endtask
@@ -2311,7 +2564,7 @@ module trc_tb;
     int bad_row;
     int polls;
     int recent [3];
-    cycle_limit = 60000;
+    cycle_limit = 400000;
     errors_injected = 1'b1;
     base = 32'h0000_ECC0;
     startup(base);
@@ -2461,7 +2714,189 @@ module trc_tb;
                       "drain of a double error in the buffer");
     end
     flush_and_compare();
+
+    // every word of every bank, then more than 128 uncorrectable rows
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    res_after_reads = 1'b1;
+    ecc_bank_sweep(base);
+    ecc_every_bit();
+    ecc_many_uncorrectable(base);
+    flush_and_compare();
     finish_test();
+  endtask
+
+  // Single and double errors injected into each word of each bank, and a
+  // result row stored poisoned in each bank. Every operation reads the tile
+  // that the one before it wrote, so each injected row is read exactly once
+  // and ECC_LAST is checked after each read.
+  task automatic ecc_bank_sweep(input logic [31:0] base);
+    int ring [4];
+    int steps;
+    int corrected;
+    int uncorrectable;
+    logic [31:0] pending_last;
+    bit pending_valid;
+    trc_op op;
+    ring = '{620, 621, 622, 623};
+
+    // the ring and the two other read tiles cached and filled
+    void'(add_op(624, 625, 620, 621, 0, 1, 2, 3));
+    void'(add_op(622, 624, 625, 623, 1, 2, 3, 0));
+    run_until_done();
+    wait_quiet();
+    clear_ecc_counts();
+    corrected = 0;
+    uncorrectable = 0;
+    pending_valid = 1'b0;
+    pending_last = '0;
+    steps = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int kind = 0; kind < 17; kind++) begin
+        int word;
+        int row;
+        int first_bit;
+        int second_bit;
+        bit double_flip;
+        bit poisoned;
+        int slot;
+        logic [7:0] syndrome;
+        word = kind % 8;
+        double_flip = kind >= 8 && kind < 16;
+        poisoned = kind == 16;
+        row = bank + BANKS * ((kind + bank) % 4);
+
+        // even words take two data bits, odd words a data and a check bit
+        if (double_flip) begin
+          first_bit = (7 * word + 3 * bank + 2) % 64;
+          second_bit = (word % 2 == 0) ? (first_bit + 17 + bank) % 64 : 64 + (word + bank) % 8;
+        end else begin
+          first_bit = (9 * word + 5 * bank + 1) % 64;
+          second_bit = 0;
+        end
+        if (!poisoned) begin
+          apb_write(REG_ECC_INJECT, ecc_inject_value(1'b0, word, first_bit, second_bit, double_flip),
+                    1'b0);
+        end
+        op = add_op(ring[(steps + 3) % 4], 624, 625, ring[steps % 4], (steps + 1) % 4,
+                    (steps + 2) % 4, (steps + 3) % 4, row);
+        if (poisoned) begin
+          op.result_err[row] = 1'b1;
+        end
+        run_until_done();
+        slot = model.find(ring[steps % 4]);
+
+        // the row that this operation read had the previous step's error
+        if (pending_valid) begin
+          expect_ecc_last(pending_last, '1, $sformatf("read of bank %0d row with step %0d's error",
+                                                      pending_last[23:21], steps - 1));
+        end
+        if (poisoned) begin
+          syndrome = 8'h03;
+          word = 0;
+          uncorrectable++;
+        end else if (double_flip) begin
+          syndrome = injected_syndrome(first_bit, second_bit, 1'b1);
+          poison_truth(tile_address(base, ring[steps % 4]), row, word_mask_t'(1 << word));
+          uncorrectable++;
+        end else begin
+          syndrome = code_column(first_bit);
+          corrected++;
+        end
+        pending_last = ecc_last_value(syndrome, word, row, slot, bank, poisoned || double_flip);
+        pending_valid = 1'b1;
+        steps++;
+      end
+    end
+
+    // read the last tile written
+    void'(add_op(ring[(steps + 3) % 4], 624, 625, ring[steps % 4], 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    expect_ecc_last(pending_last, '1, "read of the last row of the bank sweep");
+    expect_ecc_counts(corrected, uncorrectable, "bank sweep");
+    expect_injection_done();
+  endtask
+
+  // A single error in each of the 72 code word bits of each word of each
+  // bank. Result rows are sent one at a time, each after the write that arms
+  // its injection, so every row of a result tile carries one error. Each
+  // tile is read back by the next operation, and the ports must show every
+  // row corrected.
+  task automatic ecc_every_bit();
+    int ring [4];
+    int tiles;
+    logic [31:0] last_value;
+    trc_op op;
+    ring = '{620, 621, 622, 623};
+    tiles = BANKS * WORDS * 72 / ROWS;
+    clear_ecc_counts();
+    for (int k = 0; k <= tiles; k++) begin
+      res_budget = 0;
+      op = add_op((k == 0) ? 624 : ring[(k + 3) % 4], 624, 625, ring[k % 4], 0, 5, 10, 0);
+      while (!(op.accepted && op.rows_seen[0] == ROWS && op.rows_seen[1] == ROWS &&
+               op.rows_seen[2] == ROWS)) begin
+        step();
+      end
+
+      // the last operation only reads the last tile
+      if (k == tiles) begin
+        res_budget = -1;
+        run_until_done();
+        break;
+      end
+      for (int row = 0; row < ROWS; row++) begin
+        int index;
+        int word;
+        int code_bit;
+        index = k * (ROWS / BANKS) + row / BANKS;
+        word = index % WORDS;
+        code_bit = index / WORDS;
+
+        // Odd tiles flip the bit through the second bit field, with a first
+        // bit that selects nothing. For every bank and bit the first field
+        // then flips words 0 to 3 and the second field words 4 to 7.
+        if (k % 2 == 0) begin
+          apb_write(REG_ECC_INJECT, ecc_inject_value(1'b0, word, code_bit, 0, 1'b0), 1'b0);
+        end else begin
+          apb_write(REG_ECC_INJECT, ecc_inject_value(1'b0, word, 127, code_bit, 1'b1), 1'b0);
+        end
+        res_budget = 1;
+        while (op.results_sent <= row) begin
+          step();
+        end
+        wait_cycles(4);
+        if (k == tiles - 1 && row == ROWS - 1) begin
+          last_value = ecc_last_value(code_column(code_bit), word, row, model.find(ring[k % 4]),
+                                      row % BANKS, 1'b0);
+        end
+      end
+    end
+    res_budget = -1;
+    wait_quiet();
+    expect_ecc_counts(tiles * ROWS, 0, "a single error in every bit of every word of every bank");
+    expect_ecc_last(last_value, '1, "the last row of the every-bit sweep");
+  endtask
+
+  // A tile whose every fill row came with l2_fill_err, read by A, B and C of
+  // five operations: 240 uncorrectable rows
+  task automatic ecc_many_uncorrectable(input logic [31:0] base);
+    for (int r = 0; r < ROWS; r++) begin
+      row_state_t bad;
+      bad = model.l2.get(tile_address(base, 640), r);
+      bad.poison = '1;
+      model.l2.put(tile_address(base, 640), r, bad);
+      model.truth.put(tile_address(base, 640), r, bad);
+    end
+    void'(add_op(624, 625, 640, 641, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    clear_ecc_counts();
+    for (int k = 0; k < 5; k++) begin
+      void'(add_op(640, 640, 640, 641, k % 4, (k + 1) % 4 + 4, (k + 2) % 4 + 8, k));
+    end
+    run_until_done();
+    wait_quiet();
+    expect_ecc_counts(0, 5 * 3 * ROWS, "five operations reading a poisoned tile three times each");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2549,7 +2984,7 @@ module trc_tb;
 
   // Last resort if the clocks stop
   initial begin
-    #(200000.0);
+    #(500000.0);
     $display("BENCH FAIL watchdog at %0t", $time);
     $finish;
   end
