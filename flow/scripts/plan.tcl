@@ -61,7 +61,7 @@ set check_macros [expr {[llength [dict get $masters_found $bank_check_master]] /
 
 # Mirrored pairs share a pin channel and a lone last macro has its own. The
 # check macros stand in the middle of their bank.
-set pin_channel 10.0
+set pin_channel 9.0
 set back_gap 0.54
 set bank_gap 8.0
 set pairs [expr {$bank_macros / 2}]
@@ -71,10 +71,11 @@ set bank_width [expr {($bank_macros - $check_macros) * $data_width + $check_macr
 
 # The west region holds the spill logic, the writeback buffer and the tags.
 set spill_strip 20.0
-set west_min [expr {$spill_strip + $buffer_width + $pin_channel}]
+set west_width [expr {$spill_strip + $buffer_width + $pin_channel}]
 set row_width [expr {$banks_per_row * $bank_width + ($banks_per_row - 1) * $bank_gap}]
 set spare [expr {$core_x1 - $core_x0 - $row_width}]
-set west_width [expr {max($west_min, 0.65 * $spare)}]
+# The east region takes what the banks and the west region leave, since the
+# engine port, the row chains' last stages and 2,069 pins crowd it.
 set east_width [expr {$spare - $west_width}]
 if {$east_width < 15.0} {
   utl::error FLW 904 [format "The banks leave %.1f um for the east region." $east_width]
