@@ -12,7 +12,7 @@ CHECK_FINAL_DEF = $(PNR_DIR)/trc.def
 CHECK_GDS = $(PNR_DIR)/trc.gds
 CHECK_NETLIST = $(PNR_DIR)/trc.v
 CHECK_CHAINS = $(PNR_REPORTS)/scan_chains.txt
-CHECK_DRC = $(PNR_REPORTS)/5_route_drc.rpt
+CHECK_DRC = $(PNR_REPORTS)/$(GATE_STAGE)_drc.rpt
 
 .PHONY: checks check-floorplan check-stack check-targets scan-shift feed-points flow-gate \
   check-cases check-cases-floorplan check-cases-stack check-cases-targets check-cases-scan \
@@ -39,13 +39,14 @@ feed-points:
 	python3 scripts/feed_points.py --def $(CHECK_FINAL_DEF) --platform $(CHECK_PLATFORM) --out signoff/trc.feeds.toml
 
 # Reports of the routed database in a session of the flow, then the gate on
-# them. While routing fails, GATE_STAGE names the last stage reached.
-GATE_STAGE ?= 5_route
+# them. The gate judges the ECO's database, which mends the last hold misses
+# of routing; while routing fails, GATE_STAGE names the last stage reached.
+GATE_STAGE ?= 7_eco
 flow-gate:
 	rm -rf $(CHECK_OUT)/gate
 	$(PNR_FLOW) run RUN_SCRIPT=$(abspath scripts/flow_reports.tcl) RUN_LOG_NAME_STEM=$(GATE_STAGE)_gate \
 	  TRC_GATE_DIR=$(abspath $(CHECK_OUT)/gate) TRC_GATE_STAGE=$(GATE_STAGE)
-	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate $(if $(filter 5_route,$(GATE_STAGE)),--drc $(CHECK_DRC))
+	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate $(if $(filter 5_route 7_eco,$(GATE_STAGE)),--drc $(CHECK_DRC))
 
 # Each bad input must fail, and name the fault it holds.
 # expect_failure CASE, COMMAND, KEYS

@@ -1,7 +1,13 @@
 # Reports of the routed design for the CI gate
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(TRC_GATE_STAGE)
-load_design $stage.odb $stage.sdc
+
+# The ECO stage writes no constraints of its own and keeps the final ones.
+set sdc_stage $stage
+if {![file exists $::env(RESULTS_DIR)/$stage.sdc]} {
+  set sdc_stage 6_final
+}
+load_design $stage.odb $sdc_stage.sdc
 
 set out $::env(TRC_GATE_DIR)
 file mkdir $out
@@ -17,7 +23,7 @@ set_propagated_clock [all_clocks]
 
 # parasitics: extracted once routed, estimated before
 # Timing reads the extraction through a SPEF, as in the flow's final report.
-if {[regexp {^(5_2_route|5_3|5_route|6_)} $stage]} {
+if {[regexp {^(5_2_route|5_3|5_route|6_|7_)} $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $out/$stage.spef
