@@ -29,10 +29,9 @@ which must fail.
        leaves out the slot that the lookup being answered touches.
        ``dsp_ready`` keeps room for two lookups in flight, and also falls
        for a cycle after a lookup that touched the offered victim.
-     - ``+test=victim``. ``make model`` (dispatch model), which checks a
-       stall after every lookup, and ``make model-faults``, which shows the
-       plan's wait alone failing. The next-state victim of the RTL passed
-       only a variant of that model that is not among the model files.
+     - ``+test=victim``. ``make model`` (dispatch model, with the RTL's
+       next-state victim and ``dsp_ready``) and ``make model-faults``,
+       which shows the plan's wait alone failing.
    * - DR2
      - Result rows written in arrival order lose a bank cycle at each change
        of phase between operations (operation 1 in banks 0, 1, 2 and 3,

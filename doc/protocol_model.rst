@@ -5,14 +5,15 @@ Alphecca-TRC protocol models
 Two Murphi models check the rules by which the tile register cache
 hands out slots, moves tiles between the banks, the writeback buffer and
 L2, and flushes. The first is a message model of slots, transfers, the
-buffer, L2 and the flush. The second follows the dispatch lookup and the
-request hit check cycle by cycle, with every table that they read and
-write. Both are explored exhaustively by rumur at the smallest size at
-which requests collide. They check ownership, data, order and deadlock.
+buffer, L2 and the flush. The second follows the dispatch lookup, the
+transfer queue and the request hit check cycle by cycle as the RTL builds
+them, with every table that they read and write. Both are explored
+exhaustively by rumur at the smallest size at which requests collide.
+They check ownership, data, order and deadlock.
 
-``make model`` builds both verifiers under
-``build/model/`` and runs them on 4 threads. It is not part of CI. The
-target fails if either model reports an error, and also if a verifier
+``make model`` builds both verifiers under ``build/model/`` and runs them
+on 4 threads. It is not part of CI. The target fails if either model
+reports an error or misses a cover property, and also if a verifier
 crashes or runs past 300 s. ``make model-faults`` applies
 each deliberately broken rule in ``tests/cases/model/`` to a copy of its
 model and requires the error that the patch names.
@@ -129,12 +130,14 @@ operation's four uses become separate single-use operations here.
 Dispatch pipeline model
 -----------------------
 
-``model/trc_dispatch.m`` advances one clock cycle per edge. In each cycle
-the issue queue chooses a lookup (name and kind) if ``dsp_ready`` is high,
-a request for a use it has been answered, and one release or stream end,
-and the back end chooses one pulse (``spill_done``, ``fill_done`` or an
-entry freed by its drain). The edge then updates every register from the
-values during the cycle.
+``model/trc_dispatch.m`` follows the tag unit as the RTL builds it, with
+the request register beside it and the fill jobs and writeback entries of
+the back end behind it, one clock cycle per step. In each cycle the back end
+may end a spill read, let its oldest fill job write its last row and free a
+drained writeback entry, in any combination. The issue queue may offer a
+lookup while ``dsp_ready`` is high, send a request for a use that has been
+answered, and release a use or end a stream, all in the same cycle. The
+edge then updates every register from the values during the cycle.
 
 .. list-table:: Registers and tables of the dispatch model
    :header-rows: 1
@@ -147,65 +150,140 @@ values during the cycle.
      - the use being looked up
    * - Tags
      - D1
-     - name, valid, filled, dirty, count, write outstanding
+     - name, valid, filled, dirty, spill, count, write outstanding
    * - Age matrix
      - D1
      - one bit per pair of slots, the looked-up slot becomes most recent
    * - Victim register
      - every edge
-     - least recently used eligible slot, invalid slots first
+     - least recently used of the slots free after the last edge, leaving
+       out the slot that the lookup being compared touches
    * - Answer
      - D1
      - ``dsp_rsp_valid`` and ``dsp_rsp_slot``
-   * - Transfer request
+   * - Release register
+     - every edge
+     - the release sampled at the pins, counted at the next edge
+   * - Transfer queue
      - D1
-     - slot and whether it spills, taken by the back end at D2
+     - allocations waiting for ``xfer_ready``, oldest first
+   * - Transfer register
+     - every edge
+     - ``xfer_valid`` with slot and spill, taken by the back end at the
+       next edge
    * - ``dsp_ready``
      - every edge
-     - as adopted below
+     - the conditions below
    * - Request register
      - E0
      - use and the tag name selected before the edge, with the bypass
-   * - Free entries
+   * - Fill jobs
+     - transfer taken
+     - slot and whether it still waits for its spill, oldest first
+   * - ``fill_done``
      - every edge
-     - the back end's count, reserved at D2 and freed by a drain
+     - one edge after the oldest job leaves
+   * - Writeback entries
+     - transfer taken
+     - reserved for a spill, and its slot until the spill has been read
 
-A slot is eligible when it is invalid, or valid with count zero, no write
-outstanding, its fill done and no transfer running. The request hit check
-compares the registered name and reads valid, filled and write
-outstanding during the cycle after E0, and an accepted write use raises
-its slot's write outstanding at E1. The issue queue may send a request in
-the cycle in which it sees the answer.
+A slot is free when it is invalid, or valid with count zero, no write
+outstanding, its fill done and no spill pending. ``dsp_ready`` is loaded
+with 1 at edge X only when all of the following hold:
+
+- at least one slot is free after X, leaving out the slot that the lookup
+  being compared hits or allocates, and two are free if a lookup transfers
+  at X,
+- ``wb_free`` is high,
+- at most the queue depth less two transfers are queued after X,
+- every count after X is at most the count limit less two,
+- the lookup being compared neither hit nor took the offered victim.
+
+The back end registers ``xfer_ready`` high while at least two fill jobs
+and two writeback entries will be free, because a transfer is sent in the
+cycle after it was seen, and it takes every transfer sent. Spill reads
+end in reservation order, a fill job leaves only after its slot's spill
+has been read, and an entry is freed only after its spill has been read.
+The request hit check compares the registered name and reads valid,
+filled and write outstanding during the cycle after E0, and an accepted
+write use raises its slot's write outstanding at E1. The issue queue may
+send a request or a release in the cycle in which it sees the answer.
 
 .. list-table:: Size of the dispatch model
    :header-rows: 1
 
    * - Item
      - Size
+     - Why this size
    * - Slots
      - 3
+     - Two lookups in flight need two free slots while a third is held.
    * - Tile names
      - 4
-   * - Uses in the issue queue
+     - One more than the slots, so that every miss in a full cache evicts.
+   * - Count limit
      - 3
+     - A slot can hold a use while lookups go on. At 2 any held use stops
+       dispatch.
+   * - Uses in the issue queue
+     - 4
+     - Enough for the lookups in flight to pass the count limit when its
+       rule is broken.
+   * - Transfer queue
+     - 2
+     - Three slots allow at most three transfers under way, so only a
+       queue of two can overflow.
+   * - Fill jobs
+     - 2
+     - As for the queue.
    * - Writeback entries
      - 2
-   * - Count limit
-     - 2
+     - The smallest number that keeps a margin of two.
 
-At two slots the victim rule hides the count limit, because with a lookup
-in flight both slots must be eligible. Three slots are the smallest size
-at which all four ``dsp_ready`` conditions can be exceeded.
+The RTL leaves room for the two lookups in flight in each of these limits
+(counts up to 125 of 127, two transfers of four queued, two fill jobs and
+two entries free), and the model keeps the same margins at its own sizes.
+Every limit is reached in the model, and each is passed when its margin is
+cut to one lookup (section "Deliberately broken rules"). With three slots
+the design's rules never let more than three uses be pending, because a
+lookup needs a free slot to spare. The fourth use therefore adds no state
+to the passing model. With the RTL's own depths of four the model also
+passes (1,769,085 states, 349 s, run once by hand), but three slots can
+never fill the queue or the fill jobs there.
+
+Slots, names and uses are interchangeable, so they are scalarsets and the
+model keeps one of each set of states that differ only in their numbering.
+Reset makes the lower slot older, and any order does as well. Registers
+that are loaded again before anything reads them are left undefined: the
+victim register unless a lookup transferred at that edge, the answer,
+release, transfer and request registers while they are not valid, and an
+entry's slot after its spill has been read.
 
 The model reports an error when a lookup misses with no victim offered,
-allocates a slot that is not eligible, hits a slot whose count is at its
-limit, when a spill finds no free entry, and when a ``fill_done`` reaches
-a tag that is not waiting for it. Its invariants are the ownership
-properties of the message model and that an accepted use's slot is
-filled. Its liveness property is that ``dsp_ready`` can always return.
-It leaves out data, the flush, the back end's rows and streams, and the
-engine, and it reduces operations to single uses as the message model
-does.
+allocates a slot that is not free or raises a count past the limit, when
+a transfer finds the queue, the fill jobs or the writeback entries full,
+when a ``spill_done`` reaches a slot that is not spilling, and when a
+``fill_done`` reaches a tag that is not waiting for it. Its invariants are
+the ownership properties of the message model, that an accepted use's
+slot is filled, that every slot being filled has exactly one transfer or
+fill job under way, that the spill flag marks exactly the spills not yet
+read, and that invalid slots are the oldest. Its liveness property is
+that ``dsp_ready`` can always return. Its cover properties require that
+the run reaches two lookups in flight, a lookup that hits the offered
+victim, an allocation of the last free slot, a count at the limit, and a
+full transfer queue, full fill jobs and full writeback entries. A cover
+that is never reached fails the run, so the model cannot pass by never
+meeting the collisions that the rules guard against.
+
+The model leaves out data, the flush, reset, the banks and the rows of
+fills, spills and drains (each takes any number of cycles), the engine,
+and ``req_ready`` (the issue queue may send a request in any cycle). It
+reduces operations to single uses as the message model does, and the
+issue queue releases a use or ends a stream at most once a cycle,
+although a registered release can still meet a stream end and a lookup
+on one slot at the same edge. A use is
+read or written as its request says, which is the same to the tags as
+deciding it at the lookup, since a replay changes nothing.
 
 
 Rules that the models fixed
@@ -219,30 +297,23 @@ Dispatch rate and the victim register
    The rule first written, a one-cycle stall only after a lookup that
    touched the offered victim, comes one cycle too late. The stall is
    known only in the compare cycle, when the next lookup has already
-   been accepted. The model checks two fixes. In the one that
-   ``make model`` runs, ``dsp_ready`` is 0 in the cycle after every
-   lookup transfer, and the victim register is loaded each cycle from the
-   eligibility during that cycle, so the next lookup meets a victim
-   register loaded after the previous lookup was applied. Lookups then
-   run at most every other cycle. In the other, the victim register is
-   loaded from next-state eligibility, leaving out the slot that the
-   lookup being compared touches, and lookups run back to back. The
-   design uses this second fix, described below, and keeps the one-cycle
-   wait after a lookup that touched the offered victim as well.
+   been accepted. The design loads the victim register from next-state
+   eligibility instead, leaving out the slot that the lookup being
+   compared touches, so lookups run back to back. It keeps the one-cycle
+   wait after a lookup that touched the offered victim as well. An
+   earlier version of the dispatch model also passed a stall after every
+   lookup, which halves the lookup rate.
 
 ``dsp_ready`` conditions
-   Each condition leaves room for the lookup still in its compare cycle,
-   which may take a victim, raise a count and spill. ``dsp_ready`` is 1
-   only when the number of eligible slots exceeds that lookup, every
-   count plus that lookup stays below the limit (127), and the free
-   writeback entries exceed the spills not yet reserved (the transfer
-   request registered at the last edge, if it spills, and the lookup in
-   its compare cycle). The back end must therefore give the number of
-   free entries, not a single level. The flush's writebacks use the same
-   count. The RTL meets this need in another way. Its back end gives a
-   single level (one entry free), and the tag unit's transfer queue hands
-   a transfer over only while two entries are free, which covers the
-   lookup in flight.
+   ``dsp_ready`` registered at edge X cannot see two lookups: the one
+   transferring at X and the one that its own new value lets through.
+   Each condition leaves room for both, so two free slots are needed when
+   a lookup transfers at X, every count must stay two below the limit,
+   and the transfer queue must have two places left. The back end gives
+   single levels. It holds ``xfer_ready`` low unless two fill jobs and two
+   writeback entries are free, since the transfer in flight and the one
+   sent next both need one, and the tag unit sends a transfer only in the
+   cycle after it saw ``xfer_ready`` high. Every transfer is then taken.
 
 Flush
    The flush waits until every count is zero and the back end is idle
@@ -265,23 +336,22 @@ Writeback entries
    same entry, because no newer copy of the tile can appear while its
    only slot waits for the fill.
 
-The second fix, the alternative of the architecture, is correct when the
-``dsp_ready`` conditions count the lookup transferring at the edge as
-well as the one in its compare cycle (5,941,684 states, 132 s, no error).
-That variant of the dispatch model is not among the model files, so
-``make model`` checks the stall and not the rule of the RTL. The RTL
-differs from the variant also in its transfer queue, which the model
-does not have. The queue holds the transfers of allocations until the
-fill and writeback units have two jobs and two entries free, so a spill
-never finds the buffer full, and ``dsp_ready`` keeps room in the queue
-for the two lookups in flight.
+The dispatch model checks the victim and ``dsp_ready`` rules as the RTL
+has them, and ``make model`` finds no counterexample. Two of the RTL's guards turn out to be more than the
+model needs. With the one-cycle wait after a lookup that touched the
+offered victim taken out, the model still passes (490,507 states), so
+the wait only costs lookup cycles. With ``wb_free`` taken out of
+``dsp_ready`` it also passes (716,131 states), because ``xfer_ready``
+already keeps an entry for every spill. Both stay in the RTL, and these
+runs were made once by hand.
 
 The bypass of the selected tag name (the design review's case DR8) never
 changes a result at the ports. A tag written by an allocation has its
 fill outstanding, so a request that meets it replays with or without the
-bypass. With the bypass removed the dispatch model reaches the same
-6,098,910 states and no error. The directed test of that case can check
-only that the request replays.
+bypass. In the model no request ever meets the allocation of its own
+slot, because a slot that a use holds is never free, and with the bypass
+removed the model reaches the same 464,739 states and no error. The
+directed test of that case can check only that the request replays.
 
 
 Counterexamples as tests
@@ -359,7 +429,9 @@ Deliberately broken rules
 -------------------------
 
 Each patch in ``tests/cases/model/`` breaks one rule. Every one of them
-makes its model fail with the error named in the patch.
+makes its model fail with the error named in the patch. The states are
+those explored until the error in one ``make model-faults`` run, and they
+vary a little from run to run with the timing of the threads.
 
 .. list-table:: Results of the broken rules
    :header-rows: 1
@@ -371,15 +443,15 @@ makes its model fail with the error named in the patch.
    * - ``protocol_forward_from_spilling_entry``
      - a fill forwards from an entry still being spilled
      - fill read a writeback buffer row that its spill had not written
-     - 9,971
+     - 13,386
    * - ``protocol_oldest_entry``
      - a fill forwards from the oldest entry of its tile
      - fill read a stale copy from the writeback buffer
-     - 236,942
+     - 393,912
    * - ``protocol_flush_ignores_fills``
      - the flush waits for zero counts only
      - stopped cache holds nothing
-     - 653
+     - 553
    * - ``protocol_release_waits_for_ready``
      - releases wait for ``dsp_ready``
      - cache can always drain (liveness)
@@ -387,23 +459,33 @@ makes its model fail with the error named in the patch.
    * - ``protocol_wb_free_level``
      - lookups and flush writebacks see only free entries
      - spill with no free writeback entry
-     - 558,670
+     - 426,674
    * - ``dispatch_touch_stall``
-     - stall only after a lookup that touched the victim
+     - the victim register does not leave out the touched slot, so only
+       the wait after touching the offered victim remains (DR1 as first
+       written)
      - lookup allocated a slot that is still in use
-     - 112
-   * - ``dispatch_victim_level``
-     - one eligible slot is enough
+     - 20
+   * - ``dispatch_victim_keeps_hit``
+     - the victim register leaves out an allocated slot but not a hit one
      - lookup missed with no victim offered
-     - 84,440
-   * - ``dispatch_wb_free_level``
-     - one free entry is enough
-     - spill with no free writeback entry
-     - 3,893,981
+     - 10,895
+   * - ``dispatch_victim_level``
+     - one free slot is enough while a lookup transfers
+     - lookup missed with no victim offered
+     - 5,843
    * - ``dispatch_count_level``
-     - the count check ignores the lookup in flight
-     - lookup hit a slot whose count is at its maximum
-     - 1,451
+     - the counts keep room for one lookup
+     - lookup raised a count past its maximum
+     - 1,399
+   * - ``dispatch_queue_level``
+     - the transfer queue keeps room for one lookup
+     - transfer queue overflow
+     - 130,760
+   * - ``dispatch_wb_free_level``
+     - ``xfer_ready`` needs only one free writeback entry
+     - spill with no free writeback entry
+     - 197,615
 
 With the flush rule broken and that invariant taken out, the late fill
 arrives at an invalidated slot and the model reports a ``fill_done`` for
@@ -413,8 +495,10 @@ a slot that is not waiting for a fill.
 Run times
 ---------
 
-Both models pass. The figures are from one ``make model`` run on this
-machine with 4 threads, including the liveness proof.
+Both models pass. The states, rules and times are from one ``make model``
+run with 4 threads, including the liveness proof, on this machine while
+other jobs kept it busy. The memory is the largest resident size of a
+separate run.
 
 .. list-table:: Results of the models
    :header-rows: 1
@@ -427,16 +511,21 @@ machine with 4 threads, including the liveness proof.
    * - Message model
      - 1,550,017
      - 9,332,695
-     - 82 s
-     - 91 MB
+     - 83 s
+     - 92 MB
    * - Dispatch model
-     - 6,098,910
-     - 12,461,204
-     - 153 s
-     - 311 MB
+     - 464,739
+     - 2,892,736
+     - 86 s
+     - 33 MB
 
 Both stay below the limit of five minutes. This is why the message model
 keeps single-use operations and only two of them (an earlier version
-with three operations ran for 298 s), and why the dispatch model keeps
-three uses and two entries (four uses and three entries did not finish
-in ten minutes).
+with three operations ran for 298 s). The dispatch model spends about a
+third of its time exploring and the rest on the liveness proof, which
+runs on one thread. It stays small because slots, names and uses are
+scalarsets, because registers are left undefined while nothing reads
+them, and because a cycle's inputs are chosen in two steps, the back
+end's and then the issue queue's. With numbered slots the same model had
+1,667,680 states, and with a step for each group of inputs and every
+register kept it had about 35 million.

@@ -1110,20 +1110,18 @@ counts equal the pending uses, that no slot is reused while a use is pending,
 that every read, fill, spill and drain sees the newest copy of its tile, that
 drains never put an older copy over a newer one, that a stopped cache holds
 nothing that L2 lacks, and that the cache can always drain. The dispatch
-pipeline model (section "Dispatch pipeline model") follows lookups and
-requests cycle by cycle with three slots, four names, three uses, two
-writeback entries and a count limit of two, and checks the victim and
-``dsp_ready`` rules against the same ownership properties. Both run outside
-CI with ``make model``, each within five minutes.
+pipeline model (section "Dispatch pipeline model") follows lookups,
+transfers and requests cycle by cycle as the RTL builds them, with three
+slots, four names, four uses, a count limit of three, a transfer queue of
+two, two fill jobs and two writeback entries. It checks the next-state
+victim, the ``dsp_ready`` conditions and the transfer queue against the
+same ownership properties, and that ``dsp_ready`` can always return. It
+leaves out the flush. Both run outside CI with ``make model``, each within
+five minutes.
 
 The rules that the models decided are listed with the others under `Decided
 rules`_, and each counterexample is repeated as a test of the full design
-(section "Counterexamples as tests"). The dispatch model that ``make model``
-runs checks a one-cycle stall after every lookup. The design uses the
-next-state victim with back-to-back lookups instead, which a variant of that
-model passed (section "Rules that the models fixed"). That variant is not
-among the model files, so ``make model`` does not check the victim rule that
-the RTL uses.
+(section "Counterexamples as tests").
 
 Verification
 ============

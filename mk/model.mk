@@ -20,7 +20,7 @@ $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 # A run passes only on exit 0 with the verifier's own pass line, so a
 # time-out or a crash fails as well as a property.
 $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%.verifier
-	timeout $(MODEL_TIME_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || { grep -A 3 -E 'error trace for|violated' $(MODEL_BUILD)/$*.log | head -n 4; tail -n 4 $(MODEL_BUILD)/$*.log; exit 1; }
+	timeout $(MODEL_TIME_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1 || { grep -A 3 -E 'error trace for|violated|not hit' $(MODEL_BUILD)/$*.log | head -n 4; tail -n 4 $(MODEL_BUILD)/$*.log; exit 1; }
 	grep -q 'No error found' $(MODEL_BUILD)/$*.log
 	grep -E 'states,' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'
 

@@ -1,18 +1,25 @@
--- Dispatch lookup and request hit pipeline of the tile register cache, cycle by cycle
+-- Dispatch lookup, transfer queue and request hit check of the tile register cache, cycle by cycle
 
 const
   SLOTS: 3;
   NAMES: 4;
-  USES: 3;
+  USES: 4;
+  COUNT_MAX: 3;
+  QUEUE_DEPTH: 2;
+  JOBS: 2;
   ENTRIES: 2;
-  COUNT_MAX: 2;
 
 type
-  Slot: 0..SLOTS-1;
+  Slot: scalarset(SLOTS);
   Name: scalarset(NAMES);
   Use: scalarset(USES);
   Count: 0..COUNT_MAX;
   UseCount: 0..USES;
+  QueueIndex: 0..QUEUE_DEPTH-1;
+  QueueCount: 0..QUEUE_DEPTH;
+  JobIndex: 0..JOBS-1;
+  JobCount: 0..JOBS;
+  EntryIndex: 0..ENTRIES-1;
   EntryCount: 0..ENTRIES;
 
   -- issue queue view of one use
@@ -30,35 +37,49 @@ type
     name: Name;
     filled: boolean;
     dirty: boolean;
+    spill: boolean;
     count: Count;
     writes: UseCount;
   end;
 
   Tags: array[Slot] of Tag;
-
-  Phase: enum { IDLE, SPILL, FILL };
-  Phases: array[Slot] of Phase;
   Ages: array[Slot] of array[Slot] of boolean;
 
-  -- inputs of one cycle, chosen one group at a time
-  Step: enum { CHOOSE_LOOKUP, CHOOSE_REQUEST, CHOOSE_EVENT, CHOOSE_BACK };
-  Event: enum { NO_EVENT, RELEASE, STREAM_END };
-  BackEvent: enum { NO_BACK, SPILL_DONE, FILL_DONE, DRAIN };
+  Transfer: record
+    slot: Slot;
+    spill: boolean;
+  end;
+
+  Job: record
+    slot: Slot;
+    wait_spill: boolean;
+  end;
+
+  Entry: record
+    slot: Slot;
+    read: boolean;
+  end;
+
+  -- inputs of one cycle, the back end's chosen first
+  Event: enum { RELEASE, STREAM_END };
 
   Inputs: record
+    back_chosen: boolean;
+    spill_done: boolean;
+    pop: boolean;
+    free_entry: boolean;
     lookup: boolean;
     lookup_name: Name;
-    lookup_write: boolean;
     request: boolean;
     request_use: Use;
-    event: Event;
+    request_write: boolean;
+    event: boolean;
+    event_kind: Event;
     event_use: Use;
-    back_event: BackEvent;
-    back_slot: Slot;
   end;
 
 var
-  -- front end registers
+  -- tag unit
   tag: Tags;
   older: Ages;
   victim_valid: boolean;
@@ -66,73 +87,50 @@ var
   dsp_ready: boolean;
   lookup_valid: boolean;
   lookup_use: Use;
-  response_valid: boolean;
-  response_use: Use;
-  response_slot: Slot;
-  transfer_valid: boolean;
-  transfer_slot: Slot;
-  transfer_spill: boolean;
+  answer_valid: boolean;
+  answer_use: Use;
+  answer_slot: Slot;
+  release_valid: boolean;
+  release_slot: Slot;
+  queue: array[QueueIndex] of Transfer;
+  queue_count: QueueCount;
+  xfer_valid: boolean;
+  xfer: Transfer;
+
+  -- request register
   request_valid: boolean;
   request_use: Use;
   request_name: Name;
 
-  -- back end
-  phase: Phases;
-  entries_free: EntryCount;
-  entries_full: EntryCount;
+  -- fill jobs and writeback entries of the back end
+  job: array[JobIndex] of Job;
+  job_count: JobCount;
+  fill_done_valid: boolean;
+  fill_done_slot: Slot;
+  entry: array[EntryIndex] of Entry;
+  entry_count: EntryCount;
 
   -- issue queue
   uses: array[Use] of UseRecord;
 
-  step: Step;
   input: Inputs;
 
 
-function eligible_in(t: Tag; p: Phase): boolean;
+function free_slot(t: Tag): boolean;
 begin
-  return p = IDLE
-       & (!t.valid | (t.count = 0 & t.writes = 0 & t.filled));
+  return !t.valid | (t.filled & t.count = 0 & !t.spill & t.writes = 0);
 end;
 
-function eligible_count(t: Tags; p: Phases): 0..SLOTS;
-var
-  n: 0..SLOTS;
+-- The back end registers both levels from its state after the edge, so
+-- they follow its present state here.
+function xfer_ready(): boolean;
 begin
-  n := 0;
-  for s: Slot do
-    if eligible_in(t[s], p[s]) then
-      n := n + 1;
-    end;
-  end;
-  return n;
+  return job_count <= JOBS - 2 & entry_count <= ENTRIES - 2;
 end;
 
--- Least recently used eligible slot, invalid slots first
-procedure choose_victim(t: Tags; p: Phases; age: Ages; var found: boolean; var choice: Slot);
-var
-  best_invalid: boolean;
-  better: boolean;
+function wb_free(): boolean;
 begin
-  found := false;
-  best_invalid := false;
-  for s: Slot do
-    if eligible_in(t[s], p[s]) then
-      if !found then
-        better := true;
-      elsif !t[s].valid & !best_invalid then
-        better := true;
-      elsif t[s].valid & best_invalid then
-        better := false;
-      else
-        better := age[s][choice];
-      end;
-      if better then
-        found := true;
-        choice := s;
-        best_invalid := !t[s].valid;
-      end;
-    end;
-  end;
+  return entry_count != ENTRIES;
 end;
 
 function pending_uses(s: Slot): UseCount;
@@ -142,7 +140,7 @@ begin
   n := 0;
   for u: Use do
     if uses[u].state = LOOKUP then
-      if response_valid & response_use = u & response_slot = s then
+      if answer_valid & answer_use = u & answer_slot = s then
         n := n + 1;
       end;
     elsif uses[u].state != FREE then
@@ -150,6 +148,9 @@ begin
         n := n + 1;
       end;
     end;
+  end;
+  if release_valid & release_slot = s then
+    n := n + 1;
   end;
   return n;
 end;
@@ -169,156 +170,164 @@ begin
   return n;
 end;
 
-
-startstate "reset"
+-- transfers of one slot between the allocation and fill_done
+function transfers_of(s: Slot): 0..4;
+var
+  n: 0..4;
 begin
+  n := 0;
+  for i: QueueIndex do
+    if i < queue_count then
+      if queue[i].slot = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  if xfer_valid & xfer.slot = s then
+    n := n + 1;
+  end;
+  for j: JobIndex do
+    if j < job_count then
+      if job[j].slot = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  if fill_done_valid & fill_done_slot = s then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+-- spills of one slot not yet read from the banks
+function spills_of(s: Slot): 0..4;
+var
+  n: 0..4;
+begin
+  n := 0;
+  for i: QueueIndex do
+    if i < queue_count then
+      if queue[i].slot = s & queue[i].spill then
+        n := n + 1;
+      end;
+    end;
+  end;
+  if xfer_valid & xfer.slot = s & xfer.spill then
+    n := n + 1;
+  end;
+  for e: EntryIndex do
+    if e < entry_count then
+      if !entry[e].read & entry[e].slot = s then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+
+-- Reset makes the lower slot older. Slots are interchangeable otherwise,
+-- so any order of them will do.
+startstate "reset"
+var
+  position: array[Slot] of 0..SLOTS-1;
+  next_position: 0..SLOTS;
+begin
+  next_position := 0;
+  for s: Slot do
+    position[s] := next_position;
+    next_position := next_position + 1;
+  end;
   for s: Slot do
     undefine tag[s];
     tag[s].valid := false;
     tag[s].filled := false;
     tag[s].dirty := false;
+    tag[s].spill := false;
     tag[s].count := 0;
     tag[s].writes := 0;
-    phase[s] := IDLE;
     for o: Slot do
-      older[s][o] := s < o;
+      older[s][o] := position[s] <= position[o];
     end;
   end;
-  victim_valid := true;
-  victim := 0;
+  undefine victim_valid;
+  undefine victim;
   dsp_ready := false;
   lookup_valid := false;
   undefine lookup_use;
-  response_valid := false;
-  undefine response_use;
-  undefine response_slot;
-  transfer_valid := false;
-  undefine transfer_slot;
-  undefine transfer_spill;
+  answer_valid := false;
+  undefine answer_use;
+  undefine answer_slot;
+  release_valid := false;
+  undefine release_slot;
+  undefine queue;
+  queue_count := 0;
+  xfer_valid := false;
+  undefine xfer;
   request_valid := false;
   undefine request_use;
   undefine request_name;
-  entries_free := ENTRIES;
-  entries_full := 0;
+  undefine job;
+  job_count := 0;
+  fill_done_valid := false;
+  undefine fill_done_slot;
+  undefine entry;
+  entry_count := 0;
   for u: Use do
     undefine uses[u];
     uses[u].state := FREE;
   end;
-  step := CHOOSE_LOOKUP;
   undefine input;
+  input.back_chosen := false;
 end;
 
 
--- issue queue inputs
-
-rule "no lookup"
-  step = CHOOSE_LOOKUP
-==>
-begin
-  input.lookup := false;
-  step := CHOOSE_REQUEST;
-end;
-
-ruleset n: Name; write: boolean do
-  rule "lookup"
-    step = CHOOSE_LOOKUP
-    & dsp_ready
-    & exists u: Use do uses[u].state = FREE endexists
-  ==>
-  begin
-    input.lookup := true;
-    input.lookup_name := n;
-    input.lookup_write := write;
-    step := CHOOSE_REQUEST;
-  end;
-end;
-
-rule "no request"
-  step = CHOOSE_REQUEST
-==>
-begin
-  input.request := false;
-  step := CHOOSE_EVENT;
-end;
-
--- The issue queue may send a request as soon as it sees the answer.
-ruleset u: Use do
-  rule "request"
-    step = CHOOSE_REQUEST
-    & (uses[u].state = DISPATCHED
-       | (response_valid & response_use = u))
-  ==>
-  begin
-    input.request := true;
-    input.request_use := u;
-    step := CHOOSE_EVENT;
-  end;
-end;
-
-rule "no release or stream end"
-  step = CHOOSE_EVENT
-==>
-begin
-  input.event := NO_EVENT;
-  step := CHOOSE_BACK;
-end;
-
-ruleset u: Use do
-  rule "release"
-    step = CHOOSE_EVENT
-    & uses[u].state = DISPATCHED
-    & !(input.request & input.request_use = u)
-  ==>
-  begin
-    input.event := RELEASE;
-    input.event_use := u;
-    step := CHOOSE_BACK;
-  end;
-end;
-
-ruleset u: Use do
-  rule "stream end"
-    step = CHOOSE_EVENT
-    & uses[u].state = ACCEPTED
-  ==>
-  begin
-    input.event := STREAM_END;
-    input.event_use := u;
-    step := CHOOSE_BACK;
-  end;
-end;
-
-
--- The clock edge, taken with the last input of the cycle. Every
--- assignment reads the registers as they were during the cycle that
--- ends here.
+-- The clock edge. Every assignment reads the registers as they were during
+-- the cycle that ends here.
 procedure edge();
 var
   next_tag: Tags;
-  next_phase: Phases;
   next_older: Ages;
+  raise: array[Slot] of 0..1;
+  lower: array[Slot] of 0..2;
+  sum: 0..COUNT_MAX+1;
   hit: boolean;
-  miss: boolean;
-  spill: boolean;
+  allocate: boolean;
+  touched_valid: boolean;
   touched: Slot;
   n: Name;
   s: Slot;
   u: Use;
   accept: boolean;
+  spill_done: boolean;
+  pop: boolean;
+  free_entry: boolean;
+  push: boolean;
+  push_entry: Transfer;
+  send: boolean;
+  store: boolean;
+  take: boolean;
+  next_job_count: JobCount;
+  next_entry_count: EntryCount;
+  eligible: array[Slot] of boolean;
+  eligible_number: 0..SLOTS;
+  count_high: boolean;
+  oldest: boolean;
   found: boolean;
-  choice: Slot;
-  next_entries_free: EntryCount;
   placed: boolean;
-  spills_pending: 0..2;
-  lookups_pending: 0..1;
 begin
   next_tag := tag;
-  next_phase := phase;
   next_older := older;
-  next_entries_free := entries_free;
+  for t: Slot do
+    raise[t] := 0;
+    lower[t] := 0;
+  end;
   hit := false;
-  miss := false;
-  spill := false;
+  allocate := false;
+  touched_valid := false;
+  spill_done := input.back_chosen & input.spill_done;
+  pop := input.back_chosen & input.pop;
+  free_entry := input.back_chosen & input.free_entry;
 
   -- lookup compare, then count or allocation
   if lookup_valid then
@@ -331,29 +340,23 @@ begin
         end;
       end;
     end;
-    if hit then
-      if tag[touched].count = COUNT_MAX then
-        error "lookup hit a slot whose count is at its maximum";
-      end;
-      next_tag[touched].count := tag[touched].count + 1;
-    else
+    if !hit then
       if !victim_valid then
         error "lookup missed with no victim offered";
       end;
       touched := victim;
-      if !eligible_in(tag[victim], phase[victim]) then
+      if !free_slot(tag[victim]) then
         error "lookup allocated a slot that is still in use";
       end;
-      miss := true;
-      spill := tag[victim].valid & tag[victim].dirty;
+      allocate := true;
       next_tag[victim].valid := true;
       next_tag[victim].name := n;
       next_tag[victim].filled := false;
       next_tag[victim].dirty := false;
-      next_tag[victim].count := 1;
-      next_tag[victim].writes := 0;
-      next_phase[victim] := spill ? SPILL : FILL;
+      next_tag[victim].spill := tag[victim].valid & tag[victim].dirty;
     end;
+    touched_valid := true;
+    raise[touched] := 1;
     for t: Slot do
       if t != touched then
         next_older[t][touched] := true;
@@ -362,7 +365,7 @@ begin
     end;
   end;
 
-  -- request hit check
+  -- request hit check, the accepted write counted at E1
   accept := false;
   if request_valid then
     u := request_use;
@@ -377,89 +380,214 @@ begin
     end;
   end;
 
-  -- release or stream end
-  if input.event != NO_EVENT then
+  -- release registered at the last edge, stream end of this cycle
+  if release_valid then
+    lower[release_slot] := lower[release_slot] + 1;
+  end;
+  if input.event & input.event_kind = STREAM_END then
     s := uses[input.event_use].slot;
-    if next_tag[s].count = 0 then
-      error "count underflow";
-    end;
-    next_tag[s].count := next_tag[s].count - 1;
-    if input.event = STREAM_END & uses[input.event_use].write then
+    lower[s] := lower[s] + 1;
+    if uses[input.event_use].write then
       next_tag[s].writes := next_tag[s].writes - 1;
       next_tag[s].dirty := true;
     end;
   end;
 
-  -- back end pulses
-  switch input.back_event
-    case SPILL_DONE:
-      next_phase[input.back_slot] := FILL;
-      entries_full := entries_full + 1;
-    case FILL_DONE:
-      if tag[input.back_slot].filled | !tag[input.back_slot].valid then
-        error "fill_done for a slot whose tag is not waiting for it";
-      end;
-      next_tag[input.back_slot].filled := true;
-      next_phase[input.back_slot] := IDLE;
-    case DRAIN:
-      entries_full := entries_full - 1;
-      next_entries_free := next_entries_free + 1;
-    else
+  -- same-cycle count events add up
+  for t: Slot do
+    if tag[t].count + raise[t] < lower[t] then
+      error "count underflow";
+    end;
+    sum := tag[t].count + raise[t] - lower[t];
+    if sum > COUNT_MAX then
+      error "lookup raised a count past its maximum";
+    end;
+    next_tag[t].count := sum;
   end;
 
-  -- the back end reserves an entry for the transfer registered last edge
-  if transfer_valid then
-    if transfer_spill then
-      if entries_free = 0 then
-        error "spill with no free writeback entry";
+  -- spill read of the oldest entry not yet read
+  if spill_done then
+    found := false;
+    for e: EntryIndex do
+      if !found & e < entry_count then
+        if !entry[e].read then
+          found := true;
+          s := entry[e].slot;
+          entry[e].read := true;
+          undefine entry[e].slot;
+        end;
       end;
-      next_entries_free := next_entries_free - 1;
+    end;
+    if !tag[s].spill then
+      error "spill_done for a slot that is not spilling";
+    end;
+    next_tag[s].spill := false;
+    for j: JobIndex do
+      if j < job_count then
+        if job[j].slot = s then
+          job[j].wait_spill := false;
+        end;
+      end;
     end;
   end;
 
-  -- dsp_ready drops for one cycle after every lookup, so that the next
-  -- lookup meets a victim register loaded after the first was applied.
-  -- It reads registers only, and leaves room for the lookup still in
-  -- its compare cycle, which may take a victim, a count and an entry.
-  lookups_pending := lookup_valid ? 1 : 0;
-  spills_pending := (transfer_valid & transfer_spill ? 1 : 0) + lookups_pending;
-  dsp_ready := !input.lookup
-             & eligible_count(tag, phase) > lookups_pending
-             & entries_free > spills_pending
-             & forall t: Slot do tag[t].count + lookups_pending < COUNT_MAX endforall;
-
-  -- victim register from the eligibility during this cycle
-  choose_victim(tag, phase, older, found, choice);
-  victim_valid := found;
-  if found then
-    victim := choice;
+  -- fill_done, registered one edge after its job leaves
+  if fill_done_valid then
+    if !tag[fill_done_slot].valid | tag[fill_done_slot].filled then
+      error "fill_done for a slot whose tag is not waiting for it";
+    end;
+    next_tag[fill_done_slot].filled := true;
+  end;
+  fill_done_valid := pop;
+  if pop then
+    fill_done_slot := job[0].slot;
   else
+    undefine fill_done_slot;
+  end;
+
+  -- fill jobs and writeback entries
+  next_job_count := job_count;
+  if pop then
+    for j: JobIndex do
+      if j < JOBS - 1 then
+        job[j] := job[j + 1];
+      end;
+    end;
+    undefine job[JOBS - 1];
+    next_job_count := next_job_count - 1;
+  end;
+  next_entry_count := entry_count;
+  if free_entry then
+    for e: EntryIndex do
+      if e < ENTRIES - 1 then
+        entry[e] := entry[e + 1];
+      end;
+    end;
+    undefine entry[ENTRIES - 1];
+    next_entry_count := next_entry_count - 1;
+  end;
+
+  -- The back end takes every transfer, so one that finds no room is lost.
+  if xfer_valid then
+    if xfer.spill then
+      if next_entry_count = ENTRIES then
+        error "spill with no free writeback entry";
+      end;
+      entry[next_entry_count].slot := xfer.slot;
+      entry[next_entry_count].read := false;
+      next_entry_count := next_entry_count + 1;
+    end;
+    if next_job_count = JOBS then
+      error "fill with no free fill job";
+    end;
+    job[next_job_count].slot := xfer.slot;
+    job[next_job_count].wait_spill := xfer.spill;
+    next_job_count := next_job_count + 1;
+  end;
+
+  -- transfer queue, sending only after xfer_ready was seen
+  push := allocate;
+  if push then
+    push_entry.slot := touched;
+    push_entry.spill := tag[touched].valid & tag[touched].dirty;
+  end;
+  send := xfer_ready() & (queue_count > 0 | push);
+  store := push & (queue_count > 0 | !xfer_ready());
+  take := send & queue_count > 0;
+  xfer_valid := send;
+  if send then
+    if take then
+      xfer := queue[0];
+    else
+      xfer := push_entry;
+    end;
+  else
+    undefine xfer;
+  end;
+  if take then
+    for i: QueueIndex do
+      if i < QUEUE_DEPTH - 1 then
+        queue[i] := queue[i + 1];
+      end;
+    end;
+    undefine queue[QUEUE_DEPTH - 1];
+    queue_count := queue_count - 1;
+  end;
+  if store then
+    if queue_count = QUEUE_DEPTH then
+      error "transfer queue overflow";
+    end;
+    queue[queue_count] := push_entry;
+    queue_count := queue_count + 1;
+  end;
+
+  -- The victim leaves out the slot touched by the lookup being compared,
+  -- whose count rises at this edge.
+  eligible_number := 0;
+  for t: Slot do
+    eligible[t] := free_slot(tag[t]) & !(touched_valid & touched = t);
+    if eligible[t] then
+      eligible_number := eligible_number + 1;
+    end;
+  end;
+
+  -- dsp_ready
+  -- Room is kept for two lookups, the one transferring now and the one
+  -- that the new dsp_ready lets through.
+  count_high := false;
+  for t: Slot do
+    if next_tag[t].count >= COUNT_MAX - 1 then
+      count_high := true;
+    end;
+  end;
+  dsp_ready := eligible_number > 0
+             & (eligible_number > 1 | !input.lookup)
+             & wb_free()
+             & queue_count <= QUEUE_DEPTH - 2
+             & !count_high
+             & !(touched_valid & victim_valid & touched = victim);
+
+  -- least recently used eligible slot
+  -- The register is loaded at every edge, and only a lookup transferring
+  -- now reads this value, so it is kept for that lookup alone.
+  found := false;
+  for t: Slot do
+    if eligible[t] then
+      oldest := true;
+      for o: Slot do
+        if eligible[o] & !older[t][o] then
+          oldest := false;
+        end;
+      end;
+      if oldest then
+        found := true;
+        victim := t;
+      end;
+    end;
+  end;
+  victim_valid := found;
+  if !found then
+    undefine victim;
+  end;
+  if !input.lookup then
+    undefine victim_valid;
     undefine victim;
   end;
 
   -- answer to the lookup, seen by the issue queue in the next cycle
-  if response_valid then
-    uses[response_use].slot := response_slot;
-    if uses[response_use].state = LOOKUP then
-      uses[response_use].state := DISPATCHED;
+  if answer_valid then
+    uses[answer_use].slot := answer_slot;
+    if uses[answer_use].state = LOOKUP then
+      uses[answer_use].state := DISPATCHED;
     end;
   end;
-  response_valid := lookup_valid;
+  answer_valid := lookup_valid;
   if lookup_valid then
-    response_use := lookup_use;
-    response_slot := touched;
+    answer_use := lookup_use;
+    answer_slot := touched;
   else
-    undefine response_use;
-    undefine response_slot;
-  end;
-
-  transfer_valid := miss;
-  if miss then
-    transfer_slot := touched;
-    transfer_spill := spill;
-  else
-    undefine transfer_slot;
-    undefine transfer_spill;
+    undefine answer_use;
+    undefine answer_slot;
   end;
 
   -- hit or replay
@@ -468,28 +596,33 @@ begin
       uses[request_use].state := ACCEPTED;
     else
       uses[request_use].state := DISPATCHED;
+      undefine uses[request_use].write;
     end;
   end;
 
-  if input.event != NO_EVENT then
+  -- Releases are registered at the pins and counted one edge later.
+  release_valid := input.event & input.event_kind = RELEASE;
+  if release_valid then
+    release_slot := uses[input.event_use].slot;
+  else
+    undefine release_slot;
+  end;
+  if input.event then
     undefine uses[input.event_use];
     uses[input.event_use].state := FREE;
   end;
 
-  -- new request: its tag name is selected before the edge, with a
-  -- bypass when the same edge writes that tag
+  -- new request
+  -- Its tag name is selected before the edge, with a bypass when the same
+  -- edge writes that tag.
   request_valid := input.request;
   if input.request then
     u := input.request_use;
-    if uses[u].state = LOOKUP then
-      s := response_slot;
-      uses[u].slot := s;
-    else
-      s := uses[u].slot;
-    end;
+    s := uses[u].slot;
     uses[u].state := REQUESTED;
+    uses[u].write := input.request_write;
     request_use := u;
-    if miss & touched = s then
+    if allocate & touched = s then
       request_name := n;
     elsif tag[s].valid then
       request_name := tag[s].name;
@@ -509,7 +642,6 @@ begin
       if !placed & uses[v].state = FREE then
         uses[v].state := LOOKUP;
         uses[v].name := input.lookup_name;
-        uses[v].write := input.lookup_write;
         lookup_use := v;
         placed := true;
       end;
@@ -519,56 +651,176 @@ begin
   end;
 
   tag := next_tag;
-  phase := next_phase;
   older := next_older;
-  entries_free := next_entries_free;
+  job_count := next_job_count;
+  entry_count := next_entry_count;
   undefine input;
-  step := CHOOSE_LOOKUP;
+  input.back_chosen := false;
 end;
 
 
--- back end pulses
+-- back end events
+-- A spill read ends, a fill job writes its last row, or an entry that has
+-- drained is freed. A cycle with none of them needs no step of its own.
 
-rule "no back end pulse"
-  step = CHOOSE_BACK
+ruleset spill_done: boolean; pop: boolean; free_entry: boolean do
+  rule "back end"
+    !input.back_chosen
+    & (spill_done | pop | free_entry)
+    & (!spill_done | exists e: EntryIndex do e < entry_count & !entry[e].read endexists)
+    & (!pop | (job_count > 0 & !job[0].wait_spill))
+    & (!free_entry | (entry_count > 0 & entry[0].read))
+  ==>
+  begin
+    input.back_chosen := true;
+    input.spill_done := spill_done;
+    input.pop := pop;
+    input.free_entry := free_entry;
+  end;
+end;
+
+
+-- issue queue inputs, each rule ending with the edge
+
+function lookup_allowed(): boolean;
+begin
+  return dsp_ready & exists u: Use do uses[u].state = FREE endexists;
+end;
+
+-- The issue queue may request or release a use as soon as it sees the
+-- answer. A use is read or written as its request says, which is the same
+-- to the tags as deciding it at the lookup, since a replay changes nothing.
+function answered(u: Use): boolean;
+begin
+  return uses[u].state = DISPATCHED | (answer_valid & answer_use = u);
+end;
+
+function event_allowed(event: Event; u: Use): boolean;
+begin
+  return (event = RELEASE & answered(u))
+       | (event = STREAM_END & uses[u].state = ACCEPTED);
+end;
+
+rule "idle"
+  true
 ==>
 begin
-  input.back_event := NO_BACK;
+  input.lookup := false;
+  input.request := false;
+  input.event := false;
   edge();
 end;
 
-ruleset s: Slot do
-  rule "spill done"
-    step = CHOOSE_BACK & phase[s] = SPILL
-    & !(transfer_valid & transfer_slot = s)
+ruleset event: Event; eu: Use do
+  rule "event"
+    event_allowed(event, eu)
   ==>
   begin
-    input.back_event := SPILL_DONE;
-    input.back_slot := s;
+    input.lookup := false;
+    input.request := false;
+    input.event := true;
+    input.event_kind := event;
+    input.event_use := eu;
     edge();
   end;
 end;
 
-ruleset s: Slot do
-  rule "fill done"
-    step = CHOOSE_BACK & phase[s] = FILL
-    & !(transfer_valid & transfer_slot = s)
+ruleset ru: Use; rw: boolean do
+  rule "request"
+    answered(ru)
   ==>
   begin
-    input.back_event := FILL_DONE;
-    input.back_slot := s;
+    input.lookup := false;
+    input.request := true;
+    input.request_use := ru;
+    input.request_write := rw;
+    input.event := false;
     edge();
+  end;
+
+  ruleset event: Event; eu: Use do
+    rule "request and event"
+      answered(ru)
+      & (event = STREAM_END | eu != ru)
+      & event_allowed(event, eu)
+    ==>
+    begin
+      input.lookup := false;
+      input.request := true;
+      input.request_use := ru;
+      input.request_write := rw;
+      input.event := true;
+      input.event_kind := event;
+      input.event_use := eu;
+      edge();
+    end;
   end;
 end;
 
-rule "drain"
-  step = CHOOSE_BACK & entries_full > 0
-==>
-begin
-  input.back_event := DRAIN;
-  edge();
-end;
+ruleset n: Name do
+  rule "lookup"
+    lookup_allowed()
+  ==>
+  begin
+    input.lookup := true;
+    input.lookup_name := n;
+    input.request := false;
+    input.event := false;
+    edge();
+  end;
 
+  ruleset event: Event; eu: Use do
+    rule "lookup and event"
+      lookup_allowed()
+      & event_allowed(event, eu)
+    ==>
+    begin
+      input.lookup := true;
+      input.lookup_name := n;
+      input.request := false;
+      input.event := true;
+      input.event_kind := event;
+      input.event_use := eu;
+      edge();
+    end;
+  end;
+
+  ruleset ru: Use; rw: boolean do
+    rule "lookup and request"
+      lookup_allowed()
+      & answered(ru)
+    ==>
+    begin
+      input.lookup := true;
+      input.lookup_name := n;
+      input.request := true;
+      input.request_use := ru;
+      input.request_write := rw;
+      input.event := false;
+      edge();
+    end;
+
+    ruleset event: Event; eu: Use do
+      rule "lookup, request and event"
+        lookup_allowed()
+        & answered(ru)
+        & (event = STREAM_END | eu != ru)
+        & event_allowed(event, eu)
+      ==>
+      begin
+        input.lookup := true;
+        input.lookup_name := n;
+        input.request := true;
+        input.request_use := ru;
+        input.request_write := rw;
+        input.event := true;
+        input.event_kind := event;
+        input.event_use := eu;
+        edge();
+      end;
+    end;
+  end;
+end;
 
 
 -- ownership
@@ -595,8 +847,49 @@ invariant "accepted use reads a filled slot"
     uses[u].state != ACCEPTED | tag[uses[u].slot].filled
   endforall;
 
+invariant "one transfer for every slot being filled"
+  forall s: Slot do
+    transfers_of(s) = (tag[s].valid & !tag[s].filled ? 1 : 0)
+  endforall;
+
+invariant "spill flag for every spill not yet read"
+  forall s: Slot do
+    spills_of(s) = (tag[s].spill ? 1 : 0)
+  endforall;
+
+invariant "invalid slots are the oldest"
+  forall a: Slot do forall b: Slot do
+    tag[a].valid | !tag[b].valid | older[a][b]
+  endforall endforall;
+
 
 -- deadlock
 
 liveness "dispatch can always go on"
-  step = CHOOSE_LOOKUP & dsp_ready;
+  dsp_ready;
+
+
+-- collisions that the rules must meet
+
+cover "two lookups in flight"
+  lookup_valid & answer_valid;
+
+cover "lookup hits the offered victim"
+  lookup_valid & victim_valid
+  & tag[victim].valid & tag[victim].name = uses[lookup_use].name;
+
+cover "lookup allocates the last eligible slot"
+  lookup_valid & victim_valid
+  & forall s: Slot do s = victim | !free_slot(tag[s]) endforall;
+
+cover "count at its maximum"
+  exists s: Slot do tag[s].count = COUNT_MAX endexists;
+
+cover "transfer queue full"
+  queue_count = QUEUE_DEPTH;
+
+cover "fill jobs full"
+  job_count = JOBS;
+
+cover "writeback entries full"
+  entry_count = ENTRIES;
