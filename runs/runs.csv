@@ -14,3 +14,5 @@ run9_sram_clock_early,130c077,final report,-0.9,-0.9,-2.1,6,0,
 run10_sram_clock_copy,ed7c88b,final report,1.5,0.0,-2.4,7,0,48474
 run10_eco,ed7c88b,ECO on the routed database,0.4,0.0,10.7,7,0,48773
 run11_outline_ratio,252ab88,ECO on the routed database,8.4,0.0,2.7,10,0,49226
+run12_east_crowding,252ab88,global route (failed),,,,13320,,
+run13_east_region,8ef83d7,ECO on the routed database,9.9,0.0,9.9,102,0,48801
