@@ -7,16 +7,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M5 straps stand 2.7 um apart, because the thin M1 and M2 rails between
-# them set most of the static drop. M6 straps take about a tenth of the M6
-# tracks (12%), since the east-west buses need the rest. M7 straps are wide,
-# a quarter of the M7 tracks, as the feed points land on them and nothing
-# above spreads the current.
+# them carry the cells' current. The cells packed into the pin channels at
+# the die's north and south edges set the static drop, and only M6 straps on
+# 16% of the M6 tracks with M7 straps on 29% of the M7 tracks held it under
+# 3% there. The M6 share is above the tenth that the plan aims at, inside the
+# 20% allowed, and the buses still find their tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.48 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.672 -spacing 0.2 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.86 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.768 -spacing 0.2 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
