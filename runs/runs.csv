@@ -16,3 +16,4 @@ run10_eco,ed7c88b,ECO on the routed database,0.4,0.0,10.7,7,0,48773
 run11_outline_ratio,252ab88,ECO on the routed database,8.4,0.0,2.7,10,0,49226
 run12_east_crowding,252ab88,global route (failed),,,,13320,,
 run13_east_region,8ef83d7,ECO on the routed database,9.9,0.0,9.9,102,0,48801
+run14_hand_off,c972ea3,ECO on the routed database,2.1,0.0,10.6,5,0,48683
