@@ -1,0 +1,127 @@
+# Alphecca-TRC
+
+Alphecca-TRC is the tile register cache of a server CPU's matrix unit. It keeps
+the 64 most recently used 1 KB tiles of one core in 64 slots, streams the A, B
+and C rows of each tile operation to the engine and writes its result rows
+back, and fills and spills tiles to L2 through a four-tile writeback buffer.
+Data sit in four row-interleaved banks of five SRAM macros each, protected by a
+(72,64) SEC-DED code on every 64-bit word. The block is one flat level, `trc`,
+built from SystemVerilog RTL to GDS on ASAP7 with M8 and M9 removed, for a
+900 ps core clock at the slow corner.
+
+![Placed and routed block](doc/layout.png)
+
+The picture shows the routed block without its signal wires: banks 0 and 1 in
+the north row, 2 and 3 in the south row, the middle channel with the bank
+pipelines and port chains, the tag and request logic and the writeback buffer
+in the west, and the engine port in the east.
+
+**Status: not signed off.** No sign-off run has given SIGNOFF PASS. What
+is open is listed under Open items below and in `signoff/pending`. Figures
+are from the runs named in the table.
+
+## Targets and results
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +2.1 ps after the ECO (flow timing) | run14_hand_off |
+| Hold at SS and FF | slack not negative | +10.6 ps after the ECO (flow timing) | run14_hand_off |
+| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | bench `+test=workload` |
+| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | bench `+test=smoke` |
+| Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
+| SLVT share | at most 28% of instances | 15.5% | `make check-targets`, run14 |
+| Outline | rectangle, width 1.5 times height | 338.6 x 225.7 um, 1.500 | `make check-targets`, run14 |
+| Starting utilization | 60% | 60.0% at the floorplan, 65.8% handed off | `make check-floorplan`, run14 |
+| Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run14 |
+| Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run14 |
+| M7 straps | at most 30% of M7 tracks | 28.9% by width over pitch, 31.4% counting the spacing (open) | `make check-stack`, run14 |
+| M6 straps | at most 20% of M6 tracks | 16.0% by width over pitch, 17.5% counting the spacing | `make check-stack`, run14 |
+| Static IR drop | 3% per rail | VDD 2.78%, VSS 2.13% (our estimate at SS) | run14_hand_off |
+| Cells | about 80,000 (estimate) | 89,497 synthesized; 142,784 after layout, hold buffers included | synthesis, run14 |
+| SRAM macros | 25 | 25 | run14 |
+| Router DRC | none | 0 | run14 |
+| Equivalence of the routed netlist to the RTL | proved | proved (two steps through the synthesized netlist) | `make eqcheck`, run14 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | sign-off `--only mutants` at 56524e4 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off `--only coverage` at 56524e4 |
+
+Layout figures are from run14_hand_off (`runs/run14_hand_off.rst`), the flow
+at commit c972ea3, whose RTL and scripts are those of this commit. Timing in
+this table is the flow's own, on its extraction; sign-off's figures follow
+below.
+
+## Open items
+
+Sign-off (`signoff run signoff/trc.toml`) has not yet ended on run14's
+layout. On the layout just before it (same RTL and netlist, the narrower
+grid), a whole run passed lock, size, design, structure, placement, grid,
+crossings, equiv, lvs and coverage, and was stopped before its timing, power,
+drop, DRC, gate-simulation and mutant checks ended. On the earlier run8b
+layout a whole run also passed slack (36 of 36 items), corners, parasitics and
+power, and failed electrical on three ports without a buffer
+(`eng_res_valid`, `l2_fill_data[135]`, `l2_fill_valid`).
+
+Open and known weak points, beyond the rows of `signoff/pending`:
+
+- The M7 straps take 31.4% of the M7 tracks when the tracks within the
+  wide-metal spacing of a strap count as taken (28.9% by strap width over
+  track pitch). They were widened to bring the static drop under 3%, and a
+  narrower grid (25.8%) gave 3.55% on VDD (`runs/run13_ir_grid.rst`).
+- The reset inputs `rst_n` and `presetn` are asynchronous and bounded by
+  `set_max_delay` to their synchronizers. The timer's `check_setup` counts the
+  two first stages as unconstrained endpoints, which the CI gate lists as open.
+- `l2_req_valid` comes straight from its register and can stay 1 for the first
+  cycle of a core reset, as the port description states. Gating it changed the
+  synthesized netlist enough that global routing failed at the south-east
+  corner (`runs/run12_east_crowding.rst`), so the gate was taken back. The
+  east region was widened since, but the gated netlist has not been routed
+  again.
+- The layout is near the edge of what routes: a small change of netlist moved
+  global-route overflow from 10 to over 13,000 tracks in the east region
+  before it was widened.
+- The layout has 142,784 cells against the estimate of 80,000: synthesis gives
+  89,497, and hold buffers on the SRAM inputs and repair add the rest.
+- The bench never runs `NUM_BANKS = 2`, and leaves scan to the scan shift
+  simulation. Counter saturation of the error log is not tested.
+- A poisoned word with one more flipped bit can decode as a corrected word.
+- A core reset that strikes less than about three APB clock cycles before an
+  access completes can let it complete without `apb_pslverr`. Its write does
+  not survive the reset.
+- The Murphi models are small: the message model has 2 slots and 3 names, the
+  dispatch model 3 slots and 4 names, and each leaves out parts that
+  the document on the protocol models lists.
+
+## Building
+
+The project needs the machine's installed tools: the `signoff` command (the
+project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform, Yosys, Verilator, Icarus Verilog, KLayout with its Python module, and
+the team's synthesis, place-and-route, simulation and equivalence tools, which
+`tools/README.rst` names with their versions and the steps each one runs.
+`build/` holds every result and is never committed.
+
+| Command | What it does |
+|---|---|
+| `make test` | the twelve testbench runs on the RTL (the test command) |
+| `bash .ci/run` | continuous integration: bench, sign-off's source checks and mutants, synthesis, the flow through detailed routing with its gate, equivalence, early sign-off and the floorplan check |
+| `make synth` | synthesis to `build/synth/trc.v` |
+| `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
+| `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks |
+| `make checks` | floorplan and scan, stack, unmeasured targets, scan shift, known outputs after reset |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make pnr-platform` | derives the M1 to M7 technology from the installed kit |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
+| `tb/` | the self-checking testbench, its reference model and our SRAM models |
+| `model/` | the Murphi models of the slot and transfer protocol and of the dispatch pipeline |
+| `doc/` | the specification, the port and register description, the design review, the protocol models and the integration notes |
+| `flow/` | constraints by mode, the technology derivation, and the floorplan, grid, placement, clock, routing, ECO and view scripts |
+| `tools/` | everything that names the team's tools: make includes, the synthesis script, equivalence jobs |
+| `signoff/` | the locked limits, the sign-off configuration, the generated feed points and the pending list |
+| `scripts/` | the project's own checks |
+| `runs/` | the table of layout runs and a record of each run that decided something |
+| `tests/` | inputs that the project's checks must reject, and the protocol models' broken rules |
