@@ -761,7 +761,8 @@ spill across the bank span as 256-bit halves, two cycles a row. The L2 fill
 port then takes a row every other cycle while a fill runs, and the buffer
 still drains to L2 at full rate, because the buffer sits in the west region
 beside the spill pins. With M6 straps at the allowed 20% the cut would have
-only 3,632 tracks, which is why we keep them near 10%. The floorplan is judged
+only 3,632 tracks, which is why we first kept them near 10%. The grid as
+built takes 16% to hold the static drop, and the buses still route. The floorplan is judged
 first at global routing, with the congestion map and overflow recorded, before
 detailed routing (DR7).
 
@@ -789,18 +790,26 @@ M7, and the block's supply pins and feed points are on M7.
      - Rails only
    * - M5
      - Vertical
-     - Straps 0.12 um wide, a pair every 5.4 um, over the cells and over the
+     - Straps 0.216 um wide, a pair every 2.7 um, over the cells and over the
        macros, where they pick up the macros' M4 supply stripes
-     - About 6%
+     - Over the cells' rails
    * - M6
      - Horizontal
-     - Straps 0.288 um wide, a pair every 8.64 um, joining M5 to M7
-     - About 8% (20% allowed)
+     - Straps 0.288 um wide, a pair every 4.86 um, joining M5 to M7
+     - 16% (20% allowed)
    * - M7
      - Vertical
-     - Straps 0.544 um wide, a pair every 6 um, with the block supply pins
+     - Straps 0.768 um wide, a pair every 6 um, with the block supply pins
        and feed points
-     - About 20% (30% allowed)
+     - 29% (30% allowed)
+
+The plan began with M6 straps near 10% and M7 near 20%. The static drop of
+the routed block then read 3.55% on VDD, with the worst cells in the pin
+channels beside the check macros at the north edge, so the M6 straps were
+brought to 16% and the M7 straps widened to 29% of their tracks. The buses
+still route, with a few tracks of global-route overflow. Counted with the
+wide-metal spacing of each strap, the M7 share is 31.4%, which is listed as
+open.
 
 We model the package redistribution layer as feed points on the M7 straps in
 a 30 um array for each rail, about 11 by 7 points. The macro power is the
@@ -811,11 +820,11 @@ and the east-west buses, for about 180 mW, or about 290 mA per rail at
 block's, because the block is one level. The drop above the feed points
 belongs to the chip's budget.
 
-As a check of the M7 pitch, a strap 0.544 um wide blocks about 9.5 tracks of
-0.064 um, so a pair every 6 um covers about 19 of every 94 tracks, 20%. A
+As a check of the M7 pitch, a strap 0.768 um wide blocks about 13.5 tracks of
+0.064 um, so a pair every 6 um covers about 27 of every 94 tracks, 29%. A
 strap segment between two feed points 30 um apart carries the current of a 6
-by 30 um strip, about 0.76 mA, and with about 0.74 ohm per um its drop at
-mid-span is about 0.76 mA x 30 um x 0.74 ohm/um / 8 = 2.1 mV. That leaves most
+by 30 um strip, about 0.76 mA, and with about 0.52 ohm per um its drop at
+mid-span is about 0.76 mA x 30 um x 0.52 ohm/um / 8 = 1.5 mV. That leaves most
 of the 18.9 mV to the vias, M6, M5 and the rails, where the sign-off analysis
 decides. The macro rows draw about three times the average current density, so
 the M5 straps are denser over them.
