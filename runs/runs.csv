@@ -9,7 +9,7 @@ run7_spill_strip,7252459,global route,5.9,0.0,0.6,191,,48749
 run7b_reserve,834a888,global route,2.2,0.0,-5.8,51,,49093
 run8_bank_gap,b8b254d,global route,-4.0,-4.0,10.1,16,,49544
 run8b_route_noise,130c077,global route,-3.4,-3.4,3.4,6,,
-run8b_routed,130c077,ECO after detailed route,0.6,0.0,11.3,0,0,49126
+run8b_routed,130c077,ECO on the routed database,0.6,0.0,11.3,6,0,49126
 run9_sram_clock_early,130c077,final report,-0.9,-0.9,-2.1,6,0,
 run10_sram_clock_copy,ed7c88b,final report,1.5,0.0,-2.4,7,0,48474
 run10_eco,ed7c88b,ECO on the routed database,0.4,0.0,10.7,7,0,48773
