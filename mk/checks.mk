@@ -63,13 +63,15 @@ define expect_failure
 	@echo "case $(1): failed as expected"
 endef
 
+# The bad inputs are judged without the project's pending list, whose rows
+# describe the real layout.
 check-cases: check-cases-floorplan check-cases-stack check-cases-targets check-cases-scan \
   check-cases-gate check-cases-feeds known-outputs-case
 
 check-cases-floorplan:
 	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py \
 	  --def tests/cases/floorplan/placed.def --config tests/cases/floorplan/config.mk \
-	  --platform $(CHECK_PLATFORM) --netlist tests/cases/floorplan/netlist.v, \
+	  --platform $(CHECK_PLATFORM) --netlist tests/cases/floorplan/netlist.v --pending /dev/null, \
 	  floorplan/settings/utilization floorplan/outline/aspect floorplan/macros/orientation/ \
 	  floorplan/pins/sides_and_layers floorplan/pins/supply floorplan/chains/0)
 
@@ -77,12 +79,12 @@ check-cases-stack:
 	@mkdir -p $(CHECK_OUT)/cases
 	$(PYTHON_EXE) tests/cases/stack/above_m7.py $(CHECK_OUT)/cases/above_m7.gds
 	$(call expect_failure,stack,$(PYTHON_EXE) scripts/check_stack.py --gds $(CHECK_OUT)/cases/above_m7.gds \
-	  --def tests/cases/stack/dense_m7.def --platform $(CHECK_PLATFORM), \
+	  --def tests/cases/stack/dense_m7.def --platform $(CHECK_PLATFORM) --pending /dev/null, \
 	  stack/gds/above_m7 stack/straps/m7)
 
 check-cases-targets:
 	$(call expect_failure,targets,python3 scripts/check_targets.py \
-	  --def tests/cases/targets/slvt_heavy.def --platform $(CHECK_PLATFORM), \
+	  --def tests/cases/targets/slvt_heavy.def --platform $(CHECK_PLATFORM) --pending /dev/null, \
 	  targets/slvt_share targets/outline_aspect)
 
 check-cases-scan:
