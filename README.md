@@ -78,8 +78,19 @@ Open and known weak points, beyond the rows of `signoff/pending`:
 - The layout is near the edge of what routes: a small change of netlist moved
   global-route overflow from 10 to over 13,000 tracks in the east region
   before it was widened.
+- The port chains join the four banks' rows in one expression per bus, so
+  synthesis builds one gate per bit and placement puts it where the banks
+  meet, close to the central crossbar that the plan removed. One chain stage
+  per bank, kept apart through synthesis, would follow the plan.
+- `l2_fill_valid` drives the fill bus clock gate's enable straight from the
+  port. It missed by 3 to 14 ps in several layout runs before repair; a
+  registered enable would take it off the port budget.
+- Sign-off extracts with the kit's rules for the full stack. The trimmed
+  rules of the derived technology read about 5% more capacitance; they are
+  not yet given to sign-off as its corners' extraction rules.
 - The layout has 142,784 cells against the estimate of 80,000: synthesis gives
-  89,497, and hold buffers on the SRAM inputs and repair add the rest.
+  89,497, and hold buffers (about 26,000, most on scan hops and SRAM write
+  data) and repair add the rest.
 - The bench never runs `NUM_BANKS = 2`, and leaves scan to the scan shift
   simulation. Counter saturation of the error log is not tested.
 - A poisoned word with one more flipped bit can decode as a corrected word.
