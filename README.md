@@ -24,8 +24,8 @@ are from the runs named in the table.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +2.1 ps after the ECO (flow timing) | run14_hand_off |
-| Hold at SS and FF | slack not negative | +10.6 ps after the ECO (flow timing) | run14_hand_off |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +10.1 ps (sign-off, extracted); +2.1 ps in the flow's own timing | signoff_run14, run14_hand_off |
+| Hold at SS and FF | slack not negative | +7.7 ps at FF, +20.7 ps at SS (sign-off) | signoff_run14 |
 | Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | bench `+test=workload` |
 | Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | bench `+test=smoke` |
 | Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
@@ -41,24 +41,26 @@ are from the runs named in the table.
 | SRAM macros | 25 | 25 | run14 |
 | Router DRC | none | 0 | run14 |
 | Equivalence of the routed netlist to the RTL | proved | proved (two steps through the synthesized netlist) | `make eqcheck`, run14 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | sign-off `--only mutants` at 56524e4 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off `--only coverage` at 56524e4 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | sign-off `--only mutants` in CI at 05f1dcb |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off `--only coverage` at 56524e4, passed again in signoff_run14 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 10 hold-buffer outputs over 0.32 ns (worst 0.427 ns), `l2_spill_ready` unbuffered (open) | signoff_run14 |
 
 Layout figures are from run14_hand_off (`runs/run14_hand_off.rst`), the flow
-at commit c972ea3, whose RTL and scripts are those of this commit. Timing in
-this table is the flow's own, on its extraction; sign-off's figures follow
-below.
+at commit c972ea3, whose RTL and layout scripts are those of this commit, and
+from sign-off on that layout (`runs/signoff_run14.rst`).
 
 ## Open items
 
-Sign-off (`signoff run signoff/trc.toml`) has not yet ended on run14's
-layout. On the layout just before it (same RTL and netlist, the narrower
-grid), a whole run passed lock, size, design, structure, placement, grid,
-crossings, equiv, lvs and coverage, and was stopped before its timing, power,
-drop, DRC, gate-simulation and mutant checks ended. On the earlier run8b
-layout a whole run also passed slack (36 of 36 items), corners, parasitics and
-power, and failed electrical on three ports without a buffer
-(`eng_res_valid`, `l2_fill_data[135]`, `l2_fill_valid`).
+Sign-off (`signoff run signoff/trc.toml`) on run14's layout passed lock,
+size, design, structure, placement, grid, crossings, equiv, lvs, macros,
+coverage, bench, parasitics, corners and slack (36 of 36 items: setup and hold
+in both modes at SS and FF, with extracted parasitics and 5% OCV). It failed
+electrical: ten outputs of hold buffers are over the 0.32 ns slew limit at SS
+(worst 0.427 ns) and `l2_spill_ready` has no buffer at its port. These are
+rows of `signoff/pending`. The checks that had not ended when these figures
+were taken (rtl, power, ir, routing, drc, clocks, sdc, constrained,
+exceptions, gatesim, mutants, goals, record) are reported in
+`runs/signoff_run14.rst` as far as they ran.
 
 Open and known weak points, beyond the rows of `signoff/pending`:
 
