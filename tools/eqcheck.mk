@@ -1,10 +1,14 @@
 # Equivalence of the flow's last netlist with the RTL, by eqcheck
 
-EQCHECK_NETLIST ?= $(BUILD)/flow/trc.v
+EQUIVALENCE_NETLIST ?= $(BUILD)/flow/trc.v
+EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_DIR := $(BUILD)/eqcheck
 EQCHECK_LIBERTY = $$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, -)
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+# the tool-neutral name that the rest of the project uses
+equivalence: eqcheck
 
 # Two proofs chain the layout to the RTL through the synthesized netlist that
 # the flow started from: that netlist against the RTL, guided by the stages of
