@@ -40,7 +40,7 @@ are from the runs named in the table.
 | Cells | about 80,000 (estimate) | 89,497 synthesized; 142,784 after layout, hold buffers included | synthesis, run14 |
 | SRAM macros | 25 | 25 | run14 |
 | Router DRC | none | 0 | run14 |
-| Equivalence of the routed netlist to the RTL | proved | proved (two steps through the synthesized netlist) | `make eqcheck` in CI at 05f1dcb, whose placed DEF equals run14's |
+| Equivalence of the routed netlist to the RTL | proved | proved (two steps through the synthesized netlist) | `make equivalence` in CI at 05f1dcb, whose placed DEF equals run14's |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 | sign-off `--only mutants` in CI at 05f1dcb |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off `--only coverage` at 56524e4, passed again in signoff_run14 |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | 10 hold-buffer outputs over 0.32 ns (worst 0.427 ns), `l2_spill_ready` unbuffered (open) | signoff_run14 |
