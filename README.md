@@ -64,6 +64,10 @@ exceptions, gatesim, mutants, goals, record) are reported in
 
 Open and known weak points, beyond the rows of `signoff/pending`:
 
+- The locked limits set the planned size at 160,000 cells, twice the
+  requirements' estimate, so sign-off's size bar is looser than the
+  requirements give. The synthesized netlist (89,497) would pass either bar.
+
 - The M7 straps take 31.4% of the M7 tracks when the tracks within the
   wide-metal spacing of a strap count as taken (28.9% by strap width over
   track pitch). They were widened to bring the static drop under 3%, and a
