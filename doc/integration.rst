@@ -92,8 +92,7 @@ of that clock. The block leaves a reset two or three cycles of its clock after
 the pin rises.
 
 While the core is in reset, every ready and valid output of the core ports is
-0, and the block accepts nothing. The one exception is ``l2_req_valid``, which
-can stay 1 through the first cycle of the reset. A neighbour that leaves reset
+0, and the block accepts nothing. A neighbour that leaves reset
 earlier than the block simply sees ready low until the block is out. The APB
 slave keeps working during a core reset and answers every access that starts
 during it with ``apb_pslverr``. An access that the reset meets shortly before

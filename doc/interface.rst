@@ -991,18 +991,13 @@ outputs are these:
      - Value during core reset
    * - ``req_ready``, ``dsp_ready``, ``l2_fill_ready``, ``eng_res_ready``
      - 0
-   * - ``rsp_valid``, ``dsp_rsp_valid``, ``l2_spill_valid``
+   * - ``rsp_valid``, ``dsp_rsp_valid``, ``l2_req_valid``, ``l2_spill_valid``
      - 0
-   * - ``l2_req_valid``
-     - 0 from the second edge of the reset
    * - ``eng_a_valid``, ``eng_b_valid``, ``eng_c_valid``
      - 0
 
-These outputs are 0 from the first edge at which the core is in reset, except
-``l2_req_valid``, which comes straight from its register and clears one edge
-later. In the first cycle of a core reset it can still offer a request, and a
-request that L2 takes at the end of that cycle is lost with the rest of the
-state. ``rsp_hit`` counts only while ``rsp_valid`` is 1. A release sampled at
+These outputs are 0 from the first edge at which the core is in reset.
+``rsp_hit`` counts only while ``rsp_valid`` is 1. A release sampled at
 an edge at which the core is in reset is dropped. A transfer in the two or
 three cycles between the fall of ``rst_n`` and the reset taking effect is lost
 with the rest of the state. The neighbours share ``rst_n``, so they are in

@@ -548,8 +548,7 @@ and the engine. It clears every tag, count, stream, queue and writeback entry
 and every register behind APB. ``presetn`` resets only the APB slave. The
 valid and ready outputs of the core domain are gated with the synchronized
 reset, so they fall in the first cycle of a reset, and no port accepts a
-transfer while the logic behind it is in reset. ``l2_req_valid`` is the
-exception. It comes straight from its register and falls one cycle later.
+transfer while the logic behind it is in reset.
 
 An APB access reaches the registers through a four-phase handshake. The APB
 side raises a request and holds address, write flag and data stable. The core

@@ -125,6 +125,7 @@ module trc_fill
   logic request_found;
   logic [JOB_W-1:0] request_job;
   logic request_load;
+  logic request_valid_q;
   logic l2_take;
   logic row_in;
   logic [ROW_BITS-1:0] row_in_data;
@@ -230,15 +231,19 @@ module trc_fill
     end
   end
 
-  assign request_load = request_found && (!l2_req_valid || l2_req_ready);
+  assign request_load = request_found && (!request_valid_q || l2_req_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_req_valid <= 1'b0;
-    end else if (!l2_req_valid || l2_req_ready) begin
-      l2_req_valid <= request_found;
+      request_valid_q <= 1'b0;
+    end else if (!request_valid_q || l2_req_ready) begin
+      request_valid_q <= request_found;
     end
   end
+
+  // The register clears one edge after the reset arrives, so the port is
+  // gated to refuse any transfer in the reset's first cycle.
+  assign l2_req_valid = request_valid_q && rst_n;
 
   always_ff @(posedge clk) begin
     if (request_load) begin
