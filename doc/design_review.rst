@@ -132,3 +132,75 @@ which must fail.
        reset value after the core reset, so no write has a lasting effect,
        and a refused access is never carried out later.
      - ``+test=resets``
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements gave five more cases.
+Each was run on the design as it then stood, by the test named in the table.
+Cases that held there were fixed at the cause, and cases that the design
+already handled keep their test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - R1
+     - Idle is set while a writeback entry still waits on
+       ``l2_spill_ready``, or while the fill of a squashed miss is still
+       outstanding. After a base change, a miss of the same name is filled
+       from the old context's entry, or the late fill rows land in a reused
+       slot.
+     - High
+     - Already handled. The flush's drain waits for every fill, and its
+       settle step waits for an empty buffer, whose entries leave only once
+       L2 has taken their last row. The specification now says so for
+       ``STATUS.idle``.
+     - ``+test=flush``
+   * - R2
+     - An operation that writes a tile replays, and a younger one that
+       reads the tile transfers at the edge that ends the replay. No
+       accepted operation has a write outstanding, so the younger one hits
+       and reads old data. A younger write can pass an older replayed read
+       the same way.
+     - High
+     - The block cannot see program order. The request port now states the
+       issue queue's duty: a younger operation that conflicts on a tile with
+       an older one may transfer only once the older one has hit. The
+       testbench's issue queue keeps the rule, and an assertion checks
+       every request against it.
+     - ``+test=conflict``
+   * - R3
+     - The enable clears between two lookups of one operation. Lookups
+       stop, the operation holds some uses and can never be requested, its
+       counts never reach zero, and the flush never ends.
+     - High
+     - Held in the design. Lookups are now counted in groups of four, and
+       after the enable clears ``dsp_ready`` keeps its usual conditions to
+       the end of the open group. The drain waits for the group to end.
+       Dispatch finishes every group it begins.
+     - ``+test=flush``, ``make model`` and ``make model-faults`` (the
+       message model with two-use operations)
+   * - R4
+     - Many operations share one tile, and its pending-use count wraps to
+       zero. The slot becomes a victim while uses are pending, and the
+       waiting operations replay for ever.
+     - High
+     - Already handled. Counts are 7 bits and held between 0 and 127, and
+       ``dsp_ready`` is 0 while any count is 126 or more, which leaves room
+       for the two lookups in flight.
+     - ``+test=squash`` (128 lookups of one tile)
+   * - R5
+     - A double-error word is spilled with fixed check bits. Its syndrome
+       then depends on the data, and about 28% of words decode as good or
+       corrected.
+     - High
+     - Already handled. Poison is the word's own check bits XOR 0x03, so
+       the syndrome is 0x03 whatever the data.
+     - ``+test=ecc`` (poisoned words whose check bits take all 256 values,
+       on every poison path)

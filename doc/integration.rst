@@ -170,8 +170,13 @@ and a use that will not reach the request port (a squashed operation) must
 be released on ``dsp_rel_valid``. A request may name only slots whose counts
 it holds. A replayed operation keeps its counts and is sent again. An issue
 queue that holds counts for ever also holds the slots for ever and stops a
-flush from finishing. Lookups stop when a flush starts, so the issue queue
-must release the uses of any operation that it has only partly dispatched.
+flush from finishing. Dispatch sends the four lookups of an operation in a
+row and always finishes a group of four that it has begun, also for an
+operation squashed in the meantime. The block counts lookups in fours, and
+after the enable clears it takes the rest of the open group before lookups
+stop. An issue queue may send an operation that conflicts on a tile with an
+older one (one of the two writes it) only once the older one has hit, since
+the block cannot see program order.
 
 L2
 --

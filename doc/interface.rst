@@ -88,10 +88,15 @@ Dispatch port
      - input 360 ps
      - Slot whose count the release lowers.
 
-Dispatch sends one lookup for every use of a tile, so an operation with
-distinct A, B, C and result tiles makes four lookups. The four lookups of one
-operation may go back to back, and lookups of different operations may follow
-without a gap.
+Dispatch sends one lookup for every use of a tile, so every operation makes
+four lookups, for A, B, C and the result, also when it names one tile for
+several uses. The four lookups of one operation are four transfers in a row,
+with no lookup of another operation between them, and they may go back to
+back. Lookups of different operations may follow without a gap. Dispatch
+finishes every group of four that it has begun, also when the operation is
+squashed in the meantime, and then releases its uses. The block counts lookups
+in groups of four from the end of a core reset, and so knows where each
+operation's lookups end.
 
 Lookup
 ------
@@ -142,8 +147,9 @@ one edge after the release is sampled.
 the cycle after X, is 1 only when all of the following hold, and 0 otherwise:
 
 * the core is not in reset,
-* ``CTRL.enable`` was 1 in the cycle before X, and no flush is running after
-  X,
+* ``CTRL.enable`` was 1 in the cycle before X and no flush is running after
+  X, or one to three lookups of the current group of four have transferred
+  by X,
 * at least one slot is eligible for the next victim in the sense above, after
   the edge before X and leaving out the slot that the lookup answered at X
   touched, and at least two are if a lookup transfers at X,
@@ -171,8 +177,10 @@ A release is sampled at any rising edge at which ``dsp_rel_valid`` is 1, and
 lowers the count of ``dsp_rel_slot`` at the next edge. Releases have no ready
 and are never refused, also while ``dsp_ready`` is 0. The issue queue sends
 one release for each use of a squashed operation that has not transferred on
-the request port, so squashing never waits behind a stalled lookup. Releases
-are ignored while the core is in reset.
+the request port, so squashing never waits behind a stalled lookup. A use
+whose lookup has been answered can be released at once, and the uses of the
+group that are still to be looked up are released as their answers come.
+Releases are ignored while the core is in reset.
 
 Counts
 ------
@@ -245,6 +253,20 @@ A request transfers at E0 when ``req_valid`` and ``req_ready`` are both 1.
 ``rsp_valid`` is 1 in the cycle after E0, with ``rsp_hit`` giving the outcome,
 and 0 in every cycle that does not follow a transfer. ``rsp_hit`` is
 meaningful only while ``rsp_valid`` is 1.
+
+Order between operations
+------------------------
+
+The block cannot see program order, so the issue queue keeps it. An
+operation may transfer on the request port only at or after the edge that
+ends the hit response of every older operation that conflicts with it on a
+tile. Two operations conflict on a tile when one of them writes it and the
+other reads or writes it. The issue queue may use ``rsp_hit`` in the cycle in
+which it is shown to offer the younger operation, which then transfers at E1
+of the older one and already sees it accepted. A younger operation that
+transfers at the edge that ends the older one's replay would otherwise miss
+the older one's pending write, or let its own write overtake the older one's
+read. Operations that do not conflict may be sent in any order.
 
 Hit and replay
 --------------
@@ -791,8 +813,10 @@ STATUS
      - Meaning
    * - 0
      - idle
-     - ``enable`` is 0, no flush is running and the writeback buffer is
-       empty. Every slot is then invalid and clean.
+     - ``enable`` is 0, no flush is running, no fill is outstanding and the
+       writeback buffer is empty. An entry leaves the buffer only after L2
+       has accepted its last row and no fill still reads it. Every slot is
+       then invalid and clean.
    * - 1
      - flushing
      - A flush is running.
@@ -917,7 +941,8 @@ and reported as corrected. Any other syndrome is uncorrectable, which covers
 every double error.
 
 A poisoned word is stored with check bits equal to the encoding of its data
-XOR 0x03, so it reads back with syndrome 0x03 and counts as uncorrectable.
+XOR 0x03, so it reads back with syndrome 0x03, whatever its data, and counts as
+uncorrectable.
 Words are poisoned when they come from a fill row with ``l2_fill_err``, from a
 result row with ``eng_res_err``, or when they were uncorrectable when read for
 a spill or for a fill from the writeback buffer. An error is therefore never
@@ -937,18 +962,23 @@ Flush and context change
 ========================
 
 Clearing ``CTRL.enable`` runs a flush. From the cycle after the core-side
-write, ``dsp_ready`` is 0 and ``STATUS.flushing`` is 1. A lookup that
-transfers at that edge or earlier completes normally. The block goes on taking
-requests and releases throughout the flush, which runs in three steps:
+write, ``STATUS.flushing`` is 1. ``dsp_ready`` is 0 from then on, unless the
+last operation's group of four lookups is still open. Lookups then go on under
+the usual conditions until the group's fourth lookup has transferred, and no
+lookup of the next operation is taken. A lookup that transfers at that edge or
+earlier completes normally. The block goes on taking requests and releases
+throughout the flush, which runs in three steps:
 
-#. Drain. The block waits until no lookup is in flight, every count is 0, no
-   fill or spill is waiting or under way, and no accepted operation has a read
-   or a result row left.
+#. Drain. The block waits until the open group of lookups has ended, no
+   lookup is in flight, every count is 0, no fill or spill is waiting or under
+   way, and no accepted operation has a read or a result row left.
 #. Write back. It spills every dirty slot to the writeback buffer,
    lowest-numbered first and one each cycle while the transfer queue has
    room. The slots stay valid.
 #. Settle. It waits until those spills have read all their rows and the
-   writeback buffer has drained to L2 and is empty.
+   writeback buffer has drained to L2 and is empty, with the last row of
+   every entry accepted by L2. An entry that L2 holds back with
+   ``l2_spill_ready`` keeps the flush waiting, however long.
 
 It then invalidates every slot at one edge and makes lower-numbered slots
 older again. At that edge ``STATUS.flushing`` returns to 0 and
@@ -957,10 +987,13 @@ replays. Because the drain waits for fills too, a fill started for a slot
 whose use has been released finishes before the flush goes on.
 
 The flush waits for the counts, so the issue queue must run or release every
-operation it holds. Lookups stop as soon as the flush starts, so it must also
-release the uses of an operation that it has only partly dispatched. Software
-changes context by clearing ``enable``, waiting for ``STATUS.idle``, writing
-BASE and setting ``enable`` again.
+operation it holds. An operation whose lookups had begun when the enable
+cleared gets all four of them, since the APB write can land between any two,
+and so it can always be requested or released. Software changes context by
+clearing ``enable``, waiting for ``STATUS.idle``, writing BASE and setting
+``enable`` again. Since idle waits for every fill and for every buffer entry to
+reach L2, no fill or buffer entry of the old context is left to serve a
+lookup in the new one.
 
 Resets
 ======
@@ -1081,6 +1114,23 @@ resource, with the outcome of each.
    * - Lookup that transfers at the edge after the write that clears
        ``enable``
      - It completes, and the flush waits for it.
+   * - Write that clears ``enable`` between two lookups of one operation
+     - The remaining lookups of that operation are taken, under the usual
+       conditions of ``dsp_ready``, and then lookups stop. The flush waits
+       for them and for the operation to run or be released.
+   * - A slot's count at its maximum
+     - ``dsp_ready`` is 0 while any count is 126 or more, so the two
+       lookups that can be in flight never take a count past 127. The slot
+       is not eligible as a victim while its count is above 0.
+   * - Younger operation that conflicts on a tile with an older one that
+       replays
+     - The issue queue may not send it before the older one's hit (see
+       Order between operations). The block itself does not detect it.
+   * - Clearing ``enable`` while a writeback entry waits on
+       ``l2_spill_ready``, or while a fill for a released slot is still
+       outstanding
+     - ``STATUS.idle`` stays 0 and BASE writes are refused until L2 has
+       accepted the entry's last row and the fill has finished.
    * - Request naming a slot whose tag is allocated or invalidated at E0
      - The check sees the new tag and the unfinished fill, so the request
        replays whichever name it carries.

@@ -43,7 +43,9 @@ Dispatch and allocation
 -----------------------
 
 Dispatch sends each use of a tile (A, B, C or the result) to the dispatch
-port, in program order, with the uses of one operation back to back. The
+port, in program order, with the four uses of one operation as four transfers
+in a row. The tag unit counts lookups in groups of four from reset, so it
+knows where an operation's lookups end. The
 lookup registers at D0 and is compared with all 64 tags in the next cycle. On
 a hit the slot's pending-use count rises by one. On a miss the victim slot is
 allocated. Its tag takes the new name, its count becomes 1 and a transfer is
@@ -75,7 +77,9 @@ name arrives 360 ps into the cycle. It is therefore high only when any lookup
 could complete, whatever its name. Two lookups can be under way when it is
 computed (one being compared and one transferring), so it needs two eligible
 slots when a lookup transfers, a free writeback entry, room for two more in
-the transfer queue, and no count above 125. We keep the plan's one-cycle wait
+the transfer queue, and no count above 125. A count therefore never passes
+127, however many operations share one tile, and a shared slot stays
+protected while any use is pending. We keep the plan's one-cycle wait
 after a lookup that hit or took the offered victim as well. Every miss takes
 the victim, so two misses in consecutive cycles are followed by two idle
 cycles. Operations whose four lookups all miss can still be dispatched one
@@ -115,6 +119,15 @@ write to that slot. That last rule keeps a read from overtaking a write of the
 same tile. A write cannot overtake an earlier read, because an operation's
 results are written only after its own reads, which follow every read of
 earlier operations.
+
+Both rules hold only among accepted operations. An operation that replays is
+not accepted, and a younger operation that conflicts with it on a tile could
+transfer at the edge that ends the replay and pass the checks. The block
+cannot see program order, so the request port states the issue queue's duty
+(*Alphecca-TRC ports and registers*, section "Order between operations"). A
+younger operation that conflicts with an older one on a tile, where one of the
+two writes it, may transfer only at or after the edge that ends the older
+one's hit response.
 
 Read streams and the bank schedule
 ----------------------------------
@@ -263,6 +276,9 @@ A word that a decoder finds uncorrectable is marked poisoned, and the flag
 travels with the word through every path that decodes and encodes again:
 spill into the buffer, fill from the buffer, and drain. A poisoned word is
 encoded with its check bits XOR 0x03, which decodes as uncorrectable again.
+The syndrome is then 0x03 whatever the data. Fixed check bits would not do,
+since their syndrome would depend on the data and about 28% of words would
+decode as good or corrected.
 Row error bits leave on ``eng_a_uerr``, ``eng_b_uerr``, ``eng_c_uerr`` and
 ``l2_spill_err`` and arrive on ``eng_res_err`` and ``l2_fill_err``. An error
 is therefore never turned into good data (DR4). We do not scrub, and a word in
@@ -282,8 +298,14 @@ decoder through it without reaching inside the design.
 Flush and context change
 ------------------------
 
-Clearing the enable stops lookups and starts a flush in the tag unit. It
-first waits until no lookup is in flight, every count is zero, no slot waits
+Clearing the enable starts a flush in the tag unit. Lookups stop at the end
+of the current operation's group of four. If the enable clears after one to
+three of its lookups, ``dsp_ready`` keeps its usual conditions until the
+fourth has transferred, because an operation with only some of its slots can
+never be requested, its counts would never reach zero, and the flush would
+never end. Software cannot choose the cycle, since APB is asynchronous to
+dispatch. The flush first waits until the group has ended, no lookup is in
+flight, every count is zero, no slot waits
 for its fill or spill, the transfer queue is empty and the back end is idle
 (no accepted operation, no result row outstanding, no fill or spill queued or
 running). Zero counts alone are not enough, because a fill still outstanding
@@ -299,9 +321,10 @@ The save-area base can be written only while idle, and a write at any other
 time fails with ``apb_pslverr`` (DR6). Software changes context by clearing
 the enable, waiting for idle, writing the base and setting the enable again.
 Setting the enable during a flush does not cut it short. It takes effect when
-the flush ends, lookups resume, and the idle status is not set. Because
-lookups stop during a flush, the issue queue must squash any operation that it
-has only partly dispatched, or the counts never reach zero.
+the flush ends, lookups resume, and the idle status is not set. Idle is set
+only once no fill is outstanding and every buffer entry has drained, with its
+last row accepted by L2. An entry of the old context left in the buffer would
+otherwise serve a fill of the same name under the new base.
 
 Units
 =====
@@ -1244,8 +1267,16 @@ Tags and dispatch
        older, so invalid slots go first, lowest-numbered first.
      - An empty cache fills slots 0, 1, 2 and so on, which a test can
        predict.
+   * - Lookups are counted in groups of four from reset. After the enable
+       clears, ``dsp_ready`` keeps its other conditions until the open
+       group's fourth lookup has transferred, and the flush's drain waits
+       for the group to end. Dispatch finishes every group it begins, also
+       for an operation squashed meanwhile.
+     - The enable can clear between two lookups of one operation. Without
+       the rest of its lookups the operation can be neither requested nor
+       finished, and the flush would wait for ever.
    * - ``dsp_ready`` registered at X needs the enable set and no flush after
-       X, an eligible slot (two if a lookup transfers at X), ``wb_free``, at
+       X (or an open group of lookups), an eligible slot (two if a lookup transfers at X), ``wb_free``, at
        most two transfers queued after X, and every count at 125 or less
        after X.
      - Two lookups can be under way when it is registered. The protocol

@@ -174,6 +174,9 @@ module trc_tags
   logic [SLOT_W-1:0] answer_slot_q;
   logic ready_d;
   logic ready_q;
+  logic [1:0] use_index_q;
+  logic [1:0] use_index_d;
+  logic group_open;
 
   // victim
   logic [AGE_BITS-1:0] age_q;
@@ -255,6 +258,21 @@ module trc_tags
 
   always_ff @(posedge clk) begin
     lookup_name_q <= dsp_name;
+  end
+
+  // operation groups
+  // Dispatch sends the four uses of an operation as four lookups in a row,
+  // so the lookups are counted in fours from reset. A flush waits for the
+  // open group to end, or the operation could never be requested.
+  assign use_index_d = use_index_q + {1'b0, lookup_start};
+  assign group_open = use_index_d != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      use_index_q <= 2'd0;
+    end else begin
+      use_index_q <= use_index_d;
+    end
   end
 
   // tag compare
@@ -439,7 +457,7 @@ module trc_tags
 
   // flush sequence
   assign queue_empty = queue_count_q == '0 && !xfer_valid_q;
-  assign drain_done = !lookup_q && count_q == '0 && (valid_q & ~filled_q) == '0 && spill_q == '0 && queue_empty && back_idle;
+  assign drain_done = !lookup_q && use_index_q == 2'd0 && count_q == '0 && (valid_q & ~filled_q) == '0 && spill_q == '0 && queue_empty && back_idle;
   assign settle_done = spill_q == '0 && queue_empty && back_idle && wb_empty;
   assign invalidate = mode_q == MODE_SETTLE && settle_done;
 
@@ -542,8 +560,9 @@ module trc_tags
   // Two lookups can be under way when dsp_ready is registered (one being
   // compared and one transferring now), so the limits keep room for both.
   // A lookup that took or hit the offered victim also holds dsp_ready low
-  // for one cycle, as the dispatch interface defines.
-  assign ready_d = mode_d == MODE_RUN && eligible_any && (eligible_two || !lookup_start) && wb_free && queue_count_d <= QUEUE_COUNT_W'(QUEUE_DEPTH - 2) && count_high == '0 && !touched_victim;
+  // for one cycle, as the dispatch interface defines. Once the enable has
+  // cleared, lookups go on only to the end of the open group.
+  assign ready_d = (mode_d == MODE_RUN || (mode_d == MODE_DRAIN && group_open)) && eligible_any && (eligible_two || !lookup_start) && wb_free && queue_count_d <= QUEUE_COUNT_W'(QUEUE_DEPTH - 2) && count_high == '0 && !touched_victim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
