@@ -8,6 +8,7 @@ const
   L2_REQUESTS: 2;
   VERSIONS: 3;
   OPS: 2;
+  USES: 2;
   TRANSFERS: 2;
 
 type
@@ -19,9 +20,11 @@ type
   Row: 0..ROWS-1;
   RowCount: 0..ROWS;
   Version: 0..VERSIONS-1;
-  Count: 0..OPS;
+  Count: 0..OPS*USES;
   OpIndex: 0..OPS-1;
   OpCount: 0..OPS;
+  UseIndex: 0..USES-1;
+  UseCount: 0..USES;
 
   RowData: record
     name: Name;
@@ -81,19 +84,25 @@ type
     version: Version;
   end;
 
-  -- issue queue operation, reduced to one use that reads or writes a tile
+  -- issue queue operation, whose first use reads and last use writes
   OpState: enum { DISPATCH, WAITING, ACCEPTED, SQUASHED };
+
+  Use: record
+    name: Name;
+    slot: Slot;
+    held: boolean;
+  end;
 
   Operation: record
     state: OpState;
-    write: boolean;
-    name: Name;
-    slot: Slot;
+    looked: UseCount;
+    uses: array[UseIndex] of Use;
   end;
 
 var
   enable: boolean;
   mode: Mode;
+  group: UseIndex;
   tag: array[Slot] of Tag;
   bank: array[Slot] of array[Row] of RowData;
   transfer_queue: array[0..TRANSFERS-1] of TransferMessage;
@@ -108,6 +117,7 @@ var
   latest: array[Name] of Version;
   op: array[OpIndex] of Operation;
   op_count: OpCount;
+  squashes: boolean;
 
 
 -- shared tests
@@ -174,11 +184,14 @@ begin
   return forall j: OpIndex do j >= i | op[j].state = ACCEPTED endforall;
 end;
 
-function older_dispatched(i: OpIndex): boolean;
+-- Once the enable has cleared, lookups go on only to the end of the open
+-- group, since an operation with some of its uses looked up could never
+-- be requested and the flush would wait for its counts for ever.
+function lookup_ready(): boolean;
 begin
-  return forall j: OpIndex do
-           j >= i | op[j].state != DISPATCH
-         endforall;
+  return ((enable & mode = RUNNING) | group != 0)
+       & wb_free()
+       & exists v: Slot do eligible(v) endexists;
 end;
 
 
@@ -367,37 +380,43 @@ begin
 end;
 
 
-startstate "reset"
-begin
-  enable := false;
-  mode := STOPPED;
-  for s: Slot do
-    undefine tag[s];
-    tag[s].valid := false;
-    tag[s].filled := false;
-    tag[s].dirty := false;
-    tag[s].count := 0;
-    tag[s].writes := 0;
-    tag[s].spilling := false;
-    undefine_bank(s);
-    undefine back[s];
-    back[s].phase := IDLE;
+-- The issue queue either squashes at any time or never, so that the
+-- drain is also checked for a core that runs every operation it holds.
+ruleset squash_allowed: boolean do
+  startstate "reset"
+  begin
+    squashes := squash_allowed;
+    enable := false;
+    mode := STOPPED;
+    group := 0;
+    for s: Slot do
+      undefine tag[s];
+      tag[s].valid := false;
+      tag[s].filled := false;
+      tag[s].dirty := false;
+      tag[s].count := 0;
+      tag[s].writes := 0;
+      tag[s].spilling := false;
+      undefine_bank(s);
+      undefine back[s];
+      back[s].phase := IDLE;
+    end;
+    undefine transfer_queue;
+    transfer_count := 0;
+    for e: Entry do
+      free_entry(e);
+    end;
+    undefine drain_order;
+    drain_count := 0;
+    for n: Name do
+      l2[n] := 0;
+      latest[n] := 0;
+    end;
+    undefine l2_queue;
+    l2_count := 0;
+    undefine op;
+    op_count := 0;
   end;
-  undefine transfer_queue;
-  transfer_count := 0;
-  for e: Entry do
-    free_entry(e);
-  end;
-  undefine drain_order;
-  drain_count := 0;
-  for n: Name do
-    l2[n] := 0;
-    latest[n] := 0;
-  end;
-  undefine l2_queue;
-  l2_count := 0;
-  undefine op;
-  op_count := 0;
 end;
 
 
@@ -426,49 +445,43 @@ end;
 
 -- issue queue
 
-ruleset name: Name; write: boolean do
-  rule "new operation"
-    op_count < OPS
-  ==>
-  begin
-    undefine op[op_count];
-    op[op_count].state := DISPATCH;
-    op[op_count].write := write;
-    op[op_count].name := name;
-    op_count := op_count + 1;
-  end;
-end;
-
--- A squash may come at any time before acceptance. While the cache
--- flushes, the issue queue must squash what it cannot issue, because
--- lookups stop.
+-- A squash may come at any time before acceptance, a flush included, but
+-- it never cuts a group of lookups short. An operation squashed in
+-- mid-group goes on with its lookups, and each use is released once its
+-- lookup has been answered.
 ruleset i: OpIndex do
   rule "squash"
-    i < op_count
+    squashes
+    & i < op_count
     & (op[i].state = DISPATCH | op[i].state = WAITING)
   ==>
   begin
-    if op[i].state = DISPATCH then
-      remove_op(i);
-    else
-      op[i].state := SQUASHED;
-    end;
+    op[i].state := SQUASHED;
   end;
 end;
 
-ruleset i: OpIndex do
+procedure end_use(i: OpIndex; u: UseIndex);
+begin
+  undefine op[i].uses[u];
+  op[i].uses[u].held := false;
+end;
+
+ruleset i: OpIndex; u: UseIndex do
   rule "release"
-    i < op_count & op[i].state = SQUASHED
+    i < op_count & op[i].state = SQUASHED & op[i].uses[u].held
   ==>
   var
     s: Slot;
   begin
-    s := op[i].slot;
+    s := op[i].uses[u].slot;
     if tag[s].count = 0 then
       error "release of a slot whose count is zero";
     end;
     tag[s].count := tag[s].count - 1;
-    remove_op(i);
+    end_use(i, u);
+    if op[i].looked = USES & forall v: UseIndex do !op[i].uses[v].held endforall then
+      remove_op(i);
+    end;
     normalize();
   end;
 end;
@@ -476,45 +489,74 @@ end;
 
 -- dispatch lookup
 
-function lookup_ready(): boolean;
+-- Dispatch looks up the uses of one operation in order, with no lookup of
+-- another operation between them, and the tag unit counts them in groups.
+-- The operation in mid-group is therefore the youngest. An operation
+-- enters the model with its first lookup, and each use's tile is chosen
+-- at its lookup, since nothing sees them earlier.
+function dispatching(): OpCount;
 begin
-  return enable
-       & mode = RUNNING
-       & wb_free()
-       & exists v: Slot do eligible(v) endexists;
+  if op_count > 0 then
+    if op[op_count-1].looked < USES then
+      return op_count - 1;
+    end;
+  end;
+  return op_count;
 end;
 
-ruleset i: OpIndex; s: Slot do
+function lookup_allowed(): boolean;
+begin
+  return dispatching() < OPS & lookup_ready();
+end;
+
+procedure answer_lookup(n: Name; s: Slot);
+var
+  i: OpIndex;
+  u: UseIndex;
+begin
+  i := dispatching();
+  if i = op_count then
+    undefine op[i];
+    op[i].state := DISPATCH;
+    op[i].looked := 0;
+    for v: UseIndex do
+      op[i].uses[v].held := false;
+    end;
+    op_count := op_count + 1;
+  end;
+  u := op[i].looked;
+  op[i].uses[u].name := n;
+  op[i].uses[u].slot := s;
+  op[i].uses[u].held := true;
+  op[i].looked := op[i].looked + 1;
+  if op[i].looked = USES & op[i].state = DISPATCH then
+    op[i].state := WAITING;
+  end;
+  group := (group + 1) % USES;
+end;
+
+ruleset n: Name; s: Slot do
   rule "lookup hit"
-    i < op_count
-    & op[i].state = DISPATCH
-    & older_dispatched(i)
-    & lookup_ready()
+    lookup_allowed()
     & tag[s].valid
-    & tag[s].name = op[i].name
+    & tag[s].name = n
   ==>
   begin
     tag[s].count := tag[s].count + 1;
-    op[i].slot := s;
-    op[i].state := WAITING;
+    answer_lookup(n, s);
   end;
 end;
 
-ruleset i: OpIndex; v: Slot do
+ruleset n: Name; v: Slot do
   rule "lookup miss"
-    i < op_count
-    & op[i].state = DISPATCH
-    & older_dispatched(i)
-    & lookup_ready()
+    lookup_allowed()
     & eligible(v)
-    & !exists s: Slot do tag[s].valid & tag[s].name = op[i].name endexists
+    & !exists s: Slot do tag[s].valid & tag[s].name = n endexists
   ==>
   var
     spill: boolean;
     old_name: Name;
-    n: Name;
   begin
-    n := op[i].name;
     spill := tag[v].valid & tag[v].dirty;
     if spill then
       old_name := tag[v].name;
@@ -532,8 +574,7 @@ ruleset i: OpIndex; v: Slot do
       undefine_bank(v);
     end;
     send_transfer(v, spill, old_name, true, n);
-    op[i].slot := v;
-    op[i].state := WAITING;
+    answer_lookup(n, v);
     normalize();
   end;
 end;
@@ -541,76 +582,87 @@ end;
 
 -- request port and streams
 
+-- Every use must hit, and a read also needs no result outstanding to its
+-- slot from an operation accepted earlier.
+function use_hits(i: OpIndex; u: UseIndex): boolean;
+var
+  s: Slot;
+begin
+  s := op[i].uses[u].slot;
+  return tag[s].valid
+       & tag[s].name = op[i].uses[u].name
+       & tag[s].filled
+       & (u = USES-1 | tag[s].writes = 0);
+end;
+
 ruleset i: OpIndex do
   rule "request hit"
     i < op_count
     & op[i].state = WAITING
     & older_accepted(i)
-    & tag[op[i].slot].valid
-    & tag[op[i].slot].name = op[i].name
-    & tag[op[i].slot].filled
-    & (op[i].write | tag[op[i].slot].writes = 0)
-  ==>
-  begin
-    op[i].state := ACCEPTED;
-    if op[i].write then
-      tag[op[i].slot].writes := tag[op[i].slot].writes + 1;
-    end;
-  end;
-end;
-
--- Streams read in acceptance order, and a result is written after every
--- read of the operations accepted before it.
-ruleset i: OpIndex do
-  rule "read end"
-    i < op_count
-    & op[i].state = ACCEPTED
-    & !op[i].write
-    & forall j: OpIndex do j >= i | op[j].write endforall
+    & forall u: UseIndex do use_hits(i, u) endforall
   ==>
   var
     s: Slot;
   begin
-    s := op[i].slot;
+    op[i].state := ACCEPTED;
+    s := op[i].uses[USES-1].slot;
+    tag[s].writes := tag[s].writes + 1;
+  end;
+end;
+
+-- Streams read in acceptance order, and a result is written after every
+-- read of its own operation and of the operations accepted before it.
+ruleset i: OpIndex; u: UseIndex do
+  rule "read end"
+    i < op_count
+    & op[i].state = ACCEPTED
+    & u < USES-1
+    & op[i].uses[u].held
+    & forall j: OpIndex do
+        j >= i | forall v: UseIndex do v = USES-1 | !op[j].uses[v].held endforall
+      endforall
+  ==>
+  var
+    s: Slot;
+  begin
+    s := op[i].uses[u].slot;
     for r: Row do
-      check_newest(bank[s][r], op[i].name, 2);
+      check_newest(bank[s][r], op[i].uses[u].name, 2);
     end;
     tag[s].count := tag[s].count - 1;
-    remove_op(i);
+    end_use(i, u);
     normalize();
   end;
 end;
 
 -- A write needs a free version number. It waits while three versions
 -- of its tile are live, until a drain retires the oldest.
-ruleset i: OpIndex do
-  rule "write end"
-    i < op_count
-    & op[i].state = ACCEPTED
-    & op[i].write
-    & i = 0
-    & latest[op[i].name] < VERSIONS-1
-  ==>
-  var
-    s: Slot;
-    n: Name;
-  begin
-    s := op[i].slot;
-    n := op[i].name;
-    if !tag[s].valid | tag[s].name != n | !tag[s].filled then
-      error "result written into a slot that no longer holds its tile";
-    end;
-    latest[n] := latest[n] + 1;
-    for r: Row do
-      bank[s][r].name := n;
-      bank[s][r].version := latest[n];
-    end;
-    tag[s].dirty := true;
-    tag[s].count := tag[s].count - 1;
-    tag[s].writes := tag[s].writes - 1;
-    remove_op(i);
-    normalize();
+rule "write end"
+  op_count > 0
+  & op[0].state = ACCEPTED
+  & forall u: UseIndex do u = USES-1 | !op[0].uses[u].held endforall
+  & latest[op[0].uses[USES-1].name] < VERSIONS-1
+==>
+var
+  s: Slot;
+  n: Name;
+begin
+  s := op[0].uses[USES-1].slot;
+  n := op[0].uses[USES-1].name;
+  if !tag[s].valid | tag[s].name != n | !tag[s].filled then
+    error "result written into a slot that no longer holds its tile";
   end;
+  latest[n] := latest[n] + 1;
+  for r: Row do
+    bank[s][r].name := n;
+    bank[s][r].version := latest[n];
+  end;
+  tag[s].dirty := true;
+  tag[s].count := tag[s].count - 1;
+  tag[s].writes := tag[s].writes - 1;
+  remove_op(0);
+  normalize();
 end;
 
 
@@ -859,10 +911,11 @@ end;
 
 -- flush sequence
 
--- The flush waits for the back end to go idle as well, so that no fill
--- is still running into a slot that the flush invalidates.
+-- The flush waits for the open group of lookups to end, and for the back
+-- end to go idle as well, so that no fill is still running into a slot
+-- that the flush invalidates.
 rule "flush wait"
-  mode = FLUSH_WAIT & counts_zero() & back_idle()
+  mode = FLUSH_WAIT & group = 0 & counts_zero() & back_idle()
 ==>
 begin
   mode := FLUSH_WRITE;
@@ -933,8 +986,10 @@ begin
   uses := 0;
   for i: OpIndex do
     if i < op_count then
-      if op[i].state != DISPATCH & op[i].slot = s then
-        uses := uses + 1;
+      for u: UseIndex do
+        if op[i].uses[u].held & op[i].uses[u].slot = s then
+          uses := uses + 1;
+        end;
       end;
     end;
   end;
@@ -945,11 +1000,11 @@ invariant "count equals pending uses"
   forall s: Slot do tag[s].count = uses_of(s) endforall;
 
 invariant "no slot reused while a use is pending"
-  forall i: OpIndex do
+  forall i: OpIndex do forall u: UseIndex do
     i >= op_count
-    | op[i].state = DISPATCH
-    | (tag[op[i].slot].valid & tag[op[i].slot].name = op[i].name)
-  endforall;
+    | !op[i].uses[u].held
+    | (tag[op[i].uses[u].slot].valid & tag[op[i].uses[u].slot].name = op[i].uses[u].name)
+  endforall endforall;
 
 function writes_of(s: Slot): OpCount;
 var
@@ -958,7 +1013,7 @@ begin
   writes := 0;
   for i: OpIndex do
     if i < op_count then
-      if op[i].state = ACCEPTED & op[i].write & op[i].slot = s then
+      if op[i].state = ACCEPTED & op[i].uses[USES-1].held & op[i].uses[USES-1].slot = s then
         writes := writes + 1;
       end;
     end;
@@ -969,6 +1024,25 @@ end;
 invariant "write outstanding equals accepted writes"
   forall s: Slot do tag[s].writes = writes_of(s) endforall;
 
+-- lookups of the operation in mid-group
+function open_lookups(): UseCount;
+var
+  looked: UseCount;
+begin
+  looked := 0;
+  for i: OpIndex do
+    if i < op_count then
+      if op[i].looked > 0 & op[i].looked < USES then
+        looked := op[i].looked;
+      end;
+    end;
+  end;
+  return looked;
+end;
+
+invariant "tag unit and dispatch agree on the open group"
+  group = open_lookups();
+
 invariant "stopped cache holds nothing"
   mode != STOPPED
   | (forall s: Slot do !tag[s].valid endforall & buffer_empty() & back_idle());
@@ -978,3 +1052,14 @@ invariant "stopped cache holds nothing"
 
 liveness "cache can always drain"
   op_count = 0 & back_idle() & buffer_empty() & mode != FLUSH_WAIT & mode != FLUSH_WRITE & mode != FLUSH_DRAIN;
+
+
+-- collisions that the group rule must meet
+
+cover "flush waits for an open group"
+  mode = FLUSH_WAIT & group != 0;
+
+cover "squashed operation in mid-group"
+  exists i: OpIndex do
+    i < op_count & op[i].state = SQUASHED & op[i].looked < USES
+  endexists;
