@@ -26,11 +26,32 @@ Message model
 filled, dirty, pending-use count, write outstanding, spill in progress),
 the transfer requests that it sends to the back end, one transfer engine
 per slot in the back end, the writeback buffer and L2. An operation of
-the issue queue is reduced to a single use that reads or writes one
-tile. It is looked up, then requested until it hits, and either runs or
-is squashed and released. Releases need no ready. A miss may take any
-eligible slot, which covers every replacement order, the least recently
-used one among them.
+the issue queue is reduced to two uses, a read and the result write. Two
+uses are the fewest that a cleared enable can split, and the one read
+stands for A, B and C. Dispatch looks up the two uses in order as one
+group, with no lookup of another operation between them. The operation is
+then requested until both uses hit, and either runs or is squashed and
+released. A miss may take any eligible slot, which covers every
+replacement order, the least recently used one among them.
+
+The front end counts lookups in groups of two from reset, as the RTL
+counts them in fours. Lookups are taken while the enable is set and no
+flush runs, or while a group is open. So after the enable clears, the
+open group's remaining lookup is still taken, and the flush waits for the
+group to end before anything else. The issue queue never squashes
+because of a flush, since the core cannot tell why ``dsp_ready`` is low.
+A squash can still come at any time before acceptance. An operation
+squashed in mid-group goes on with its lookups, and each use is released
+once its lookup has been answered. Releases need no ready. At reset the
+model chooses whether the issue queue squashes at all in that run, so
+every property is also checked for an issue queue that runs every
+operation it holds.
+
+An operation enters the model with its first lookup, and each use's tile
+is chosen when it is looked up. Nothing in the cache sees an operation
+before that, and choosing later keeps the model to about a seventh of the
+states that it had when operations waited in the issue queue with their
+tiles already chosen.
 
 The back end takes transfer requests in order. A request that spills
 reserves a buffer entry under the spilled tile's name as it is taken. The
@@ -78,6 +99,9 @@ retires the oldest copy.
    * - Operations in the issue queue
      - 2
      - A second operation can meet the first one's write outstanding.
+   * - Uses per operation
+     - 2
+     - The enable can clear between the two lookups of one operation.
    * - Transfer requests in flight
      - 2
      - One per slot.
@@ -104,6 +128,10 @@ slot that did not ask for it are all errors.
      - ownership
      - Each slot's count equals its pending uses, and its write
        outstanding equals its accepted writes.
+   * - Open group
+     - order
+     - The front end's count of the open group equals the lookups that
+       the operation in mid-group has made.
    * - Newest data
      - data
      - Every row that a spill, a forward, an L2 fill or a read stream
@@ -118,13 +146,22 @@ slot that did not ask for it are all errors.
    * - Cache can always drain
      - deadlock
      - From every reachable state the issue queue can reach a state with
-       no operation, no transfer and an empty buffer.
+       no operation, no transfer, an empty buffer and no flush running.
+
+The drain property also checks that a flush always ends, since from every
+state in a flush it requires a path to a state with no flush running. In
+the runs without squashes that path must run every operation that the
+issue queue holds, so the flush cannot lean on a squash. Two cover
+properties require that the run reaches a flush waiting for an open group
+and an operation squashed in mid-group. A cover that is never reached
+fails the run.
 
 The message model leaves out the banks and their conflicts, the order of
 rows within a tile beyond two, the engine ports, error correction and
 poison, resets, the save-area base, the count limit, and every timing of
 the dispatch and request pipelines, which the second model covers. A real
-operation's four uses become separate single-use operations here.
+operation's four uses become two, so operations that read two or three
+different tiles, and the order in which their streams end, are left out.
 
 
 Dispatch pipeline model
@@ -278,12 +315,14 @@ meeting the collisions that the rules guard against.
 The model leaves out data, the flush, reset, the banks and the rows of
 fills, spills and drains (each takes any number of cycles), the engine,
 and ``req_ready`` (the issue queue may send a request in any cycle). It
-reduces operations to single uses as the message model does, and the
-issue queue releases a use or ends a stream at most once a cycle,
-although a registered release can still meet a stream end and a lookup
-on one slot at the same edge. A use is
-read or written as its request says, which is the same to the tags as
-deciding it at the lookup, since a replay changes nothing.
+reduces operations to single uses, and the issue queue releases a use or
+ends a stream at most once a cycle, although a registered release can
+still meet a stream end and a lookup on one slot at the same edge. A use
+is read or written as its request says, which is the same to the tags as
+deciding it at the lookup, since a replay changes nothing. With the
+enable always set, the rule that lookups go on to the end of an open
+group after the enable clears never acts here, so this model has no
+groups and keeps ``dsp_ready`` without the enable term.
 
 
 Rules that the models fixed
@@ -316,14 +355,32 @@ Dispatch rate and the victim register
    cycle after it saw ``xfer_ready`` high. Every transfer is then taken.
 
 Flush
-   The flush waits until every count is zero and the back end is idle
-   (no transfer queued, no fill or spill running) before it writes back
-   dirty slots, and it invalidates only after every writeback's
-   ``spill_done`` and an empty buffer. Setting the enable during a flush
-   takes effect when the flush ends, and lookups then resume without
-   ``STATUS.idle`` being set. Releases are accepted throughout the
-   flush. Because lookups stop, the issue queue must squash any operation
-   that it has only partly dispatched, or the counts never reach zero.
+   The flush waits until the open group of lookups has ended, every count
+   is zero and the back end is idle (no transfer queued, no fill or spill
+   running) before it writes back dirty slots, and it invalidates only
+   after every writeback's ``spill_done`` and an empty buffer. Setting the
+   enable during a flush takes effect when the flush ends, and lookups
+   then resume without ``STATUS.idle`` being set. Releases are accepted
+   throughout the flush.
+
+Lookups after the enable clears
+   The rule first written stopped lookups as soon as the enable cleared,
+   and the issue queue had to squash any operation that it had only
+   partly dispatched. APB is asynchronous to dispatch, so the enable can
+   clear between two lookups of one operation, and the core cannot tell a
+   flush from any other reason for ``dsp_ready`` being low. The operation
+   then holds counts for some of its uses, can never be requested, and
+   the flush waits for ever. The message model passed that rule while its
+   operations were single uses and its issue queue could squash whatever
+   it could not issue. With two-use operations and an issue queue that
+   never squashes, the rule fails the drain property
+   (``protocol_lookups_stop_at_once``). With squashes allowed it still
+   passes, because a squash releases the answered use and the rest of the
+   group waits until the flush has ended. The design now counts lookups
+   in groups from reset and takes the rest of the open group after the
+   enable clears, and the drain waits for the group to end. Dispatch
+   finishes every group that it begins, also for an operation squashed
+   in the meantime.
 
 Writeback entries
    The entry is reserved under the spilled tile's name when the back end
@@ -411,15 +468,26 @@ testbench's own reference model and L2 model check the data.
      - The third fill forwards from the newer entry, and the read returns
        the second write. The drains later reach L2 in spill order.
    * - Flush with a fill outstanding
-     - Look up a new name X and hold ``l2_fill_valid`` at 0 so its fill
-       waits. Release the use and clear the enable. Then deliver the
-       fill, set the enable and look up another name Y.
+     - Dispatch an operation whose four uses name a new tile X, and hold
+       ``l2_fill_valid`` at 0 so that X's fill waits. Release the four
+       uses and clear the enable. Then deliver the fill, set the enable
+       and dispatch an operation on another tile Y.
      - ``STATUS.idle`` stays 0 until X's fill has finished. Y's read
        returns Y's data.
    * - Releases during a flush (DR5)
-     - Look up a name, clear the enable while its use is pending, and
-       release the use while ``dsp_ready`` is 0.
-     - The release is taken and the flush reaches ``STATUS.idle``.
+     - Dispatch an operation's four lookups, clear the enable while its
+       uses are pending, and release them while ``dsp_ready`` is 0.
+     - The releases are taken and the flush reaches ``STATUS.idle``.
+   * - Enable cleared in mid-group
+     - Dispatch one, two or three lookups of an operation, and clear the
+       enable so that the core-side write lands before the rest. Offer the
+       remaining lookups, request the operation, and offer a lookup of the
+       next operation. Repeat with the operation squashed after its first
+       lookup and its uses released as they are answered.
+     - ``dsp_ready`` keeps its usual conditions until the group's fourth
+       lookup has transferred and is 0 after it. The operation hits and
+       runs, or its releases are taken, the next operation's lookup is not
+       taken, and the flush reaches ``STATUS.idle``.
 
 Every case also checks that no name is answered with a slot that another
 live name holds.
@@ -431,7 +499,9 @@ Deliberately broken rules
 Each patch in ``tests/cases/model/`` breaks one rule. Every one of them
 makes its model fail with the error named in the patch. The states are
 those explored until the error in one ``make model-faults`` run, and they
-vary a little from run to run with the timing of the threads.
+vary a little from run to run with the timing of the threads. A broken
+rule that fails the liveness property is found only after the whole
+state space has been explored.
 
 .. list-table:: Results of the broken rules
    :header-rows: 1
@@ -443,23 +513,28 @@ vary a little from run to run with the timing of the threads.
    * - ``protocol_forward_from_spilling_entry``
      - a fill forwards from an entry still being spilled
      - fill read a writeback buffer row that its spill had not written
-     - 13,386
+     - 1,402
    * - ``protocol_oldest_entry``
      - a fill forwards from the oldest entry of its tile
      - fill read a stale copy from the writeback buffer
-     - 393,912
+     - 15,062
    * - ``protocol_flush_ignores_fills``
      - the flush waits for zero counts only
      - stopped cache holds nothing
-     - 553
+     - 3,200
    * - ``protocol_release_waits_for_ready``
      - releases wait for ``dsp_ready``
      - cache can always drain (liveness)
-     - 948,049
+     - 283,119
+   * - ``protocol_lookups_stop_at_once``
+     - lookups stop as soon as the enable clears, also in mid-group, and
+       the drain does not wait for the open group
+     - cache can always drain (liveness)
+     - 424,849
    * - ``protocol_wb_free_level``
      - lookups and flush writebacks see only free entries
      - spill with no free writeback entry
-     - 426,674
+     - 18,524
    * - ``dispatch_touch_stall``
      - the victim register does not leave out the touched slot, so only
        the wait after touching the offered victim remains (DR1 as first
@@ -469,27 +544,37 @@ vary a little from run to run with the timing of the threads.
    * - ``dispatch_victim_keeps_hit``
      - the victim register leaves out an allocated slot but not a hit one
      - lookup missed with no victim offered
-     - 10,895
+     - 10,860
    * - ``dispatch_victim_level``
      - one free slot is enough while a lookup transfers
      - lookup missed with no victim offered
-     - 5,843
+     - 5,994
    * - ``dispatch_count_level``
      - the counts keep room for one lookup
      - lookup raised a count past its maximum
-     - 1,399
+     - 1,252
    * - ``dispatch_queue_level``
      - the transfer queue keeps room for one lookup
      - transfer queue overflow
-     - 130,760
+     - 287,089
    * - ``dispatch_wb_free_level``
      - ``xfer_ready`` needs only one free writeback entry
      - spill with no free writeback entry
-     - 197,615
+     - 157,459
 
-With the flush rule broken and that invariant taken out, the late fill
-arrives at an invalidated slot and the model reports a ``fill_done`` for
-a slot that is not waiting for a fill.
+With the flush rule broken and that invariant taken out, the model
+still fails, with a transfer queue overflow, because the flush queues its
+writebacks behind the transfers of lookups that it did not wait for. We
+ran that once by hand.
+
+The broken group rule fails in the runs in which the issue queue never
+squashes. Its error trace dispatches the first use of an operation, then
+clears the enable. The second lookup is never taken, so the operation
+cannot be requested, its count stays at one and the flush waits for
+ever. With squashes allowed in every run, the same broken model passes
+(393,499 states, run once by hand), because a squash releases the
+answered use. This is why the model also checks an issue queue that
+never squashes.
 
 
 Run times
@@ -509,23 +594,29 @@ separate run.
      - Time
      - Memory
    * - Message model
-     - 1,550,017
-     - 9,332,695
-     - 83 s
-     - 92 MB
+     - 423,213
+     - 2,216,230
+     - 30 s
+     - 33 MB
    * - Dispatch model
      - 464,739
      - 2,892,736
-     - 86 s
+     - 116 s
      - 33 MB
 
-Both stay below the limit of five minutes. This is why the message model
-keeps single-use operations and only two of them (an earlier version
-with three operations ran for 298 s). The dispatch model spends about a
-third of its time exploring and the rest on the liveness proof, which
-runs on one thread. It stays small because slots, names and uses are
-scalarsets, because registers are left undefined while nothing reads
-them, and because a cycle's inputs are chosen in two steps, the back
-end's and then the issue queue's. With numbered slots the same model had
-1,667,680 states, and with a step for each group of inputs and every
-register kept it had about 35 million.
+Both stay below the limit of five minutes, and both spend most of their
+time on the liveness proof, which runs on one thread. The message model
+without squashes alone has 31,350 states. It keeps two operations,
+because with three it had 1,716,069 states and ran for 169 s, and a
+broken rule that fails the liveness property takes longer than a passing
+run. An earlier version in which operations waited in the issue queue
+with their tiles already chosen had 3,004,433 states and ran for 209 s,
+and its broken release rule did not fail within 300 s.
+
+The dispatch model took 86 s in an earlier run on a less busy machine.
+It stays small because slots, names and uses are scalarsets, because
+registers are left undefined while nothing reads them, and because a
+cycle's inputs are chosen in two steps, the back end's and then the issue
+queue's. With numbered slots the same model had 1,667,680 states, and
+with a step for each group of inputs and every register kept it had
+about 35 million.
