@@ -27,8 +27,58 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+
+# port buffers
+# The setup repairs of earlier stages can restructure an input port's net so
+# that the port drives logic beside its buffer. Those loads get a buffer of
+# their own again, placed at the port. Inverters and delay cells count as
+# buffers here.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set port_net [get_nets -of_objects [get_ports [$bterm getName]]]
+  set loads {}
+  foreach pin [get_pins -of_objects $port_net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {![regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  puts "ECO: buffer for [llength $loads] loads of port [$bterm getName]"
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $port_net -load_pins $loads -location [list $x $y] \
+    -buffer_name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+}
+
+# Buffer removal is left out, since it takes port buffers as well.
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Hold buffers of the smallest drive can break the slew limit on long nets,
+# so the electrical repair follows, and hold is checked once more after it.
+# Its margins cover the sign-off extraction, whose rules give about 5% more
+# capacitance than the flow's trimmed ones.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+repair_design_helper
+repair_timing_helper -hold
+
+# The hold buffers sit on shared stretches of the SRAM write-data paths and
+# cost their long branches a few picoseconds, which a last setup pass wins
+# back by sizing. Its nets are timed on estimates until they are routed
+# again, and the routed ones came out 3 ps slower, so it keeps 10 ps in hand.
+set ::env(SETUP_SLACK_MARGIN) 10
+repair_timing_helper -setup
 
 # Cells that the repair left alone are locked while the new and resized ones
 # find legal places, so that few wires need routing again.
