@@ -1136,11 +1136,13 @@ models, their sizes, what they leave out and their results.
 
 The message model (section "Message model") holds two slots, three tile
 names, three writeback entries, two rows per tile, two L2 fill requests and
-two single-use operations. It checks that a tile has at most one slot, that
+two operations of two uses each (a read and the result write), also in runs
+whose issue queue never squashes. It checks that a tile has at most one slot, that
 counts equal the pending uses, that no slot is reused while a use is pending,
 that every read, fill, spill and drain sees the newest copy of its tile, that
 drains never put an older copy over a newer one, that a stopped cache holds
-nothing that L2 lacks, and that the cache can always drain. The dispatch
+nothing that L2 lacks, and that the cache can always drain, also when the
+enable clears between the two lookups of one operation. The dispatch
 pipeline model (section "Dispatch pipeline model") follows lookups,
 transfers and requests cycle by cycle as the RTL builds them, with three
 slots, four names, four uses, a count limit of three, a transfer queue of
