@@ -113,6 +113,18 @@ package trc_ref_pkg;
     return 8'h00;
   endfunction
 
+  // Check bits of one data word, from the code columns
+  function automatic logic [7:0] check_bits(input logic [WORD_BITS-1:0] data);
+    logic [7:0] check;
+    check = '0;
+    for (int j = 0; j < WORD_BITS; j++) begin
+      if (data[j]) begin
+        check ^= code_column(j);
+      end
+    end
+    return check;
+  endfunction
+
   // Syndrome seen after flipping one or two code word bits
   function automatic logic [7:0] injected_syndrome(input int first_bit, input int second_bit,
                                                    input bit double_flip);
@@ -232,26 +244,39 @@ package trc_ref_pkg;
     bit squash;
     bit dropped;
     bit directed;
+    int lookup_limit;
     int lookups_sent;
     int lookups_answered;
     bit released;
     bit accepted;
+    int requests;
+    longint retry_cycle;
     longint request_cycle;
     longint accept_cycle;
     int replays;
     tile_rows expected [3];
+    bit exact [3];
     int rows_seen [3];
     longint first_row_cycle;
     bit latency_probe;
     int results_sent;
     bit result_err [ROWS];
+    bit custom_result;
+    row_t result_rows [ROWS];
 
     function new(input int sequence_number);
       seq = sequence_number;
+      lookup_limit = 4;
       first_row_cycle = -1;
+      custom_result = 1'b0;
       for (int r = 0; r < ROWS; r++) begin
         result_err[r] = 1'b0;
       end
+    endfunction
+
+    // Result row that the engine returns for this operation
+    function row_t result_value(input int r);
+      return custom_result ? result_rows[r] : result_row(seq, r);
     endfunction
 
     function string describe();
@@ -299,10 +324,16 @@ package trc_ref_pkg;
     // spills of chosen victims, in the order L2 must see them
     spill_record evictions [$];
 
+    // Under this base no test flips a data bit, so poisoned words must still
+    // read and drain with the data that was written
+    logic [BASE_W-1:0] exact_base;
+    bit exact_base_valid;
+
     function new();
       truth = new();
       l2 = new();
       base = '0;
+      exact_base_valid = 1'b0;
       clear_slots();
     endfunction
 
@@ -332,6 +363,10 @@ package trc_ref_pkg;
       evictions.delete();
       truth.copy_from(l2);
       base = '0;
+    endfunction
+
+    function bit poison_exact(input tile_addr_t tile);
+      return exact_base_valid && tile[TILE_ADDR_W-1:NAME_W] == exact_base;
     endfunction
 
     function int find(input logic [NAME_W-1:0] tile);
@@ -490,12 +525,13 @@ package trc_ref_pkg;
       end
       for (int i = 0; i < 3; i++) begin
         op.expected[i] = truth.snapshot(addr[op.slot[i]]);
+        op.exact[i] = poison_exact(addr[op.slot[i]]);
         reads_open[op.slot[i]]++;
       end
       writes_open[op.slot[OPERAND_W]]++;
       for (int r = 0; r < ROWS; r++) begin
         row_state_t value;
-        value.data = result_row(op.seq, r);
+        value.data = op.result_value(r);
         value.poison = op.result_err[r] ? '1 : '0;
         truth.put(addr[op.slot[OPERAND_W]], r, value);
       end

@@ -180,7 +180,6 @@ module trc_tb;
   trc_op request_op;
   bit request_pending;
   bit request_offered;
-  longint request_wait_until;
   trc_op response_op;
   bit response_pending;
   longint response_cycle;
@@ -188,6 +187,9 @@ module trc_tb;
   bit response_must_replay;
   string response_reason;
   bit expect_exact_victim;
+
+  // lookups since the last core reset, which the block counts in groups of four
+  longint lookup_transfers;
 
   // engine
   trc_op port_ops_a [$];
@@ -212,6 +214,19 @@ module trc_tb;
   int spill_tiles;
   int fill_requests;
 
+  // A buffer injection armed by a test shows as the first spill row drained
+  // with an error that the reference does not expect
+  bit buffer_injection_armed;
+  int buffer_injection_word;
+  bit buffer_injection_seen;
+  tile_addr_t buffer_injection_addr;
+  int buffer_injection_row;
+
+  // a tile that a test knows to be in the writeback buffer, so its fill
+  // must forward and send no request to L2
+  tile_addr_t forward_only_addr;
+  bit forward_only_valid;
+
   // the block's own valids waiting for a transfer
   logic held_req_valid;
   tile_addr_t held_req_addr;
@@ -231,6 +246,7 @@ module trc_tb;
 
   // knobs
   int dispatch_ahead;
+  bit issue_out_of_order;
   int dispatch_gap_pct;
   int request_gap_pct;
   int replay_wait;
@@ -244,6 +260,8 @@ module trc_tb;
   longint last_result_cycle;
   bit l2_fill_hold;
   bit l2_spill_hold;
+  int fill_row_budget;
+  int spill_row_budget;
   bit res_hold;
   int res_budget;
   bit requests_hold;
@@ -264,6 +282,7 @@ module trc_tb;
 
   // figures
   longint accepted_count;
+  int overtakes;
   longint accept_cycles [$];
   longint last_progress_cycle;
   int last_latency;
@@ -276,11 +295,11 @@ module trc_tb;
     lookup_operand = 0;
     lookup_offered = 1'b0;
     lookups.delete();
+    lookup_transfers = 0;
     release_queue.delete();
     request_op = null;
     request_pending = 1'b0;
     request_offered = 1'b0;
-    request_wait_until = 0;
     response_op = null;
     response_pending = 1'b0;
     response_cycle = -1;
@@ -302,6 +321,9 @@ module trc_tb;
     spill_expect = null;
     spill_expect_valid = 1'b0;
     spill_from_flush = 1'b0;
+    buffer_injection_armed = 1'b0;
+    buffer_injection_seen = 1'b0;
+    forward_only_valid = 1'b0;
     ctrl_enable = 1'b0;
     flush_running = 1'b0;
     ctrl_write_in_flight = 1'b0;
@@ -320,6 +342,7 @@ module trc_tb;
     cycle = 0;
     op_count = 0;
     accepted_count = 0;
+    overtakes = 0;
     last_progress_cycle = 0;
     last_latency = -1;
     spill_tiles = 0;
@@ -329,6 +352,7 @@ module trc_tb;
     core_rise_cycle = -1;
     expect_exact_victim = 1'b0;
     dispatch_ahead = 4;
+    issue_out_of_order = 1'b0;
     dispatch_gap_pct = 0;
     request_gap_pct = 0;
     replay_wait = 2;
@@ -344,6 +368,8 @@ module trc_tb;
     block_idle = 1'b0;
     l2_fill_hold = 1'b0;
     l2_spill_hold = 1'b0;
+    fill_row_budget = -1;
+    spill_row_budget = -1;
     res_hold = 1'b0;
     res_budget = -1;
     requests_hold = 1'b0;
@@ -454,14 +480,85 @@ module trc_tb;
     dispatch_index = ops.size();
   endfunction
 
-  // Oldest operation that still has to be requested
-  function automatic trc_op next_request_op();
-    foreach (ops[i]) begin
-      if (!ops[i].accepted && !ops[i].squash) begin
-        return ops[i];
+  // Two operations meet when one writes a tile that the other reads or writes
+  function automatic bit share_written_tile(input trc_op first, input trc_op second);
+    for (int i = 0; i < 4; i++) begin
+      if (first.name[OPERAND_W] == second.name[i] || second.name[OPERAND_W] == first.name[i]) begin
+        return 1'b1;
       end
     end
+    return 1'b0;
+  endfunction
+
+  // Next operation for the request port. The issue queue may offer an
+  // operation only once every older one that it meets has hit, so an older
+  // one that replays holds back those that meet it. Out of order, younger
+  // operations that meet no waiting one may pass it.
+  function automatic trc_op next_request_op();
+    trc_op waiting [$];
+    foreach (ops[i]) begin
+      trc_op op;
+      bit blocked;
+      op = ops[i];
+      if (op.accepted || op.squash) begin
+        continue;
+      end
+
+      // lookups are answered in order, so no later operation is ready either
+      if (op.lookups_answered < 4) begin
+        return null;
+      end
+      blocked = 1'b0;
+      foreach (waiting[k]) begin
+        if (share_written_tile(waiting[k], op)) begin
+          blocked = 1'b1;
+        end
+      end
+      if (!blocked && !op.hold && cycle >= op.retry_cycle) begin
+        return op;
+      end
+      if (!issue_out_of_order) begin
+        return null;
+      end
+      waiting.push_back(op);
+    end
     return null;
+  endfunction
+
+  // The ordering duty, checked on every request that transfers: no older
+  // operation that writes a tile of this one, or reads a tile that this one
+  // writes, may still be waiting for its hit. A squashed operation has left
+  // the program. Directed requests are one-off requests that replay, so only
+  // the issue side's own operations count as older.
+  function automatic void check_issue_order(input trc_op op);
+    foreach (ops[i]) begin
+      trc_op older;
+      older = ops[i];
+      if (older.seq >= op.seq || older.accepted || older.squash) begin
+        continue;
+      end
+      for (int k = 0; k < 4; k++) begin
+        logic [NAME_W-1:0] tile;
+        bit older_reads;
+        bit older_writes;
+        bit younger_reads;
+        bit younger_writes;
+        tile = op.name[k];
+        older_writes = older.name[OPERAND_W] == tile;
+        younger_writes = op.name[OPERAND_W] == tile;
+        older_reads = older.name[OPERAND_A] == tile || older.name[OPERAND_B] == tile ||
+                      older.name[OPERAND_C] == tile;
+        younger_reads = op.name[OPERAND_A] == tile || op.name[OPERAND_B] == tile ||
+                        op.name[OPERAND_C] == tile;
+        if ((older_writes && (younger_reads || younger_writes)) ||
+            (younger_writes && older_reads)) begin
+          fail($sformatf("%s transfers on the request port before the older %s has hit, and both use tile %0d, one writing it",
+                         op.describe(), older.describe(), tile));
+          return;
+        end
+      end
+    end
+    op.requests++;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -507,15 +604,15 @@ module trc_tb;
       if (rsp_hit !== 1'b0 && rsp_hit !== 1'b1) begin
         fail("rsp_hit is unknown while rsp_valid is 1");
       end
+      if (debug) begin
+        note($sformatf("%s: rsp_hit %b, must hit %b, must replay %b %s", response_op.describe(),
+                       rsp_hit, response_must_hit, response_must_replay, response_reason));
+      end
       if (rsp_hit === 1'b1) begin
         accept_op(response_op);
       end else begin
         response_op.replays++;
-        if (!response_op.directed) begin
-          request_op = response_op;
-          request_pending = 1'b1;
-          request_wait_until = cycle + replay_wait;
-        end
+        response_op.retry_cycle = cycle + replay_wait;
       end
       response_op = null;
       response_pending = 1'b0;
@@ -539,6 +636,12 @@ module trc_tb;
       op.latency_probe = 1'b1;
     end
     block_idle = 1'b0;
+    foreach (ops[i]) begin
+      if (ops[i].seq < op.seq && !ops[i].accepted && !ops[i].squash) begin
+        overtakes++;
+        break;
+      end
+    end
     model.accept(op, cycle + 1);
     port_ops_a.push_back(op);
     port_ops_b.push_back(op);
@@ -668,7 +771,7 @@ module trc_tb;
       fail($sformatf("port %s of %s gave row %0d, expected row %0d", port_name, op.describe(),
                      row, index));
     end else begin
-      diff = word_differences(data, want.data, want.poison);
+      diff = word_differences(data, want.data, op.exact[port] ? '0 : want.poison);
       if (diff != '0) begin
         fail($sformatf("port %s of %s row %0d: data differ in words %b (tile %0d), %s",
                        port_name, op.describe(), index, diff, op.name[port],
@@ -715,9 +818,12 @@ module trc_tb;
     if (dsp_ready === 1'b1 && busy_all_since >= 0 && cycle - busy_all_since >= 3) begin
       fail("dsp_ready is 1 while every slot has pending uses, so no lookup could allocate");
     end
+    // Once the enable is clear, lookups go on only to the end of a group of
+    // four that has begun
     if (dsp_ready === 1'b1 && !ctrl_enable && !ctrl_write_in_flight &&
-        cycle - enable_low_since >= 3) begin
-      fail("dsp_ready is 1 while CTRL.enable is 0");
+        cycle - enable_low_since >= 3 && lookup_transfers % 4 == 0) begin
+      fail($sformatf("dsp_ready is 1 while CTRL.enable is 0, and the %0d lookups since reset leave no group of four open",
+                     lookup_transfers));
     end
   endfunction
 
@@ -843,7 +949,8 @@ module trc_tb;
         lookup_operand = 0;
         dispatch_index++;
       end
-      if (lookup_active && !dispatch_hold && !rng.chance(dispatch_gap_pct)) begin
+      if (lookup_active && !dispatch_hold && lookup_operand < lookup_op.lookup_limit &&
+          !rng.chance(dispatch_gap_pct)) begin
         lookup_offered = 1'b1;
         dsp_valid = 1'b1;
         dsp_name = lookup_op.name[lookup_operand];
@@ -859,6 +966,7 @@ module trc_tb;
       record.excluded = model.busy_mask();
       record.expected_victim = -1;
       lookups.push_back(record);
+      lookup_transfers++;
       lookup_op.lookups_sent++;
       lookup_offered = 1'b0;
       lookup_operand++;
@@ -893,21 +1001,20 @@ module trc_tb;
     if (!request_offered) begin
       req_valid = 1'b0;
       if (!request_pending && !response_pending) begin
-        trc_op candidate;
-        candidate = next_request_op();
-        if (candidate == null) begin
-        end else if (candidate.lookups_answered == 4 && !candidate.hold) begin
-          request_op = candidate;
-          request_pending = 1'b1;
-        end
+        request_op = next_request_op();
+        request_pending = request_op != null;
       end
-      if (request_pending && !requests_hold && cycle >= request_wait_until &&
-          !response_pending && !rng.chance(request_gap_pct)) begin
+      if (request_pending && !requests_hold && !response_pending &&
+          !rng.chance(request_gap_pct)) begin
         offer_request(request_op);
         request_offered = 1'b1;
       end
     end
     if (request_offered && req_ready === 1'b1) begin
+      if (debug) begin
+        note($sformatf("request of %s transfers", request_op.describe()));
+      end
+      check_issue_order(request_op);
       response_op = request_op;
       response_pending = 1'b1;
       response_cycle = cycle + 1;
@@ -933,7 +1040,7 @@ module trc_tb;
           int row;
           row = (int'(op.row[OPERAND_W]) + op.results_sent) % ROWS;
           eng_res_valid = 1'b1;
-          eng_res_data = result_row(op.seq, row);
+          eng_res_data = op.result_value(row);
           eng_res_err = op.result_err[row];
           result_offered = 1'b1;
         end
@@ -971,6 +1078,10 @@ module trc_tb;
     if (model.spill_pending(addr)) begin
       fail($sformatf("fill request for address %h before an earlier spill of it reached L2", addr));
     end
+    if (forward_only_valid && addr == forward_only_addr) begin
+      fail($sformatf("fill request for address %h, whose fill must forward from the writeback buffer",
+                     addr));
+    end
     s = model.slot_of_addr(addr);
     if (s < 0 || model.fill_done[s] || model.fill_rows[s] >= 0) begin
       fail($sformatf("fill request for address %h, which no allocated slot is waiting for", addr));
@@ -1001,8 +1112,8 @@ module trc_tb;
     end
     if (!fill_offered) begin
       l2_fill_valid = 1'b0;
-      if (fill_queue.size() > 0 && !l2_fill_hold && cycle >= fill_queue[0].ready_cycle &&
-          rng.chance(l2_fill_pct)) begin
+      if (fill_queue.size() > 0 && !l2_fill_hold && fill_row_budget != 0 &&
+          cycle >= fill_queue[0].ready_cycle && rng.chance(l2_fill_pct)) begin
         fill_record record;
         row_state_t value;
         record = fill_queue[0];
@@ -1020,6 +1131,9 @@ module trc_tb;
         note($sformatf("fill row %0d of address %h transfers", record.sent, record.addr));
       end
       record.sent++;
+      if (fill_row_budget > 0) begin
+        fill_row_budget--;
+      end
       fill_offered = 1'b0;
       fill_transfer_cycle = cycle + 1;
       last_progress_cycle = cycle;
@@ -1083,7 +1197,21 @@ module trc_tb;
     end
     if (spill_expect_valid) begin
       want = spill_expect.rows.rows[spill_row];
-      diff = word_differences(l2_spill_data, want.data, want.poison);
+      if (buffer_injection_armed && !buffer_injection_seen && l2_spill_err === 1'b1 &&
+          want.poison == '0) begin
+        buffer_injection_seen = 1'b1;
+        buffer_injection_addr = l2_spill_addr;
+        buffer_injection_row = spill_row;
+        want.poison = word_mask_t'(1 << buffer_injection_word);
+        spill_expect.rows.rows[spill_row] = want;
+        poison_truth(l2_spill_addr, spill_row, want.poison);
+        if (debug) begin
+          note($sformatf("buffer injection drained in row %0d of address %h", spill_row,
+                         l2_spill_addr));
+        end
+      end
+      diff = word_differences(l2_spill_data, want.data,
+                              model.poison_exact(l2_spill_addr) ? '0 : want.poison);
       if (diff != '0) begin
         fail($sformatf("spill of address %h row %0d: data differ in words %b", l2_spill_addr,
                        spill_row, diff));
@@ -1098,6 +1226,13 @@ module trc_tb;
     spill_rows[spill_row] = got;
     spill_row++;
     if (spill_row == ROWS) begin
+      if (buffer_injection_armed) begin
+        if (!buffer_injection_seen) begin
+          fail($sformatf("the first tile drained after the buffer injection was armed, address %h, has no row with l2_spill_err",
+                         spill_addr_current));
+        end
+        buffer_injection_armed = 1'b0;
+      end
       for (int r = 0; r < ROWS; r++) begin
         model.l2.put(spill_addr_current, r, spill_rows[r]);
       end
@@ -1110,9 +1245,12 @@ module trc_tb;
   endfunction
 
   function automatic void drive_spill();
-    l2_spill_ready = !l2_spill_hold && rng.chance(l2_spill_pct);
+    l2_spill_ready = !l2_spill_hold && spill_row_budget != 0 && rng.chance(l2_spill_pct);
     if (l2_spill_ready && l2_spill_valid === 1'b1) begin
       take_spill_row();
+      if (spill_row_budget > 0) begin
+        spill_row_budget--;
+      end
     end
   endfunction
 
@@ -1449,6 +1587,7 @@ module trc_tb;
     while (!all_ops_finished()) begin
       step();
     end
+    prune_finished_ops();
   endtask
 
   function automatic bit quiet();
@@ -1475,6 +1614,7 @@ module trc_tb;
     wait_cycles(WRITE_SETTLE + 8);
     check_idle_readies();
     block_idle = 1'b1;
+    prune_finished_ops();
   endtask
 
   // Every tile the run touched must read the same in L2 as in the reference
@@ -1489,7 +1629,7 @@ module trc_tb;
         word_mask_t diff;
         want = model.truth.get(addr, r);
         got = model.l2.get(addr, r);
-        diff = word_differences(got.data, want.data, want.poison);
+        diff = word_differences(got.data, want.data, model.poison_exact(addr) ? '0 : want.poison);
         if (diff != '0) begin
           fail($sformatf("after the flush L2 holds other data for address %h row %0d (words %b)",
                          addr, r, diff));
@@ -1532,6 +1672,10 @@ module trc_tb;
     if (spill_row != 0) begin
       fail("flush reached idle in the middle of a spilled tile");
     end
+    if (fill_queue.size() != 0 || l2_req_valid === 1'b1) begin
+      fail($sformatf("flush reached idle with a fill from L2 outstanding (%0d requests taken, request offered %b)",
+                     fill_queue.size(), l2_req_valid));
+    end
     for (int s = 0; s < NUM_SLOTS; s++) begin
       model.valid[s] = 1'b0;
       model.dirty[s] = 1'b0;
@@ -1542,8 +1686,13 @@ module trc_tb;
 
   // Clear enable, wait for idle, and check that every dirty tile reached L2
   task automatic flush_and_compare();
-    int polls;
     apb_write(REG_CTRL, 32'h0, 1'b0);
+    flush_complete();
+  endtask
+
+  // Wait for idle after the enable was cleared, then compare L2
+  task automatic flush_complete();
+    int polls;
     polls = 0;
     do begin
       apb_issue(1'b0, REG_STATUS, '0);
@@ -1561,8 +1710,8 @@ module trc_tb;
 
   task automatic finish_test();
     if (errors == 0) begin
-      $display("test %s: %0d operations accepted, %0d tiles spilled, %0d fill requests, %0d cycles",
-               test_name, accepted_count, spill_tiles, fill_requests, cycle);
+      $display("test %s: %0d operations accepted (%0d ahead of an older one), %0d tiles spilled, %0d fill requests, %0d cycles",
+               test_name, accepted_count, overtakes, spill_tiles, fill_requests, cycle);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d error(s) in test %s", errors, test_name);
@@ -1574,21 +1723,26 @@ module trc_tb;
     return (bank % 4) + 4 * extra;
   endfunction
 
-  // Stop the issue side: ops not fully looked up are squashed
+  // Stop the issue side: operations not fully looked up are squashed. One
+  // whose group of four lookups has begun sends the rest of the group, since
+  // the block always completes a group, and then releases its uses.
   task automatic cancel_undispatched();
     foreach (ops[i]) begin
       if (!ops[i].accepted && ops[i].lookups_sent < 4) begin
-        ops[i].dropped = 1'b1;
         ops[i].squash = 1'b1;
         ops[i].hold = 1'b0;
+        ops[i].lookup_limit = 4;
+        if (ops[i].lookups_sent == 0) begin
+          ops[i].dropped = 1'b1;
+        end
       end
     end
-    if (lookup_offered) begin
+    if (lookup_active && lookup_op.lookups_sent == 0) begin
       lookup_offered = 1'b0;
       dsp_valid = 1'b0;
+      lookup_op = null;
+      lookup_active = 1'b0;
     end
-    lookup_op = null;
-    lookup_active = 1'b0;
   endtask
 
   // Operation with start rows in four different banks, rotated by phase
@@ -1805,9 +1959,39 @@ module trc_tb;
     finish_test();
   endtask
 
+  // Issue, L2 and engine settings of one stretch of a random run
+  typedef struct {
+    bit out_of_order;
+    int ahead;
+    int dispatch_gap;
+    int request_gap;
+    int req_ready;
+    int fill;
+    int spill;
+    int result;
+    bit after_reads;
+    int replay;
+    int latency;
+  } traffic_knobs_t;
+
+  function automatic void apply_knobs(input traffic_knobs_t knobs);
+    issue_out_of_order = knobs.out_of_order;
+    dispatch_ahead = knobs.ahead;
+    dispatch_gap_pct = knobs.dispatch_gap;
+    request_gap_pct = knobs.request_gap;
+    l2_req_ready_pct = knobs.req_ready;
+    l2_fill_pct = knobs.fill;
+    l2_spill_pct = knobs.spill;
+    res_pct = knobs.result;
+    res_after_reads = knobs.after_reads;
+    replay_wait = knobs.replay;
+    l2_latency = knobs.latency;
+  endfunction
+
   task automatic test_random();
     int total;
     int window;
+    traffic_knobs_t stretches [6];
     cycle_limit = 60000;
     startup(32'h0100_0000 | (seed & 32'hFFFF));
     total = 150;
@@ -1816,16 +2000,17 @@ module trc_tb;
       int names [4];
       trc_op op;
       if (i % 25 == 0) begin
-        dispatch_ahead = 1 + rng.below(6);
-        dispatch_gap_pct = rng.below(40);
-        request_gap_pct = rng.below(40);
-        l2_req_ready_pct = 30 + rng.below(71);
-        l2_fill_pct = 30 + rng.below(71);
-        l2_spill_pct = 20 + rng.below(81);
-        res_pct = 30 + rng.below(71);
-        res_after_reads = rng.chance(30);
-        replay_wait = rng.below(6);
-        l2_latency = rng.below(12);
+        stretches[i / 25].out_of_order = (i / 25 + seed) % 2 == 1;
+        stretches[i / 25].ahead = 1 + rng.below(6);
+        stretches[i / 25].dispatch_gap = rng.below(40);
+        stretches[i / 25].request_gap = rng.below(40);
+        stretches[i / 25].req_ready = 30 + rng.below(71);
+        stretches[i / 25].fill = 30 + rng.below(71);
+        stretches[i / 25].spill = 20 + rng.below(81);
+        stretches[i / 25].result = 30 + rng.below(71);
+        stretches[i / 25].after_reads = rng.chance(30);
+        stretches[i / 25].replay = rng.below(6);
+        stretches[i / 25].latency = rng.below(12);
       end
       window = (window + rng.below(3)) % 96;
       for (int k = 0; k < 4; k++) begin
@@ -1841,10 +2026,90 @@ module trc_tb;
                   rng.below(16), rng.below(16));
       op.squash = rng.chance(6);
     end
-    run_until_done();
+
+    // each stretch of 25 accepted operations runs with its own settings
+    while (!all_ops_finished()) begin
+      apply_knobs(stretches[(accepted_count < 125) ? accepted_count / 25 : 5]);
+      step();
+    end
     wait_quiet();
     flush_and_compare();
     finish_test();
+  endtask
+
+  // Ordering duty of the issue queue, with the issue side free to let a
+  // younger operation pass an older one that replays. The older one replays
+  // on its A fill, which L2 holds back. A younger one that shares a written
+  // tile with it waits for its hit, and one that shares none passes it.
+  task automatic ordering_pair(input trc_op older, input trc_op younger, input trc_op passing,
+                               input string what);
+    int waited;
+    waited = 0;
+    while (!(older.replays >= 3 && passing.accepted) && waited < 1000) begin
+      step();
+      waited++;
+    end
+    if (older.replays < 3 || !passing.accepted) begin
+      fail($sformatf("%s: %s replayed %0d times and was not passed by %s (sent %0d times)", what,
+                     older.describe(), older.replays, passing.describe(), passing.requests));
+    end
+    if (younger.requests != 0 || younger.accepted) begin
+      fail($sformatf("%s: %s was sent before the older %s hit", what, younger.describe(),
+                     older.describe()));
+    end
+    l2_fill_hold = 1'b0;
+    run_until_done();
+    if (younger.accept_cycle <= older.accept_cycle) begin
+      fail($sformatf("%s: %s was accepted before the older %s", what, younger.describe(),
+                     older.describe()));
+    end
+  endtask
+
+  task automatic ordering_duty();
+    trc_op older;
+    trc_op younger;
+    trc_op passing;
+    tile_rows earlier;
+    int cached [16];
+
+    // every tile below but 60 and 61 is cached from the run before
+    cached = '{21, 22, 23, 24, 25, 26, 28, 29, 31, 32, 33, 34, 35, 40, 42, 44};
+    foreach (cached[i]) begin
+      if (model.find(cached[i]) < 0) begin
+        fail($sformatf("tile %0d is not cached for the ordering test", cached[i]));
+      end
+    end
+
+    // the older operation writes tile 40, the younger reads it
+    l2_fill_hold = 1'b1;
+    older = add_op(60, 21, 22, 40, 0, 1, 2, 3);
+    younger = add_op(40, 23, 24, 41, 1, 2, 3, 0);
+    passing = add_op(25, 26, 28, 42, 2, 3, 0, 1);
+    ordering_pair(older, younger, passing, "a read after a replayed write");
+    for (int r = 0; r < ROWS; r++) begin
+      if (younger.expected[OPERAND_A].rows[r].data !== older.result_value(r)) begin
+        fail($sformatf("%s is expected to read row %0d of tile 40 other than the result of %s",
+                       younger.describe(), r, older.describe()));
+        break;
+      end
+    end
+    wait_quiet();
+
+    // the older operation reads tile 40, the younger writes it
+    l2_fill_hold = 1'b1;
+    earlier = model.truth.snapshot(tile_address(model.base, 40));
+    older = add_op(61, 40, 28, 43, 0, 1, 2, 3);
+    younger = add_op(29, 31, 32, 40, 1, 2, 3, 0);
+    passing = add_op(33, 34, 35, 44, 2, 3, 0, 1);
+    ordering_pair(older, younger, passing, "a write after a replayed read");
+    for (int r = 0; r < ROWS; r++) begin
+      if (older.expected[OPERAND_B].rows[r].data !== earlier.rows[r].data) begin
+        fail($sformatf("%s is expected to read row %0d of tile 40 other than the tile before %s",
+                       older.describe(), r, younger.describe()));
+        break;
+      end
+    end
+    wait_quiet();
   endtask
 
   task automatic test_conflict();
@@ -1852,6 +2117,7 @@ module trc_tb;
     real average;
     cycle_limit = 20000;
     dispatch_ahead = 5;
+    issue_out_of_order = 1'b1;
     startup(32'h0000_0C0F);
     total = 60;
     for (int i = 0; i < total; i++) begin
@@ -1870,6 +2136,7 @@ module trc_tb;
     average = real'(accept_cycles[total - 1] - accept_cycles[10]) / real'(total - 11);
     note($sformatf("%0.2f cycles per operation with start rows sharing banks", average));
     wait_quiet();
+    ordering_duty();
     flush_and_compare();
     finish_test();
   endtask
@@ -1883,18 +2150,23 @@ module trc_tb;
     return total;
   endfunction
 
-  // Lookups of the tile in one slot raise its count to 127. dsp_ready falls
-  // once a count above 125 is answered, so only 127 of 128 lookups transfer
-  // until releases bring the count back to 125.
-  task automatic count_to_maximum(input int slot);
+  // Lookups of the tile in one slot, offered back to back without releases,
+  // raise its count to 127. dsp_ready falls once a count above 125 is
+  // answered, so only 127 of the 144 lookups offered transfer until uses end.
+  // In the long form the slot is then made the least recently used, misses
+  // follow while its uses are pending, and the waiting operations run.
+  task automatic count_to_maximum(input int slot, input bit long_form, input int miss_name);
     trc_op counted [$];
+    trc_op misses;
     trc_op op;
     int waited;
+    int requests_before;
+    int others [$];
     if (!model.valid[slot]) begin
       fail($sformatf("slot %0d holds no tile for the count test", slot));
       return;
     end
-    for (int k = 0; k < 32; k++) begin
+    for (int k = 0; k < 36; k++) begin
       op = add_op(model.name[slot], model.name[slot], model.name[slot], model.name[slot], 0, 1, 2, 3);
       op.hold = 1'b1;
       counted.push_back(op);
@@ -1904,7 +2176,8 @@ module trc_tb;
       step();
       waited++;
     end
-    for (int k = 0; k < 8; k++) begin
+    requests_before = fill_requests;
+    for (int k = 0; k < (long_form ? 300 : 12); k++) begin
       step();
       if (lookups_answered_of(counted) != 127) begin
         fail($sformatf("%0d lookups of the tile in slot %0d were answered, its count stops at 127",
@@ -1916,28 +2189,109 @@ module trc_tb;
         break;
       end
     end
+    if (fill_requests != requests_before) begin
+      fail($sformatf("a fill request went out while the count of slot %0d was at its maximum", slot));
+    end
     if (counted[0].slot[0] != slot) begin
       fail($sformatf("the tile of slot %0d was found in slot %0d", slot, counted[0].slot[0]));
     end
 
-    // two releases bring the count to 125, and the last lookup goes through
-    counted[0].squash = 1'b1;
-    counted[0].hold = 1'b0;
-    waited = 0;
-    while (counted[31].lookups_answered < 4 && waited < 40) begin
-      step();
-      waited++;
+    // Four releases bring the count to 123, and four more lookups raise it
+    // to 127 again
+    if (!long_form) begin
+      counted[0].squash = 1'b1;
+      counted[0].hold = 1'b0;
+      waited = 0;
+      while (lookups_answered_of(counted) < 131 && waited < 40) begin
+        step();
+        waited++;
+      end
+      wait_cycles(8);
+      if (lookups_answered_of(counted) != 131) begin
+        fail($sformatf("%0d lookups of the tile in slot %0d were answered after four releases, expected 131",
+                       lookups_answered_of(counted), slot));
+      end
+      foreach (counted[k]) begin
+        counted[k].squash = 1'b1;
+        counted[k].hold = 1'b0;
+      end
+      run_until_done();
+      return;
     end
-    if (counted[31].lookups_answered < 4) begin
-      fail($sformatf("the last lookup did not transfer after releases lowered the count of slot %0d",
-                     slot));
-    end
-    foreach (counted[k]) begin
+
+    // Releases of five operations let every lookup through and leave 124
+    // uses pending
+    for (int k = 0; k < 5; k++) begin
       counted[k].squash = 1'b1;
       counted[k].hold = 1'b0;
     end
+    waited = 0;
+    while (lookups_answered_of(counted) < 4 * counted.size() && waited < 400) begin
+      step();
+      waited++;
+    end
+    if (lookups_answered_of(counted) < 4 * counted.size()) begin
+      fail($sformatf("only %0d lookups of the tile in slot %0d were answered after 20 releases",
+                     lookups_answered_of(counted), slot));
+    end
+
+    // every other tile looked up again and released, so that the slot is the
+    // least recently used, then misses that must leave it alone
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (s != slot && model.valid[s]) begin
+        others.push_back(model.name[s]);
+      end
+    end
+    for (int k = 0; k < others.size(); k += 4) begin
+      op = add_op(others[k], others[(k + 1) % others.size()], others[(k + 2) % others.size()],
+                  others[(k + 3) % others.size()], 0, 1, 2, 3);
+      op.squash = 1'b1;
+    end
+    misses = add_op(miss_name, miss_name + 1, miss_name + 2, miss_name + 3, 0, 1, 2, 3);
+    waited = 0;
+    while (misses.lookups_answered < 4 && waited < 600) begin
+      step();
+      waited++;
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (misses.lookups_answered < 4 || misses.slot[i] == slot) begin
+        fail($sformatf("a miss took slot %0d, or none was answered, while the slot had 124 uses pending",
+                       slot));
+        break;
+      end
+    end
+
+    // the waiting operations run and read the tile as each one before wrote it
+    foreach (counted[k]) begin
+      counted[k].hold = 1'b0;
+    end
     run_until_done();
-    prune_finished_ops();
+  endtask
+
+  // A release of a slot whose count is 0 leaves the count at 0, so the slot
+  // stays the victim and dsp_ready stays 1
+  task automatic release_at_zero();
+    int victim;
+    trc_op op;
+    victim = model.least_recent(model.busy_mask());
+    release_queue.push_back(victim);
+    wait_cycles(4);
+    for (int k = 0; k < 40; k++) begin
+      step();
+      if (dsp_ready !== 1'b1) begin
+        fail($sformatf("dsp_ready is %b after a release of slot %0d at count 0", dsp_ready, victim));
+        break;
+      end
+    end
+    expect_exact_victim = 1'b1;
+    op = add_op(990, 991, 992, 993, 0, 1, 2, 3);
+    run_until_done();
+    expect_exact_victim = 1'b0;
+    if (op.slot[OPERAND_A] != victim) begin
+      fail($sformatf("the first miss after a release of slot %0d at count 0 took slot %0d", victim,
+                     op.slot[OPERAND_A]));
+    end
+    wait_quiet();
   endtask
 
   // Dispatch until no slot is left, squash everything while dsp_ready is low
@@ -1947,7 +2301,7 @@ module trc_tb;
     trc_op op;
     int low_cycles;
     int waited;
-    cycle_limit = 30000;
+    cycle_limit = 60000;
     startup(32'h0000_5005);
 
     // slot 0 holds four uses of one tile, slots 1 to 63 one use of each other tile
@@ -2025,11 +2379,14 @@ module trc_tb;
     run_until_done();
     wait_quiet();
 
-    // Every slot in turn: lookups of its tile raise the count to the maximum
-    dispatch_ahead = 40;
+    // Every slot in turn: lookups of its tile raise the count to the
+    // maximum, and in three slots the waiting operations then run
+    dispatch_ahead = 60;
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
-      count_to_maximum(slot);
+      count_to_maximum(slot, slot == 0 || slot == 29 || slot == 63, 904 + 4 * (slot / 29));
     end
+    wait_quiet();
+    release_at_zero();
     void'(add_op(520, 521, 522, 523, 0, 1, 2, 3));
     run_until_done();
     wait_quiet();
@@ -2037,11 +2394,194 @@ module trc_tb;
     finish_test();
   endtask
 
+  // While the flush must still run, STATUS reads flushing and not idle, and
+  // a write of BASE is refused, for at least the given number of cycles
+  task automatic expect_flush_held(input int cycles, input logic [31:0] base, input string reason);
+    logic [31:0] value;
+    bit error;
+    longint end_cycle;
+    end_cycle = cycle + cycles;
+    while (cycle < end_cycle) begin
+      apb_read(REG_STATUS, value, error);
+      if (error || value !== 32'h2) begin
+        fail($sformatf("STATUS reads %h (pslverr %b) while %s, the flush must still run", value,
+                       error, reason));
+        return;
+      end
+    end
+    apb_write(REG_BASE, base ^ 32'h0000_0F00, 1'b1);
+    apb_expect(REG_BASE, base, 1'b0);
+  endtask
+
+  // The enable clears after the given number of lookups of an operation's
+  // group of four. The dispatch side holds the rest until the APB write has
+  // completed, so the clear surely lands inside the group. The block takes
+  // the rest of the group and nothing of the next operation, the operation
+  // runs or is squashed, and the flush reaches idle.
+  task automatic clear_inside_group(input int taken, input bit squash_group, input int first_name);
+    trc_op group_op;
+    trc_op next_op;
+    int waited;
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    group_op = add_op(first_name, first_name + 1, first_name + 2, first_name + 3, 0, 1, 2, 3);
+    group_op.lookup_limit = taken;
+    next_op = add_op(first_name + 4, first_name + 5, first_name + 6, first_name + 7, 1, 2, 3, 0);
+    waited = 0;
+    while (group_op.lookups_answered < taken && waited < 200) begin
+      step();
+      waited++;
+    end
+    if (group_op.lookups_answered < taken) begin
+      fail($sformatf("only %0d of the first %0d lookups of %s were answered", group_op.lookups_answered,
+                     taken, group_op.describe()));
+    end
+    wait_cycles(4);
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+
+    // the rest of the group goes, the next operation does not
+    group_op.lookup_limit = 4;
+    if (squash_group) begin
+      group_op.squash = 1'b1;
+    end
+    waited = 0;
+    while (taken > 0 && group_op.lookups_sent < 4 && waited < 100) begin
+      step();
+      waited++;
+    end
+    if (taken > 0 && group_op.lookups_sent < 4) begin
+      fail($sformatf("the enable cleared after %0d lookups of a group, and only %0d of its four transferred",
+                     taken, group_op.lookups_sent));
+    end
+    for (int k = 0; k < 300; k++) begin
+      step();
+      if (next_op.lookups_sent != 0 || (taken == 0 && group_op.lookups_sent != 0)) begin
+        fail($sformatf("a lookup of the next operation transferred after the enable cleared %0d lookups into a group",
+                       taken));
+        break;
+      end
+      if (dsp_ready !== 1'b0) begin
+        fail($sformatf("dsp_ready is %b after the group that the enable cleared in has ended", dsp_ready));
+        break;
+      end
+    end
+    cancel_undispatched();
+    flush_complete();
+    if (!op_finished(group_op)) begin
+      fail($sformatf("the flush reached idle before %s ran or released its uses", group_op.describe()));
+    end
+    if (taken > 0 && !squash_group && !group_op.accepted) begin
+      fail($sformatf("%s was not accepted during the flush", group_op.describe()));
+    end
+  endtask
+
+  // A dirty tile's spill held back by L2: idle and a writable BASE wait for
+  // the last spill row. The same name then misses under the new base and
+  // reads the new context's tile.
+  task automatic flush_waits_for_spill(input logic [31:0] old_base, input logic [31:0] new_base);
+    trc_op reader;
+    int waited;
+    apb_write(REG_BASE, old_base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    void'(add_op(840, 841, 842, 843, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    l2_spill_hold = 1'b1;
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    expect_flush_held(600, old_base, "L2 holds back the spill of tile 843");
+    if (l2_spill_valid !== 1'b1) begin
+      fail("no spill row is offered while the flush waits for L2");
+    end
+
+    // all but the last row
+    spill_row_budget = ROWS - 1;
+    l2_spill_hold = 1'b0;
+    waited = 0;
+    while (spill_row < ROWS - 1 && waited < 300) begin
+      step();
+      waited++;
+    end
+    if (spill_row != ROWS - 1) begin
+      fail($sformatf("L2 took %0d spill rows of tile 843, expected 15", spill_row));
+    end
+    expect_flush_held(300, old_base, "the last spill row of tile 843 waits for L2");
+    spill_row_budget = -1;
+    flush_complete();
+
+    // new context
+    apb_write(REG_BASE, new_base, 1'b0);
+    apb_expect(REG_BASE, new_base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    reader = add_op(843, 840, 841, 844, 0, 1, 2, 3);
+    run_until_done();
+    for (int r = 0; r < ROWS; r++) begin
+      if (reader.expected[OPERAND_A].rows[r].data !== l2_initial_row(tile_address(new_base, 843), r)) begin
+        fail($sformatf("tile 843 under the new base is expected with other data in row %0d", r));
+        break;
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // A squashed miss whose fill L2 holds back: idle and a writable BASE wait
+  // for the 16th fill row. A miss under the new base then reuses the slot.
+  task automatic flush_waits_for_fill(input logic [31:0] new_base);
+    trc_op squashed;
+    trc_op reader;
+    int waited;
+    logic [31:0] old_base;
+    old_base = model.base;
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    fill_row_budget = 0;
+    squashed = add_op(850, 850, 850, 850, 0, 1, 2, 3);
+    squashed.squash = 1'b1;
+    waited = 0;
+    while (!(op_finished(squashed) && fill_queue.size() == 1) && waited < 300) begin
+      step();
+      waited++;
+    end
+    if (!op_finished(squashed) || fill_queue.size() != 1) begin
+      fail("the squashed miss did not release its uses or send its fill request");
+    end
+    apb_write(REG_CTRL, 32'h0, 1'b0);
+    expect_flush_held(600, old_base, "L2 holds back the fill of a squashed miss");
+
+    // all but the last row
+    fill_row_budget = ROWS - 1;
+    waited = 0;
+    while (fill_queue.size() > 0 && fill_queue[0].sent < ROWS - 1 && waited < 300) begin
+      step();
+      waited++;
+    end
+    if (fill_queue.size() == 0 || fill_queue[0].sent != ROWS - 1) begin
+      fail("L2 did not send 15 rows of the squashed miss's fill");
+    end
+    expect_flush_held(300, old_base, "the last fill row of a squashed miss waits for L2");
+    fill_row_budget = -1;
+    flush_complete();
+
+    // new context, and the slot of the squashed miss again
+    apb_write(REG_BASE, new_base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    reader = add_op(850, 851, 852, 853, 0, 1, 2, 3);
+    run_until_done();
+    if (reader.slot[OPERAND_A] != squashed.slot[OPERAND_A]) begin
+      fail($sformatf("the miss after the flush took slot %0d, not slot %0d of the squashed miss",
+                     reader.slot[OPERAND_A], squashed.slot[OPERAND_A]));
+    end
+    for (int r = 0; r < ROWS; r++) begin
+      if (reader.expected[OPERAND_A].rows[r].data !== l2_initial_row(tile_address(new_base, 850), r)) begin
+        fail($sformatf("tile 850 under the new base is expected with other data in row %0d", r));
+        break;
+      end
+    end
+    wait_quiet();
+  endtask
+
   // A base write in mid-traffic is refused, then a flush and a new context
   task automatic test_flush();
     logic [31:0] first_base;
     logic [31:0] second_base;
-    cycle_limit = 30000;
+    cycle_limit = 60000;
     first_base = 32'h0000_F1F1;
     second_base = 32'h0002_F2F2;
     dispatch_ahead = 4;
@@ -2087,6 +2627,19 @@ module trc_tb;
     wait_quiet();
     apb_expect(REG_STATUS, 32'h0, 1'b0);
     flush_and_compare();
+
+    // the enable cleared after one, two or three lookups of a group, and
+    // between groups
+    clear_inside_group(1, 1'b0, 860);
+    clear_inside_group(2, 1'b1, 868);
+    clear_inside_group(3, 1'b0, 876);
+    clear_inside_group(0, 1'b0, 884);
+
+    // idle waits for every spill row and every fill row
+    flush_waits_for_spill(32'h0003_F3F3, 32'h0004_F4F4);
+    flush_and_compare();
+    flush_waits_for_fill(32'h0005_F5F5);
+    flush_and_compare();
     finish_test();
   endtask
 
@@ -2098,6 +2651,7 @@ module trc_tb;
       return;
     end
     op.directed = 1'b1;
+    check_issue_order(op);
     offer_request(op);
     response_op = op;
     response_pending = 1'b1;
@@ -2123,10 +2677,12 @@ module trc_tb;
     wait_quiet();
     expect_exact_victim = 1'b1;
 
-    // a request for the old name registers at the edge that allocates its slot
-    holder = add_op(1, 2, 3, 100, 0, 1, 2, 3);
+    // A request for the old name registers at the edge that allocates its
+    // slot. The requests here share no written tile with the holder, so the
+    // issue queue may send them while the holder waits.
+    holder = add_op(1, 2, 100, 3, 0, 1, 2, 3);
     holder.hold = 1'b1;
-    while (holder.lookups_sent < 4) begin
+    while (holder.lookups_sent < 3) begin
       step();
     end
     step();
@@ -2135,16 +2691,16 @@ module trc_tb;
     stale.name[0] = 0;
     stale.name[1] = 1;
     stale.name[2] = 2;
-    stale.name[3] = 3;
+    stale.name[3] = 0;
     for (int i = 0; i < 4; i++) begin
-      stale.slot[i] = SLOT_W'(i);
+      stale.slot[i] = SLOT_W'(i % 3);
       stale.row[i] = ROW_W'(i);
     end
     directed_request(stale, 1'b1, "slot 0 is allocated to tile 100 at this edge");
     step();
-    if (holder.slot[3] != 0) begin
+    if (holder.slot[2] != 0) begin
       fail($sformatf("tile 100 went to slot %0d, the least recently used slot is 0",
-                     holder.slot[3]));
+                     holder.slot[2]));
     end
 
     // a request for the new name at the next edge replays, the fill is not done
@@ -2153,11 +2709,12 @@ module trc_tb;
     stale.name[0] = 100;
     stale.name[1] = 1;
     stale.name[2] = 2;
-    stale.name[3] = 3;
+    stale.name[3] = 4;
     for (int i = 0; i < 4; i++) begin
       stale.slot[i] = SLOT_W'(i);
       stale.row[i] = ROW_W'(i);
     end
+    stale.slot[3] = SLOT_W'(4);
     while (req_ready !== 1'b1) begin
       step();
     end
@@ -2190,6 +2747,8 @@ module trc_tb;
     mismatch.row = holder.row;
     mismatch.slot = holder.slot;
     mismatch.slot[0] = holder.slot[1];
+    mismatch.name[3] = 9;
+    mismatch.slot[3] = SLOT_W'(model.find(9));
     while (req_ready !== 1'b1) begin
       step();
     end
@@ -2210,9 +2769,12 @@ module trc_tb;
       victim = model.least_recent(model.busy_mask());
       old_name = model.name[victim];
       new_name = ~old_name & 10'h3FF;
+      // The holder is squashed, so the requests below, which share its tiles,
+      // need not wait for it
       holder = add_op(model.name[(victim + 1) % NUM_SLOTS], model.name[(victim + 2) % NUM_SLOTS],
                       model.name[(victim + 3) % NUM_SLOTS], new_name, 0, 1, 2, 3);
       holder.hold = 1'b1;
+      holder.squash = 1'b1;
       while (holder.lookups_sent < 4) begin
         step();
       end
@@ -2564,7 +3126,7 @@ module trc_tb;
     int bad_row;
     int polls;
     int recent [3];
-    cycle_limit = 400000;
+    cycle_limit = 600000;
     errors_injected = 1'b1;
     base = 32'h0000_ECC0;
     startup(base);
@@ -2722,6 +3284,8 @@ module trc_tb;
     ecc_every_bit();
     ecc_many_uncorrectable(base);
     flush_and_compare();
+    poison_every_value();
+    flush_and_compare();
     finish_test();
   endtask
 
@@ -2831,6 +3395,7 @@ module trc_tb;
     tiles = BANKS * WORDS * 72 / ROWS;
     clear_ecc_counts();
     for (int k = 0; k <= tiles; k++) begin
+      prune_finished_ops();
       res_budget = 0;
       op = add_op((k == 0) ? 624 : ring[(k + 3) % 4], 624, 625, ring[k % 4], 0, 5, 10, 0);
       while (!(op.accepted && op.rows_seen[0] == ROWS && op.rows_seen[1] == ROWS &&
@@ -2875,6 +3440,270 @@ module trc_tb;
     wait_quiet();
     expect_ecc_counts(tiles * ROWS, 0, "a single error in every bit of every word of every bank");
     expect_ecc_last(last_value, '1, "the last row of the every-bit sweep");
+  endtask
+
+  // Data words for each of the 256 values of the check bits, found with the
+  // bench's own encoder
+  logic [WORD_BITS-1:0] check_words [256][$];
+
+  function automatic void find_check_words(input int per_value, input logic [63:0] salt);
+    int complete;
+    logic [WORD_BITS-1:0] word;
+    int value;
+    for (int v = 0; v < 256; v++) begin
+      check_words[v].delete();
+    end
+    complete = 0;
+    for (longint i = 0; complete < 256; i++) begin
+      word = mix64(salt ^ 64'(i));
+      value = int'(check_bits(word));
+      if (check_words[value].size() < per_value) begin
+        check_words[value].push_back(word);
+        if (check_words[value].size() == per_value) begin
+          complete++;
+        end
+      end
+    end
+  endfunction
+
+  // The code columns that the ports and registers description names
+  function automatic void check_code_columns();
+    int bits [8];
+    logic [7:0] columns [8];
+    bits = '{0, 1, 2, 6, 55, 56, 57, 63};
+    columns = '{8'h07, 8'h0B, 8'h13, 8'h0D, 8'hE0, 8'h1F, 8'h3E, 8'h8F};
+    foreach (bits[i]) begin
+      if (check_bits(WORD_BITS'(1) << bits[i]) !== columns[i]) begin
+        fail($sformatf("the bench's check bits of data bit %0d are %h, the code column is %h",
+                       bits[i], check_bits(WORD_BITS'(1) << bits[i]), columns[i]));
+      end
+    end
+  endfunction
+
+  // A poisoned word must read and drain as uncorrectable whatever its check
+  // bits would be. Each of the 16 rows of 16 tiles holds eight words that
+  // share one value of the check bits, so a row only reads clean if the
+  // value matters. Fill tiles 960 to 975 come from L2 with l2_fill_err, and
+  // result tiles 976 to 991 are written with eng_res_err, read and drained.
+  task automatic poison_every_value_rows(input logic [31:0] base);
+    trc_op op;
+    find_check_words(16, 64'h5065_0000_0000_0010);
+    for (int t = 0; t < 16; t++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        row_state_t value;
+        for (int w = 0; w < WORDS; w++) begin
+          value.data[w*WORD_BITS +: WORD_BITS] = check_words[16 * t + r][w];
+        end
+        value.poison = '1;
+        model.l2.put(tile_address(base, 960 + t), r, value);
+        model.truth.put(tile_address(base, 960 + t), r, value);
+      end
+    end
+    for (int t = 0; t < 16; t++) begin
+      op = add_op(960 + t, 960 + (t + 1) % 16, (t == 0) ? 1008 : 975 + t, 976 + t, t,
+                  (t + 5) % ROWS, (t + 10) % ROWS, (3 * t) % ROWS);
+      op.custom_result = 1'b1;
+      for (int r = 0; r < ROWS; r++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          op.result_rows[r][w*WORD_BITS +: WORD_BITS] = check_words[16 * t + r][WORDS + w];
+        end
+        op.result_err[r] = 1'b1;
+      end
+    end
+    void'(add_op(991, 1008, 1009, 1010, 0, 1, 2, 3));
+    run_until_done();
+    wait_quiet();
+    flush_and_compare();
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+  endtask
+
+  // A double error in two check bits of one word of each bank row, the word
+  // in each row with its own value of the check bits. The spill must poison
+  // the word and the drain flag the row, and tiles 992 to 1007, filled back
+  // from L2, must read poisoned.
+  task automatic poison_every_value_bank(input logic [31:0] base);
+    trc_op op;
+    find_check_words(1, 64'h5065_0000_0000_0020);
+    for (int t = 0; t < 16; t++) begin
+      prune_finished_ops();
+      res_budget = 0;
+      op = add_op(1008, 1009, 1011, 992 + t, 0, 5, 10, 0);
+      op.custom_result = 1'b1;
+      for (int r = 0; r < ROWS; r++) begin
+        op.result_rows[r] = result_row(op.seq, r);
+        op.result_rows[r][(r % WORDS)*WORD_BITS +: WORD_BITS] = check_words[16 * t + r][0];
+      end
+      while (!(op.accepted && op.rows_seen[0] == ROWS && op.rows_seen[1] == ROWS &&
+               op.rows_seen[2] == ROWS)) begin
+        step();
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        apb_write(REG_ECC_INJECT, ecc_inject_value(1'b0, r % WORDS, 64 + r % 8, 64 + (r + 3) % 8, 1'b1),
+                  1'b0);
+        res_budget = 1;
+        while (op.results_sent <= r) begin
+          step();
+        end
+        wait_cycles(4);
+        poison_truth(tile_address(base, 992 + t), r, word_mask_t'(1 << (r % WORDS)));
+      end
+    end
+    res_budget = -1;
+    run_until_done();
+    wait_quiet();
+    expect_injection_done();
+    flush_and_compare();
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    for (int k = 0; k < 16; k += 3) begin
+      void'(add_op(992 + k, (k + 1 < 16) ? 993 + k : 1008, (k + 2 < 16) ? 994 + k : 1009, 992 + k,
+                   k % ROWS, (k + 6) % ROWS, (k + 11) % ROWS, 0));
+    end
+    run_until_done();
+    wait_quiet();
+  endtask
+
+  // Result data whose every word has one value of the check bits
+  function automatic void set_valued_result(input trc_op op, input int value);
+    op.custom_result = 1'b1;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int w = 0; w < WORDS; w++) begin
+        op.result_rows[r][w*WORD_BITS +: WORD_BITS] = check_words[value][(r + w) % 2];
+      end
+    end
+  endfunction
+
+  // A double error in two check bits of one word of a spill row, in the
+  // writeback buffer. The drain must flag the row, and the fill that
+  // forwards the tile must store the word poisoned. Every word of a tile
+  // written here has one value of the check bits. Each step arms the
+  // injection, evicts the least recently used tile and brings it back from
+  // the buffer, until every value has been drained and forwarded.
+  task automatic poison_every_value_buffer(input logic [31:0] base);
+    bit covered [256];
+    int tile_value [int];
+    int remaining;
+    int next_name;
+    int steps;
+    find_check_words(2, 64'h5065_0000_0000_0030);
+    foreach (covered[v]) begin
+      covered[v] = 1'b0;
+    end
+    remaining = 256;
+
+    // tiles 0 to 61 written, and anchors 1012 and 1013 read, fill every slot
+    for (next_name = 0; next_name < 62; next_name++) begin
+      trc_op op;
+      op = add_op(1012, 1013, 1012, next_name, next_name % ROWS, (next_name + 1) % ROWS,
+                  (next_name + 2) % ROWS, next_name % ROWS);
+      set_valued_result(op, next_name);
+      tile_value[next_name] = next_name;
+    end
+    run_until_done();
+    wait_quiet();
+
+    for (steps = 0; steps < 320 && remaining > 0; steps++) begin
+      int victim;
+      int victim_tile;
+      int value;
+      int waited;
+      bit held [256];
+      trc_op evict;
+      trc_op back;
+
+      // every earlier spill has drained, so the next one written takes the injection
+      while (model.evictions.size() > 0 || spill_row != 0 || lookup_active || lookups.size() > 0 ||
+             dispatch_index < ops.size()) begin
+        step();
+      end
+      prune_finished_ops();
+      victim = model.least_recent(model.busy_mask());
+      victim_tile = model.name[victim];
+      buffer_injection_word = steps % WORDS;
+      buffer_injection_seen = 1'b0;
+      buffer_injection_armed = 1'b1;
+      apb_write(REG_ECC_INJECT, ecc_inject_value(1'b1, steps % WORDS, 64 + steps % 8,
+                                                 64 + (steps + 5) % 8, 1'b1), 1'b0);
+
+      // the new tile takes the next value that no cached tile holds
+      foreach (held[v]) begin
+        held[v] = covered[v];
+      end
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if (model.valid[s] && tile_value.exists(int'(model.name[s]))) begin
+          held[tile_value[int'(model.name[s])]] = 1'b1;
+        end
+      end
+      value = 0;
+      while (value < 255 && held[value]) begin
+        value++;
+      end
+      evict = add_op(next_name, 1012, 1013, next_name, 0, 1, 2, 3);
+      set_valued_result(evict, value);
+      tile_value[next_name] = value;
+      next_name++;
+      back = add_op(victim_tile, 1012, 1013, victim_tile, 1, 2, 3, 0);
+      back.hold = 1'b1;
+      forward_only_addr = tile_address(base, victim_tile);
+      forward_only_valid = 1'b1;
+      waited = 0;
+      while (buffer_injection_armed && !buffer_injection_seen && waited < 2000) begin
+        step();
+        waited++;
+      end
+      if (!buffer_injection_seen) begin
+        fail($sformatf("the buffer injection of step %0d was not drained", steps));
+        break;
+      end
+
+      // the value of the word that took it
+      if (buffer_injection_addr == tile_address(base, victim_tile)) begin
+        row_state_t row;
+        row = model.truth.get(buffer_injection_addr, buffer_injection_row);
+        value = int'(check_bits(row.data[buffer_injection_word*WORD_BITS +: WORD_BITS]));
+        if (!covered[value]) begin
+          covered[value] = 1'b1;
+          remaining--;
+        end
+      end
+      back.hold = 1'b0;
+      tile_value.delete(victim_tile);
+    end
+    run_until_done();
+    wait_quiet();
+    forward_only_valid = 1'b0;
+    if (remaining > 0) begin
+      fail($sformatf("after %0d evictions %0d values of the check bits were not yet drained and forwarded poisoned",
+                     steps, remaining));
+    end
+    note($sformatf("every value of the check bits drained and forwarded poisoned in %0d evictions",
+                   steps));
+    expect_injection_done();
+  endtask
+
+  // Poisoned words whose check bits take every value, on each path that
+  // stores poison, under a base of their own
+  task automatic poison_every_value();
+    logic [31:0] value;
+    bit error;
+    logic [31:0] base;
+    base = 32'h0000_EC5E;
+    check_code_columns();
+    apb_write(REG_BASE, base, 1'b0);
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    model.exact_base = base;
+    model.exact_base_valid = 1'b1;
+    res_after_reads = 1'b0;
+    clear_ecc_counts();
+    poison_every_value_rows(base);
+    poison_every_value_bank(base);
+    flush_and_compare();
+    apb_write(REG_CTRL, 32'h1, 1'b0);
+    poison_every_value_buffer(base);
+    apb_read(REG_ECC_CORR, value, error);
+    if (error || value !== 32'h0) begin
+      fail($sformatf("ECC_CORR is %0d after reads and drains of poisoned words only", value));
+    end
+    model.exact_base_valid = 1'b0;
   endtask
 
   // A tile whose every fill row came with l2_fill_err, read by A, B and C of
