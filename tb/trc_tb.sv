@@ -222,8 +222,8 @@ module trc_tb;
   tile_addr_t buffer_injection_addr;
   int buffer_injection_row;
 
-  // a tile that a test knows to be in the writeback buffer, so its fill
-  // must forward and send no request to L2
+  // A tile that a test knows to be in the writeback buffer. Its fill must
+  // forward and send no request to L2.
   tile_addr_t forward_only_addr;
   bit forward_only_valid;
 
@@ -504,7 +504,7 @@ module trc_tb;
         continue;
       end
 
-      // lookups are answered in order, so no later operation is ready either
+      // Lookups are answered in order, so no later operation is ready either.
       if (op.lookups_answered < 4) begin
         return null;
       end
@@ -528,8 +528,8 @@ module trc_tb;
   // The ordering duty, checked on every request that transfers: no older
   // operation that writes a tile of this one, or reads a tile that this one
   // writes, may still be waiting for its hit. A squashed operation has left
-  // the program. Directed requests are one-off requests that replay, so only
-  // the issue side's own operations count as older.
+  // the program. Directed requests are single requests meant to replay, so
+  // only the issue side's own operations count as older.
   function automatic void check_issue_order(input trc_op op);
     foreach (ops[i]) begin
       trc_op older;
@@ -819,7 +819,7 @@ module trc_tb;
       fail("dsp_ready is 1 while every slot has pending uses, so no lookup could allocate");
     end
     // Once the enable is clear, lookups go on only to the end of a group of
-    // four that has begun
+    // four that has begun.
     if (dsp_ready === 1'b1 && !ctrl_enable && !ctrl_write_in_flight &&
         cycle - enable_low_since >= 3 && lookup_transfers % 4 == 0) begin
       fail($sformatf("dsp_ready is 1 while CTRL.enable is 0, and the %0d lookups since reset leave no group of four open",
@@ -2027,7 +2027,7 @@ module trc_tb;
       op.squash = rng.chance(6);
     end
 
-    // each stretch of 25 accepted operations runs with its own settings
+    // settings by stretch of 25 operations
     while (!all_ops_finished()) begin
       apply_knobs(stretches[(accepted_count < 125) ? accepted_count / 25 : 5]);
       step();
@@ -2072,7 +2072,7 @@ module trc_tb;
     tile_rows earlier;
     int cached [16];
 
-    // every tile below but 60 and 61 is cached from the run before
+    // tiles cached by the run before
     cached = '{21, 22, 23, 24, 25, 26, 28, 29, 31, 32, 33, 34, 35, 40, 42, 44};
     foreach (cached[i]) begin
       if (model.find(cached[i]) < 0) begin
@@ -2080,7 +2080,7 @@ module trc_tb;
       end
     end
 
-    // the older operation writes tile 40, the younger reads it
+    // write of tile 40, then a read
     l2_fill_hold = 1'b1;
     older = add_op(60, 21, 22, 40, 0, 1, 2, 3);
     younger = add_op(40, 23, 24, 41, 1, 2, 3, 0);
@@ -2095,7 +2095,7 @@ module trc_tb;
     end
     wait_quiet();
 
-    // the older operation reads tile 40, the younger writes it
+    // read of tile 40, then a write
     l2_fill_hold = 1'b1;
     earlier = model.truth.snapshot(tile_address(model.base, 40));
     older = add_op(61, 40, 28, 43, 0, 1, 2, 3);
@@ -2197,7 +2197,7 @@ module trc_tb;
     end
 
     // Four releases bring the count to 123, and four more lookups raise it
-    // to 127 again
+    // to 127 again.
     if (!long_form) begin
       counted[0].squash = 1'b1;
       counted[0].hold = 1'b0;
@@ -2220,7 +2220,7 @@ module trc_tb;
     end
 
     // Releases of five operations let every lookup through and leave 124
-    // uses pending
+    // uses pending.
     for (int k = 0; k < 5; k++) begin
       counted[k].squash = 1'b1;
       counted[k].hold = 1'b0;
@@ -2235,8 +2235,7 @@ module trc_tb;
                      lookups_answered_of(counted), slot));
     end
 
-    // every other tile looked up again and released, so that the slot is the
-    // least recently used, then misses that must leave it alone
+    // slot made least recently used, then misses
     for (int s = 0; s < NUM_SLOTS; s++) begin
       if (s != slot && model.valid[s]) begin
         others.push_back(model.name[s]);
@@ -2261,7 +2260,7 @@ module trc_tb;
       end
     end
 
-    // the waiting operations run and read the tile as each one before wrote it
+    // waiting operations run
     foreach (counted[k]) begin
       counted[k].hold = 1'b0;
     end
@@ -2438,7 +2437,7 @@ module trc_tb;
     wait_cycles(4);
     apb_write(REG_CTRL, 32'h0, 1'b0);
 
-    // the rest of the group goes, the next operation does not
+    // rest of the group, nothing more
     group_op.lookup_limit = 4;
     if (squash_group) begin
       group_op.squash = 1'b1;
@@ -2559,7 +2558,7 @@ module trc_tb;
     fill_row_budget = -1;
     flush_complete();
 
-    // new context, and the slot of the squashed miss again
+    // new context, same slot
     apb_write(REG_BASE, new_base, 1'b0);
     apb_write(REG_CTRL, 32'h1, 1'b0);
     reader = add_op(850, 851, 852, 853, 0, 1, 2, 3);
@@ -2628,14 +2627,13 @@ module trc_tb;
     apb_expect(REG_STATUS, 32'h0, 1'b0);
     flush_and_compare();
 
-    // the enable cleared after one, two or three lookups of a group, and
-    // between groups
+    // enable cleared inside groups and between them
     clear_inside_group(1, 1'b0, 860);
     clear_inside_group(2, 1'b1, 868);
     clear_inside_group(3, 1'b0, 876);
     clear_inside_group(0, 1'b0, 884);
 
-    // idle waits for every spill row and every fill row
+    // idle after the last spill and fill rows
     flush_waits_for_spill(32'h0003_F3F3, 32'h0004_F4F4);
     flush_and_compare();
     flush_waits_for_fill(32'h0005_F5F5);
@@ -2770,7 +2768,7 @@ module trc_tb;
       old_name = model.name[victim];
       new_name = ~old_name & 10'h3FF;
       // The holder is squashed, so the requests below, which share its tiles,
-      // need not wait for it
+      // need not wait for it.
       holder = add_op(model.name[(victim + 1) % NUM_SLOTS], model.name[(victim + 2) % NUM_SLOTS],
                       model.name[(victim + 3) % NUM_SLOTS], new_name, 0, 1, 2, 3);
       holder.hold = 1'b1;
@@ -3590,7 +3588,7 @@ module trc_tb;
     end
     remaining = 256;
 
-    // tiles 0 to 61 written, and anchors 1012 and 1013 read, fill every slot
+    // tiles 0 to 61 and two anchors in every slot
     for (next_name = 0; next_name < 62; next_name++) begin
       trc_op op;
       op = add_op(1012, 1013, 1012, next_name, next_name % ROWS, (next_name + 1) % ROWS,
@@ -3610,7 +3608,8 @@ module trc_tb;
       trc_op evict;
       trc_op back;
 
-      // every earlier spill has drained, so the next one written takes the injection
+      // The next spill row written takes the injection, so every earlier
+      // spill must have drained.
       while (model.evictions.size() > 0 || spill_row != 0 || lookup_active || lookups.size() > 0 ||
              dispatch_index < ops.size()) begin
         step();
@@ -3624,7 +3623,7 @@ module trc_tb;
       apb_write(REG_ECC_INJECT, ecc_inject_value(1'b1, steps % WORDS, 64 + steps % 8,
                                                  64 + (steps + 5) % 8, 1'b1), 1'b0);
 
-      // the new tile takes the next value that no cached tile holds
+      // next value for the new tile
       foreach (held[v]) begin
         held[v] = covered[v];
       end
@@ -3655,7 +3654,7 @@ module trc_tb;
         break;
       end
 
-      // the value of the word that took it
+      // value of the injected word
       if (buffer_injection_addr == tile_address(base, victim_tile)) begin
         row_state_t row;
         row = model.truth.get(buffer_injection_addr, buffer_injection_row);
