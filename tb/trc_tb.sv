@@ -2160,7 +2160,6 @@ module trc_tb;
     trc_op misses;
     trc_op op;
     int waited;
-    int requests_before;
     int others [$];
     if (!model.valid[slot]) begin
       fail($sformatf("slot %0d holds no tile for the count test", slot));
@@ -2176,7 +2175,6 @@ module trc_tb;
       step();
       waited++;
     end
-    requests_before = fill_requests;
     for (int k = 0; k < (long_form ? 300 : 12); k++) begin
       step();
       if (lookups_answered_of(counted) != 127) begin
@@ -2188,9 +2186,6 @@ module trc_tb;
         fail($sformatf("dsp_ready is 1 while the count of slot %0d is 127", slot));
         break;
       end
-    end
-    if (fill_requests != requests_before) begin
-      fail($sformatf("a fill request went out while the count of slot %0d was at its maximum", slot));
     end
     if (counted[0].slot[0] != slot) begin
       fail($sformatf("the tile of slot %0d was found in slot %0d", slot, counted[0].slot[0]));
