@@ -11,13 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the die's north and south edges set the static drop, and only M6 straps on
 # 16% of the M6 tracks with M7 straps on 29% of the M7 tracks held it under
 # 3% there. The M6 share is above the tenth that the plan aims at, inside the
-# 20% allowed, and the buses still find their tracks.
+# 20% allowed, and the buses still find their tracks. The kit allows M7 at
+# most 0.64 um wide, so the M7 metal comes as straps of 0.576 um, a pair
+# every 4.5 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.86 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.768 -spacing 0.2 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.576 -spacing 0.2 -pitch 4.5 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
