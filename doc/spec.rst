@@ -821,17 +821,18 @@ M7, and the block's supply pins and feed points are on M7.
      - 16% (20% allowed)
    * - M7
      - Vertical
-     - Straps 0.768 um wide, a pair every 6 um, with the block supply pins
-       and feed points
-     - 29% (30% allowed)
+     - Straps 0.576 um wide, a pair every 4.5 um, with the block supply
+       pins and feed points
+     - 26% (30% allowed)
 
 The plan began with M6 straps near 10% and M7 near 20%. The static drop of
 the routed block then read 3.55% on VDD, with the worst cells in the pin
 channels beside the check macros at the north edge, so the M6 straps were
-brought to 16% and the M7 straps widened to 29% of their tracks. The buses
-still route, with a few tracks of global-route overflow. Counted with the
-wide-metal spacing of each strap, the M7 share is 31.4%, which is listed as
-open.
+brought to 16% and the M7 straps widened to 29% of their tracks. The kit
+allows M7 at most 0.64 um wide, so that metal comes as straps of 0.576 um
+every 4.5 um, 26% of the tracks by width. The buses still route, with a few
+tracks of global-route overflow. Counted with the wide-metal spacing of each
+strap, the M7 share is 33.2%, which is listed as open.
 
 We model the package redistribution layer as feed points on the M7 straps in
 a 30 um array for each rail, about 11 by 7 points. The macro power is the
@@ -842,11 +843,11 @@ and the east-west buses, for about 180 mW, or about 290 mA per rail at
 block's, because the block is one level. The drop above the feed points
 belongs to the chip's budget.
 
-As a check of the M7 pitch, a strap 0.768 um wide blocks about 13.5 tracks of
-0.064 um, so a pair every 6 um covers about 27 of every 94 tracks, 29%. A
-strap segment between two feed points 30 um apart carries the current of a 6
-by 30 um strip, about 0.76 mA, and with about 0.52 ohm per um its drop at
-mid-span is about 0.76 mA x 30 um x 0.52 ohm/um / 8 = 1.5 mV. That leaves most
+As a check of the M7 pitch, a strap 0.576 um wide covers 9 tracks of
+0.064 um, so a pair every 4.5 um covers 18 of every 70 tracks, 26%. A strap
+segment between two feed points 30 um apart carries the current of a 4.5 by
+30 um strip, about 0.57 mA, and with about 0.69 ohm per um its drop at
+mid-span is about 0.57 mA x 30 um x 0.69 ohm/um / 8 = 1.5 mV. That leaves most
 of the 18.9 mV to the vias, M6, M5 and the rails, where the sign-off analysis
 decides. The macro rows draw about three times the average current density, so
 the M5 straps are denser over them.

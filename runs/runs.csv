@@ -17,3 +17,5 @@ run11_outline_ratio,252ab88,ECO on the routed database,8.4,0.0,2.7,10,0,49226
 run12_east_crowding,252ab88,global route (failed),,,,13320,,
 run13_east_region,8ef83d7,ECO on the routed database,9.9,0.0,9.9,102,0,48801
 run14_hand_off,c972ea3,ECO on the routed database,2.1,0.0,10.6,5,0,48683
+run15_review_fixes,dc15bae,ECO on the routed database,8.4,0.0,10.4,7,0,
+run16_m7_width,0a91e49,ECO on the routed database,9.1,0.0,10.2,4,0,
