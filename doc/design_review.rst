@@ -194,7 +194,8 @@ already handled keep their test.
      - Already handled. Counts are 7 bits and held between 0 and 127, and
        ``dsp_ready`` is 0 while any count is 126 or more, which leaves room
        for the two lookups in flight.
-     - ``+test=squash`` (128 lookups of one tile)
+     - ``+test=squash`` (144 lookups of one tile offered, 127 taken, and
+       misses that must leave its slot alone)
    * - R5
      - A double-error word is spilled with fixed check bits. Its syndrome
        then depends on the data, and about 28% of words decode as good or

@@ -1143,8 +1143,9 @@ resource, with the outcome of each.
      - Accepted. Its result rows are written only after its own reads,
        which follow every read of earlier operations.
    * - Two operations writing one slot
-     - Both accepted. For any one row the older operation's result is
-       written first, so the newer one stays.
+     - Both accepted, once the issue queue has seen the older one hit (see
+       Order between operations). For any one row the older operation's
+       result is written first, so the newer one stays.
    * - Two queued result rows for one slot and row
      - The older is written first.
    * - Result rows, fill rows and spill rows wanting one bank that the

@@ -1185,17 +1185,23 @@ the block against the reference model.
        (DR3)
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - A small working set over 64 slots with random back-pressure and
-       squashes, from two seeds
+       squashes, from two seeds, with stretches in which the issue queue
+       sends operations out of order where no tile conflicts
    * - ``+test=ecc``
      - Single and double injected errors on bank and buffer writes, bad
-       fill and result rows, and the error log (DR4)
+       fill and result rows, and the error log (DR4). Poisoned words whose
+       own check bits take all 256 values, on the fill, result, bank spill
+       and buffer forward paths (R5)
    * - ``+test=squash``
      - All counts full, releases while ``dsp_ready`` is low, then dispatch
-       again (DR5)
+       again (DR5). One tile's count held at 127 while misses must leave its
+       slot alone (R4)
    * - ``+test=flush``
      - A refused base write in mid-traffic, flush to idle, base change and
        new traffic with L2 addresses checked (DR6), and the enable set again
-       during a flush
+       during a flush. Idle held back by a spill or a fill that L2 delays
+       (R1), and the enable cleared after one, two or three lookups of an
+       operation (R3)
    * - ``+test=bypass``
      - A request in the cycle that its tag is written (DR8)
    * - ``+test=resets``
@@ -1203,10 +1209,13 @@ the block against the reference model.
        each reset, and APB accesses as each reset strikes
    * - ``+test=conflict``
      - Start rows in one bank, result rows for one address, fills and
-       spills competing with streams
+       spills competing with streams, and a replayed writer or reader of a
+       tile with a younger operation that conflicts on it (R2)
 
-The locked goals hold ``bench_op_cycles`` to at most 16 and
-``bench_read_latency`` to at most 6.
+Every run checks each request against the issue queue's ordering duty
+(*Alphecca-TRC ports and registers*, section "Order between operations"), and
+the hit or replay in the cycle after it registers. The locked goals hold
+``bench_op_cycles`` to at most 16 and ``bench_read_latency`` to at most 6.
 
 Decided rules
 =============
