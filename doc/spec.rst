@@ -1217,6 +1217,18 @@ Every run checks each request against the issue queue's ordering duty
 the hit or replay in the cycle after it registers. The locked goals hold
 ``bench_op_cycles`` to at most 16 and ``bench_read_latency`` to at most 6.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit dc15bae. The last changes before the freeze came
+from the first full layout pass and from a second review of the plan: the
+core reset now gates ``l2_req_valid``, so that no port offers a transfer
+while the logic behind it is in reset, and lookups are counted in groups of
+four, so that a flush always ends (case R3 in *Alphecca-TRC design review*).
+Run15 in the record of runs took both through the flow. A later change to the
+RTL needs a reason from a report, a review or a failing test, given in its
+commit message and in the record of runs.
+
 Decided rules
 =============
 
