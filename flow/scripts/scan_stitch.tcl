@@ -52,8 +52,9 @@ proc scan_readers {net} {
 }
 
 # A flop whose output feeds one flop's D alone, straight or through one
-# buffer or inverter, may be a synchronizer's first stage. The crossing rules
-# allow it no other reader, so it never ends a chain, where a port would read it.
+# gate, may be a synchronizer's first stage. The gate may be a buffer, or the
+# synchronous reset of the second stage. The crossing rules allow the first
+# stage no other reader, so it never ends a chain, where a port would read it.
 proc scan_first_stage {flop} {
   set net [[$flop findITerm QN] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -66,8 +67,17 @@ proc scan_first_stage {flop} {
   set reader [lindex $readers 0]
   set cell [$reader getInst]
   set master_name [[$cell getMaster] getName]
-  if {[regexp {^(BUF|INV)} $master_name]} {
-    set net [[$cell findITerm Y] getNet]
+  if {![regexp {^SDF} $master_name]} {
+    set outputs {}
+    foreach pin [$cell getITerms] {
+      if {[$pin getIoType] eq "OUTPUT"} {
+        lappend outputs $pin
+      }
+    }
+    if {[llength $outputs] != 1} {
+      return 0
+    }
+    set net [[lindex $outputs 0] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       return 0
     }
