@@ -1,0 +1,36 @@
+run17_scan_ends: chain ends off the synchronizers, the hand-off layout
+======================================================================
+
+Run16's netlist and grid with the scan stitch of commit 7ff2e2e, which keeps
+a synchronizer's first stage off a chain end also when the second stage's
+reset gate stands between them. In run16, chain 6 ended on
+``u_regs.u_reset_seen_sync.first``, and sign-off's crossing check failed it.
+Every stage from placement on was run again, since the stitch runs after the
+first global placement. This is the hand-off layout.
+
+=======================  ==========================================
+figure                   run17
+=======================  ==========================================
+die / core               338.4 x 225.5 um / 334.0 x 221.1 um
+global route overflow    20 after the first route, 0 at the end
+router violations        0 (detailed route and ECO)
+4_cts setup / hold       -100.70 ps / -83.04 ps (before hold repair)
+6_final setup / hold     -35.20 ps / -10.14 ps
+7_eco setup / hold       +4.93 ps / +9.77 ps (flow's timing)
+cells (no fill or taps)  152,045
+SLVT share               15.4%
+utilization              67.3% after the ECO
+static drop VDD / VSS    4.36% / 2.92% (6_final, our estimate)
+floorplan check          135 of 135 items passed
+=======================  ==========================================
+
+Chain 6 now ends on a bank flop, and no chain ends on a synchronizer.
+
+The new stitch changed only chain 6's last link, but global placement runs
+again after it, and the layout came out less kind than run16's. Setup after
+the clock tree read -100.7 ps where run16 had +3.0 ps, and the ECO closed it
+with 5 ps in hand. Our drop estimate rose from 3.14% to 4.36% on VDD: the
+worst cells, hold buffers of the south row's SRAM inputs, pack into the pin
+channel near (125, 18) um, and 1,262 cells read under 0.612 V where run16 had
+50. The estimate takes an activity of 0.1 on every net at the slow corner;
+sign-off's analysis, with the workload's activity, decides.
