@@ -559,6 +559,19 @@ package trc_ref_pkg;
       return -1;
     endfunction
 
+    // A result is written or outstanding only in a slot that holds a tile,
+    // since every write hits a filled slot and a flush ends only after its
+    // writes. So the valid term in the tags' spill of a victim never decides.
+    function string slot_mark_error();
+      for (int s = 0; s < NUM_SLOTS; s++) begin
+        if ((dirty[s] || writes_open[s] > 0) && !valid[s]) begin
+          return $sformatf("slot %0d holds no tile, but it is dirty %b with %0d writes outstanding",
+                           s, dirty[s], writes_open[s]);
+        end
+      end
+      return "";
+    endfunction
+
     function int dirty_count();
       int count;
       count = 0;

@@ -594,6 +594,9 @@ module trc_tb;
         response_pending = 1'b0;
         return;
       end
+      if (rsp_hit === 1'b1) begin
+        check_fill_age(response_op);
+      end
       if (rsp_hit === 1'b1 && response_must_replay) begin
         fail($sformatf("%s hit, but it must replay: %s", response_op.describe(), response_reason));
       end
@@ -618,6 +621,32 @@ module trc_tb;
       response_pending = 1'b0;
     end else if (rsp_valid !== 1'b0) begin
       fail($sformatf("rsp_valid is %b in a cycle that follows no request transfer", rsp_valid));
+    end
+  endfunction
+
+  // A fill takes FILL_MIN_CYCLES at least, so no operand hits a slot that
+  // was allocated fewer cycles before. A miss answered in this cycle counts,
+  // since the tags allocated its slot at the edge where the request
+  // registered. The hit check relies on this rather than on the name that
+  // is bypassed at that edge, and the flush relies on it rather than on the
+  // cycle in which a transfer request travels to the fill and spill side.
+  function automatic void check_fill_age(input trc_op op);
+    int answered_slot;
+    answered_slot = -1;
+    if (lookups.size() > 0 && lookups[0].answer_cycle == cycle && dsp_rsp_valid === 1'b1 &&
+        model.find(lookups[0].tile) < 0) begin
+      answered_slot = int'(dsp_rsp_slot);
+    end
+    for (int i = 0; i < 4; i++) begin
+      int s;
+      s = op.slot[i];
+      if (s == answered_slot) begin
+        fail($sformatf("%s hit, but its slot %0d was allocated to tile %0d at the edge where the request registered",
+                       op.describe(), s, lookups[0].tile));
+      end else if (!model.fill_done[s] && cycle - model.alloc_cycle[s] < FILL_MIN_CYCLES) begin
+        fail($sformatf("%s hit, but its slot %0d was allocated %0d cycles before, and a fill takes %0d at least",
+                       op.describe(), s, cycle - model.alloc_cycle[s], FILL_MIN_CYCLES));
+      end
     end
   endfunction
 
@@ -900,6 +929,15 @@ module trc_tb;
       fill_ready_low = 0;
     end
     check_dispatch_ready();
+    check_slot_marks();
+  endfunction
+
+  function automatic void check_slot_marks();
+    string error;
+    error = model.slot_mark_error();
+    if (error != "") begin
+      fail(error);
+    end
   endfunction
 
   // ---------------------------------------------------------------------
@@ -2754,11 +2792,17 @@ module trc_tb;
 
     // A request at each operand position names a slot at the edge that
     // allocates it, first with the old name and then with the new one, and
-    // the two names differ in every bit. Both replay.
-    for (int position = 0; position < 4; position++) begin
+    // the two names differ in every bit. Both replay. In the second round
+    // the request at that edge carries the new name, which the bypass
+    // delivers, and it replays because the slot is not filled.
+    for (int round = 0; round < 8; round++) begin
+      int position;
       int victim;
       int old_name;
       int new_name;
+      bit edge_new;
+      position = round % 4;
+      edge_new = round >= 4;
       victim = model.least_recent(model.busy_mask());
       old_name = model.name[victim];
       new_name = ~old_name & 10'h3FF;
@@ -2780,7 +2824,7 @@ module trc_tb;
           stale.slot[i] = holder.slot[i % 3];
           stale.row[i] = ROW_W'(i);
         end
-        stale.name[position] = NAME_W'(name_kind == 0 ? old_name : new_name);
+        stale.name[position] = NAME_W'(name_kind == 0 && !edge_new ? old_name : new_name);
         stale.slot[position] = SLOT_W'(victim);
         if (name_kind == 1) begin
           while (req_ready !== 1'b1) begin
