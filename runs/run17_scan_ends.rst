@@ -34,3 +34,31 @@ worst cells, hold buffers of the south row's SRAM inputs, pack into the pin
 channel near (125, 18) um, and 1,262 cells read under 0.612 V where run16 had
 50. The estimate takes an activity of 0.1 on every net at the slow corner;
 sign-off's analysis, with the workload's activity, decides.
+
+The ECO's electrical round
+--------------------------
+
+The whole sign-off run on this layout (``runs/signoff_run17.rst``) found one
+hold buffer over the capacitance limit and two over the slew limit. The ECO
+of commit 2f4dc6d adds a round on the routed extraction that repaired them:
+two cells resized, one buffer added, five nets routed again, no router
+violation, and the flow's timing unchanged (+4.93 ps setup, +9.77 ps hold).
+Its first round gave the same database as before. That result is the
+hand-off layout. Sign-off's checks of selected items on it
+(``--only electrical,slack,lvs,drc,equiv,structure,routing,crossings``)
+gave:
+
+::
+
+  PASS  structure    6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+  FAIL  electrical   13 of 15 items passed
+        fail pending/slew/*: nothing fails under the pending row trc:electrical:slew/*: remove the row
+        fail pending/port_buffers: nothing fails under the pending row trc:electrical:port_buffers: remove the row
+  PASS  slack        36 of 36 items passed
+
+Every slew, capacitance and port buffer item passed; the two failures are the
+pending rows that no longer apply, and both rows are gone. Setup is +7.5 ps
+at SS in mode ``func`` and hold +5.7 ps at FF.

@@ -4,8 +4,10 @@ signoff_run17: the whole sign-off run on run17's layout
 ``signoff run`` with ``--record`` on run17's layout (the DEF and GDS of
 run17_scan_ends, the synthesized netlist of the frozen RTL) with the
 configuration and bench of commit 7ff2e2e, on 12 cores, in both modes
-(``func`` and ``shift``) at SS, TT and FF. The checks below had ended when
-this record was written, after 70 minutes.
+(``func`` and ``shift``) at SS, TT and FF. The run did not end: after 70
+minutes, while a CI run and a sign-off run of selected checks shared the
+machine, memory ran out and the system ended the sign-off process. These are
+the checks that had ended by then.
 
 ::
 
@@ -77,8 +79,9 @@ at the request's edge (``rtl/trc_request.sv``), slot 61's spill flag
 (``rtl/trc_scheduler.sv``). The draw caught 28 of 30 over all modules and 19
 of 20 in control logic.
 
-Not ended when this record was written: sdc, constrained, exceptions,
-clocks, goals and record, whose timing audit of both modes had run for about
-50 minutes. They passed in ``signoff run --early`` on the placed DEF in the
-CI run of commit 7ff2e2e, apart from clocks, goals and record, which only a
-whole run judges.
+Not judged, because the run was ended: sdc, constrained, exceptions, clocks,
+goals and record, whose timing audit of both modes had run for about 50
+minutes. Since record never ran, the run wrote no ``runs/signoff.csv``. The
+same sdc, constrained and exceptions checks passed (21, 19 and 3 items) in
+``signoff run --early`` on the placed DEF in the CI run of commit 7ff2e2e.
+Clocks, goals and record are judged only in a whole run that ends.

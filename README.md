@@ -20,7 +20,9 @@ in the west, and the engine port in the east.
 **Status: not signed off.** No sign-off run has given SIGNOFF PASS. The
 whole sign-off run on run17's layout failed the static drop on VDD (3.34%
 against 3%) and, before the ECO's electrical round, the slew and capacitance
-limits on three hold buffers. What is open is listed under Open items below
+limits on two hold buffers. It was ended after 23 checks when the machine ran
+out of memory, so sdc, constrained, exceptions, clocks, goals and record were
+not judged in it. What is open is listed under Open items below
 and in `signoff/pending`. Figures are from the runs named in the table.
 
 The RTL is frozen at commit dc15bae (see *Alphecca-TRC specification*,
@@ -31,7 +33,7 @@ a review or a failing test.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +5.4 ps (sign-off, extracted; `eng_res_valid` to a clock gate's enable); +4.9 ps in the flow's own timing | signoff_run17, run17_scan_ends |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +7.5 ps on the hand-off, +5.4 ps on run17 before the electrical round (sign-off, extracted); +4.9 ps in the flow's own timing | run17_scan_ends, signoff_run17 |
 | Hold at SS and FF | slack not negative | +5.7 ps at FF, +25.3 ps at SS (sign-off) | signoff_run17 |
 | Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | bench `+test=workload` |
 | Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | bench `+test=smoke` |
@@ -50,7 +52,7 @@ a review or a failing test.
 | Equivalence of the routed netlist to the RTL | proved | sign-off equiv and rtl passed; the CI run proves the flow's routed netlist | signoff_run17, CI |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run17 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `--only coverage` at 7ff2e2e |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | run17 before the ECO's electrical round: 1 pin over the capacitance limit, 2 over the slew limit; port buffers pass | signoff_run17 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met on the hand-off; run17 before the ECO's electrical round had 1 pin over the capacitance limit and 2 over the slew limit | run17_scan_ends, signoff_run17 |
 
 Layout figures are from run17_scan_ends (`runs/run17_scan_ends.rst`), the
 flow at commit 7ff2e2e, and from the whole sign-off run on that layout
