@@ -94,8 +94,13 @@ Open and known weak points, beyond the rows of `signoff/pending`:
 - Hold repair pads about 8,000 endpoints that meet hold narrowly, so the
   layout has 152,045 cells against the estimate of 80,000.
 - Three mutants survive sign-off's draw (the tag bypass in the request unit,
-  the spill flag of slot 61, and the transfer term of the back end's idle);
-  each looks redundant under a state invariant.
+  the spill flag of slot 61, and the transfer term of the back end's idle).
+  Each is argued equivalent: a request at its slot's allocation edge replays
+  whatever name it compares, a dirty slot is always valid, and the tag unit's
+  own drain conditions already wait for a transfer in flight. The bench
+  checks the first two invariants on every run since commit f7fea7e; the
+  third rests on the first and on the flush-end checks. These are arguments,
+  not proofs.
 - The bench never runs `NUM_BANKS = 2`, and leaves scan to the scan shift
   simulation. Counter saturation of the error log is not tested.
 - A poisoned word with one more flipped bit can decode as a corrected word.
