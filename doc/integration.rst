@@ -21,7 +21,7 @@ Block at a glance
        222 um of core as derived from the synthesized area. The README
        gives the routed outline.
    * - Content
-     - 89,497 cells in the synthesis run of the current RTL, the 25 SRAM
+     - 88,352 cells in the synthesis run of the current RTL, the 25 SRAM
        macros included
    * - Metal
      - M1 to M7. Nothing above M7.

@@ -27,7 +27,7 @@ zero can be chosen as victims, least recently used first.
 
 The design is one flat sign-off level, ``trc``, with 25 SRAM macros on a
 cost-reduced ASAP7 stack that ends at M7. The synthesis run of the current RTL
-gives 89,497 cells, against the requirements' estimate of about 80,000 (see
+gives 88,352 cells, against the requirements' estimate of about 80,000 (see
 `Sizing`_). It runs at 1.11 GHz (900 ps). Keeping it flat avoids a block
 boundary inside the six-cycle read pipeline and a split of the 3% IR-drop
 budget between levels.
@@ -384,7 +384,7 @@ Units
      - 1,500
 
 The estimates total about 75,500 cells before placement buffers and hold
-cells. The synthesis run of the current RTL gives 89,497 cells in all, 23,799
+cells. The synthesis run of the current RTL gives 88,352 cells in all, 23,801
 of them registers, as `Sizing`_ lists. The row ECC modules
 (``trc_row_encode``, ``trc_row_decode``, built from ``trc_secded_enc`` and
 ``trc_secded_dec``) are shared by the banks and the writeback buffer. SRAMs,
@@ -605,7 +605,7 @@ the buffer's registers. A gated register that has a reset gets the reset in
 its gate's enable. In shift mode ``scan_en`` opens every gate.
 
 There are 16 scan chains on ``clk`` and one on ``pclk``. The synthesis run of
-the current RTL has 23,799 flops, about 120 of them on ``pclk``, so a ``clk``
+the current RTL has 23,801 flops, about 120 of them on ``pclk``, so a ``clk``
 chain is about 1,480 flops long and shifts in about 15 us at 100 MHz. Chains
 are stitched by location after the first global placement. ASAP7's scan flop
 has only an inverted output, so the chains invert.
@@ -628,16 +628,16 @@ Core size
      - 28,656
    * - Flops at the size of their scan twin, 0.3645 um2 each
      - 7,290 (about 20,000)
-     - 8,675 (23,799)
+     - 8,676 (23,801)
    * - Other cells
      - 5,110 (about 55,000 at about 0.093 um2)
-     - 7,091 (65,673)
+     - 7,009 (64,526)
    * - Macros and cells
      - 41,056
-     - 44,422
+     - 44,341
    * - Core at 60% utilization
      - 68,427
-     - 74,037
+     - 73,902
 
 The plan estimated the core at about 68,500 um2, which at 1.5 to 1 is 320 by
 214 um. The synthesis run of the current RTL gives the figures in the last
@@ -1103,27 +1103,27 @@ RTL, at both values.
      - ``NUM_BANKS`` = 4
      - ``NUM_BANKS`` = 2
    * - Cells, macros included
-     - 89,497
-     - 69,761
+     - 88,352
+     - 69,738
    * - Distance from 80,000
-     - 9,497
-     - 10,239
+     - 8,352
+     - 10,262
    * - Registers
-     - 23,799
-     - 18,850
+     - 23,801
+     - 18,852
    * - Macros
      - 25
      - 25
    * - Area, macros included (um2)
-     - 42,058, of which macros 28,028
-     - 38,864, of which macros 28,028
+     - 41,977, of which macros 28,028
+     - 38,867, of which macros 28,028
    * - SLVT share of instances
-     - 7.5% (28% allowed)
-     - 6.3%
+     - 5.9% (28% allowed)
+     - 6.2%
 
 Four banks are nearest 80,000, so ``NUM_BANKS`` stays 4. Going to two banks
-would save 19,736 cells, about 22%, where the requirements expected about a
-third. The 89,497 cells lie within the roughly 110,000 synthesized cells that
+would save 18,614 cells, about 21%, where the requirements expected about a
+third. The 88,352 cells lie within the roughly 110,000 synthesized cells that
 sign-off fits in one level on ASAP7, and within the specification's ceiling
 of 160,000.
 
