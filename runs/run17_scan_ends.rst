@@ -59,6 +59,9 @@ gave:
         fail pending/port_buffers: nothing fails under the pending row trc:electrical:port_buffers: remove the row
   PASS  slack        36 of 36 items passed
 
+  PASS  routing      6 of 6 items passed
+
 Every slew, capacitance and port buffer item passed; the two failures are the
 pending rows that no longer apply, and both rows are gone. Setup is +7.5 ps
-at SS in mode ``func`` and hold +5.7 ps at FF.
+at SS in mode ``func`` and hold +5.7 ps at FF. The DRC of that run had not
+ended when this record was written; on run17 before the round it passed.

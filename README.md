@@ -49,7 +49,7 @@ a review or a failing test.
 | Kit rules | no violation | none in the windows sign-off drew; router 0 | signoff_run17, run17 |
 | Cells | about 80,000 (estimate) | 88,352 synthesized; 152,045 after layout, hold buffers included | synthesis, run17 |
 | SRAM macros | 25 | 25 | run17 |
-| Equivalence of the routed netlist to the RTL | proved | sign-off equiv and rtl passed; the CI run proves the flow's routed netlist | signoff_run17, CI |
+| Equivalence of the routed netlist to the RTL | proved | sign-off equiv and rtl passed on run17 and equiv on the hand-off; the CI run of f7fea7e proves the flow's routed netlist | signoff_run17, run17_scan_ends, CI |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run17 |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off `--only coverage` at 7ff2e2e |
 | Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met on the hand-off; run17 before the ECO's electrical round had 1 pin over the capacitance limit and 2 over the slew limit | run17_scan_ends, signoff_run17 |
@@ -100,7 +100,7 @@ Open and known weak points, beyond the rows of `signoff/pending`:
   own drain conditions already wait for a transfer in flight. The bench
   checks the first two invariants on every run since commit f7fea7e; the
   third rests on the first and on the flush-end checks. These are arguments,
-  not proofs.
+  not proofs, and the CI run of f7fea7e still lists the three survivors.
 - The bench never runs `NUM_BANKS = 2`, and leaves scan to the scan shift
   simulation. Counter saturation of the error log is not tested.
 - A poisoned word with one more flipped bit can decode as a corrected word.
