@@ -650,6 +650,34 @@ the area in their timing views, which is a little below their LEF outlines.
 The rest of this section keeps the plan's dimensions, which were derived for
 the 214 um height.
 
+Placed outline
+--------------
+
+The hand-off layout of run18 uses the outline below, read from its DEF. The
+die area is the figure that a goal on ``die_area_um2`` would hold. The core
+margin is 2.16 um on every side, and the floorplan's utilization is taken
+over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Size
+     - Area
+   * - Die
+     - 338.364 x 225.450 um, width over height 1.501
+     - 76,284 um2
+   * - Core
+     - 334.044 x 221.130 um
+     - 73,867 um2
+   * - Utilization at the floorplan
+     - 60.0% of the core, macros included
+     -
+   * - Utilization after placement
+     - 63.0%
+     -
+
 Macro placement
 ---------------
 
