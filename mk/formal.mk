@@ -1,4 +1,4 @@
-# Formal proofs of the slot and flush invariants, run outside CI
+# Formal proofs of the slot and flush invariants
 
 FORMAL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FORMAL_BUILD := $(FORMAL_ROOT)/build/formal
