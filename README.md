@@ -99,12 +99,14 @@ Open and known weak points, beyond the rows of `signoff/pending`:
   over them for that reason.
 - Three mutants survive sign-off's draw (the tag bypass in the request unit,
   the spill flag of slot 61, and the transfer term of the back end's idle).
-  Each is argued equivalent: a request at its slot's allocation edge replays
-  whatever name it compares, a dirty slot is always valid, and the tag unit's
-  own drain conditions already wait for a transfer in flight. The bench
-  checks the first two invariants on every run since commit f7fea7e; the
-  third rests on the first and on the flush-end checks. These are arguments,
-  not proofs, and the CI run of f7fea7e still lists the three survivors.
+  Each rests on a state invariant: a request at its slot's allocation edge
+  replays whatever name it compares, a dirty slot is always valid, and no
+  flush step ends in the cycle after a transfer. The bench checks the first
+  two on every run, and `make formal` proves all three by k-induction on the
+  units that hold them (`formal/README.rst`). The proofs assume the
+  neighbouring units' behaviour at the tags' ports, and two of them assume
+  that a lookup that misses always finds one victim, a guarantee that neither
+  engine has proved yet. Sign-off still lists the three as survivors.
 - The bench never runs `NUM_BANKS = 2`, and leaves scan to the scan shift
   simulation. Counter saturation of the error log is not tested.
 - A poisoned word with one more flipped bit can decode as a corrected word.
