@@ -1,7 +1,10 @@
 # Sign-off of the tile register cache, one flat level
 include = ["signoff/trc.limits.toml", "signoff/trc.feeds.toml"]
 design = "design.json"
-patience = 3
+# The timing audits trace each of the 3,416 ports alone in one thread and
+# need about four and a half hours in mode func (run signoff_run20);
+# the default time-out of an hour a tool, tripled, stopped them there.
+patience = 6
 
 [files]
 synth = "build/synth/trc.v"

@@ -18,13 +18,17 @@ pipelines and port chains, the tag and request logic and the writeback buffer
 in the west, and the engine port in the east.
 
 **Status: not signed off.** No sign-off run has given SIGNOFF PASS yet.
-The whole sign-off run on run18's hand-off layout (`runs/signoff_run18.rst`)
-passed all 25 checks that ended, setup, hold, static drop, DRC, LVS,
-equivalence, crossings, bench, coverage and mutants among them. Its timing
-audits (sdc, constrained, exceptions, clocks, goals) had not ended after 146
-minutes and the run was stopped, so those checks and the record are not
-judged on this layout, and no `runs/signoff.csv` was written. CI passed at
-commit c397195 (28.5 minutes, empty HOME). What is open is listed under Open items below and in
+The whole sign-off run signoff_run20 (`runs/signoff_run20.rst`), on the
+hand-off layout built again from commit 9826d8d, ended with SIGNOFF FAIL:
+24 checks passed, setup, hold, static drop, DRC, LVS, equivalence,
+crossings, bench, coverage, mutants and goals among them, and the four
+timing audits (sdc, constrained, exceptions, clocks) were stopped by
+sign-off's time-out at 180 minutes before they had judged anything. They
+are listed in `signoff/pending`; the configuration's patience is now 6, for
+a next whole run of about five hours. The run wrote the first
+`runs/signoff.csv`. CI passed at commit 9826d8d (20.8 minutes, empty HOME);
+the commits after it change records, documents, the pending list and the
+patience only. What is open is listed under Open items below and in
 `signoff/pending`. Figures are from the runs named in the table.
 
 The RTL is frozen at commit dc15bae (see *Alphecca-TRC specification*,
@@ -35,8 +39,8 @@ a review or a failing test.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +14.1 ps (sign-off, extracted); +16.0 ps in the flow's own timing | signoff_run18, run18_check_stack_grid |
-| Hold at SS and FF | slack not negative | +4.9 ps at FF, +23.4 ps at SS (sign-off) | signoff_run18 |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +14.1 ps (sign-off, extracted); +16.0 ps in the flow's own timing | signoff_run20, run18_check_stack_grid |
+| Hold at SS and FF | slack not negative | +4.9 ps at FF, +23.4 ps at SS (sign-off) | signoff_run20 |
 | Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | bench `+test=workload` |
 | Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | bench `+test=smoke` |
 | Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
@@ -47,23 +51,30 @@ a review or a failing test.
 | Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run18 |
 | M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run18 |
 | M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run18 |
-| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.22% (sign-off, at the writeback check macros) | signoff_run18 |
+| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.22% (sign-off, at the writeback check macros) | signoff_run20 |
 | Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree | 27.4 ps; all 25 beside leaf buffers of registers; clk insertion 352 to 406 ps, skew 53.5 ps at the registers | `make check-clock`, run18 |
-| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run18, run18 |
-| Cells | about 80,000 (estimate) | 88,352 synthesized; 149,984 after layout, hold buffers included | synthesis, run18 |
+| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run20, run18 |
+| Cells | about 80,000 (estimate) | 88,352 synthesized with the 25 macros (sign-off's size check: 88,327 without them, 88,062 with buffers and ties aside); 149,984 after layout, hold buffers included | synthesis, signoff_run20, run18 |
 | SRAM macros | 25 | 25 | run18 |
-| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on run18's hand-off layout; the rtl check passed, with 3,606 of 76,773 compare points on 20,000 random cycles | signoff_run18 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run18 |
-| Coverage | 90% of lines and branches | passed; 99.7% of lines and 99.0% of branches at 7ff2e2e | signoff_run18 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run18 |
+| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 3,606 of 76,773 compare points on 20,000 random cycles | signoff_run20 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run20 |
+| Coverage | 90% of lines and branches | 99.7% of lines (1,152 of 1,156) and 99.0% of branches (411 of 415) | signoff_run20 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run20 |
 Layout figures are from run18_check_stack_grid (`runs/run18_check_stack_grid.rst`),
 the flow at commit 4323614, which is the hand-off layout that the flow of this
-commit builds, and from the whole sign-off run on it (`runs/signoff_run18.rst`).
+commit builds, and from the whole sign-off run on it (`runs/signoff_run20.rst`).
 
 ## Open items
 
 Open and known weak points, beyond the rows of `signoff/pending`:
 
+- The timing audits of sign-off (sdc, constrained, exceptions, clocks) have
+  not been judged on the routed layout. They trace each of the 3,416 ports
+  alone in one thread, twice, and in signoff_run20 the time-out of 180
+  minutes stopped the `func` audit at 2,396 of the 3,416 ports of its second
+  census. The
+  patience is now 6; the next whole run takes about five hours. The first
+  three passed in `signoff run --early` on the placed DEF in CI.
 - The locked limits set the planned size at 160,000 cells, twice the
   requirements' estimate, so sign-off's size bar is looser than the
   requirements give. The synthesized netlist (88,352) would pass either bar.
