@@ -140,13 +140,14 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | Command | What it does |
 |---|---|
 | `make test` | the twelve testbench runs on the RTL (the test command) |
-| `bash .ci/run` | continuous integration: bench, sign-off's source checks and mutants, synthesis, the flow through detailed routing with its gate and the clock tree check, equivalence, early sign-off and the floorplan check |
+| `bash .ci/run` | continuous integration: bench, sign-off's source checks and mutants, the formal proofs and their bad inputs, synthesis, the flow through detailed routing with its gate and the clock tree check, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/trc.v` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; the sign-off run takes about five hours here, most of it in the timing audits (signoff_run20) |
 | `make checks` | floorplan and scan, stack, unmeasured targets, clock tree, scan shift, known outputs after reset |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make formal`, `make formal-cases` | the k-induction proofs of `formal/`, and the broken properties that they must reject |
 | `make pnr-platform` | derives the M1 to M7 technology from the installed kit |
 
 ## Repository
@@ -155,6 +156,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 |---|---|
 | `rtl/` | the RTL, one module per file, with SRAMs, clock gates and synchronizers behind wrappers |
 | `tb/` | the self-checking testbench, its reference model and our SRAM models |
+| `formal/` | k-induction proofs of the state invariants behind the surviving mutants, with their assumptions |
 | `model/` | the Murphi models of the slot and transfer protocol and of the dispatch pipeline |
 | `doc/` | the specification, the port and register description, the design review, the protocol models and the integration notes |
 | `flow/` | constraints by mode, the technology derivation, and the floorplan, grid, placement, clock, routing, ECO and view scripts |
