@@ -26,9 +26,9 @@ timing audits (sdc, constrained, exceptions, clocks) were stopped by
 sign-off's time-out at 180 minutes before they had judged anything. They
 are listed in `signoff/pending`; the configuration's patience is now 6, for
 a next whole run of about five hours. The run wrote the first
-`runs/signoff.csv`. CI passed at commit 9826d8d (20.8 minutes, empty HOME);
-the commits after it change records, documents, the pending list and the
-patience only. What is open is listed under Open items below and in
+`runs/signoff.csv`. CI passed at commit ef4c3e2 (23.1 minutes, empty HOME),
+with the new pending rows and patience; the commits after it change the
+README only. What is open is listed under Open items below and in
 `signoff/pending`. Figures are from the runs named in the table.
 
 The RTL is frozen at commit dc15bae (see *Alphecca-TRC specification*,
