@@ -80,3 +80,9 @@ max = 16.0
 [[goal]]
 figure = "bench_read_latency"
 max = 6
+
+# outline: 1.5 to 1 at 60% starting utilization, recorded at RTL freeze
+# (338.364 x 225.450 um)
+[[goal]]
+figure = "die_area_um2"
+max = 76300.0
