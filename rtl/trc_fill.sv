@@ -4,7 +4,7 @@
 // slot's old tile has been read out by its spill, moves its rows one at a time
 // through the fill register onto the fill bus as two 256-bit halves, and each
 // row waits in its bank's staging register until the scheduler finds that
-// bank free for the write.
+// bank free for the write. Rows from L2 pass a port register first.
 module trc_fill
   import trc_pkg::*;
 #(
@@ -107,6 +107,11 @@ module trc_fill
   // fill register and bus
   logic l2_ready_q;
   logic l2_accept_q;
+  logic l2_open;
+  logic l2_row_q;
+  logic [ROW_BITS-1:0] l2_data_q;
+  logic l2_err_q;
+  logic l2_port_clk;
   logic bus_valid_q;
   logic bus_hi_q;
   logic [BANK_W-1:0] bus_bank_q;
@@ -269,7 +274,7 @@ module trc_fill
   // anyway is dropped.
   assign l2_take = l2_fill_valid && l2_ready_q && rst_n;
   assign fwd_take = fwd_req_valid && fwd_req_taken;
-  assign row_in = (l2_take && l2_accept_q) || fwd_row_valid;
+  assign row_in = l2_row_q || fwd_row_valid;
 
   always_comb begin
     grant_count = '0;
@@ -297,6 +302,33 @@ module trc_fill
   end
 
   assign l2_fill_ready = l2_ready_q && rst_n;
+
+  // L2 port register
+  // The port register loads in every cycle in which a row can be accepted,
+  // and its valid bit says whether one came. This keeps l2_fill_valid off
+  // the clock gates and the wide selects of the fill register, at the cost
+  // of one cycle on every row from L2.
+  assign l2_open = l2_ready_q && l2_accept_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_row_q <= 1'b0;
+    end else begin
+      l2_row_q <= l2_take && l2_accept_q;
+    end
+  end
+
+  trc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (l2_open),
+    .test_enable (scan_en),
+    .gclk        (l2_port_clk)
+  );
+
+  always_ff @(posedge l2_port_clk) begin
+    l2_data_q <= l2_fill_data;
+    l2_err_q <= l2_fill_err;
+  end
 
   // forwarded rows
   // One read every other cycle matches the bus, which carries one row in
@@ -346,7 +378,7 @@ module trc_fill
           stage_full[k] <= 1'b0;
         end
       end
-      if (l2_take && l2_accept_q) begin
+      if (l2_row_q) begin
         stage_busy[bank_of(rows_in[ROW_W-1:0])] <= 1'b1;
       end
       if (fwd_take) begin
@@ -382,8 +414,8 @@ module trc_fill
       row_in_data = fwd_row_data;
       row_in_poison = fwd_row_uerr;
     end else begin
-      row_in_data = l2_fill_data;
-      row_in_poison = {WORDS{l2_fill_err}};
+      row_in_data = l2_data_q;
+      row_in_poison = {WORDS{l2_err_q}};
     end
   end
 
