@@ -6,3 +6,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 write_def $::env(DEF_OUT)
+
+# the middle channel in um, as the placement scripts derive it
+source $::env(TRC_SCRIPTS)/plan.tcl
+set channel_y0 [expr {$core_y0 + $data_height}]
+set channel_y1 [expr {$core_y1 - $data_height}]
+set regions [open $::env(REGIONS_OUT) w]
+puts $regions [format "middle_channel %.3f %.3f %.3f %.3f" \
+  $banks_x0 $channel_y0 [expr {$banks_x0 + $row_width}] $channel_y1]
+close $regions
