@@ -144,14 +144,16 @@ $(PNR_DIR)/trc.lef: $(PNR_STAMPS)/views.sha256
 	    CORNERS=$$corner VIEW_SDC=$(abspath $(PNR_DIR)/trc_views.sdc) || exit 1; \
 	done
 
-# layout picture for the README, drawn by openroad from a DEF without signal
-# wires, since the routed DEF takes too long to draw
+# layout picture for the README, drawn by KLayout from a DEF without signal
+# wires and the floorplan's regions, both written by laypnr
+PNR_PICTURE_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,picture_def.tcl plan.tcl picture.py)
 pnr-picture: $(PNR_DIR)/trc.png
-$(PNR_DIR)/trc.png: $(PNR_DIR)/trc.odb
+$(PNR_DIR)/trc.png: $(PNR_DIR)/trc.odb $(PNR_PICTURE_SCRIPTS)
 	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/picture_def.tcl) RUN_LOG_NAME_STEM=9_picture_def \
-	  ODB_IN=$(abspath $<) DEF_OUT=$(abspath $(PNR_DIR)/trc_picture.def)
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(PNR_DIR)/trc_picture.def) PNG_OUT=$(abspath $@) \
-	  TRC_PLATFORM=$(abspath $(PNR_PLATFORM)) $(OPENROAD_GUI) -exit -no_init $(PNR_SCRIPTS)/picture.tcl
+	  ODB_IN=$(abspath $<) DEF_OUT=$(abspath $(PNR_DIR)/trc_picture.def) \
+	  REGIONS_OUT=$(abspath $(PNR_DIR)/trc_picture.regions)
+	$(PYTHON_EXE) $(PNR_SCRIPTS)/picture.py --def $(PNR_DIR)/trc_picture.def \
+	  --regions $(PNR_DIR)/trc_picture.regions --platform $(PNR_PLATFORM) --out $@
 
 pnr-clean-stamps:
 	rm -rf $(PNR_STAMPS)
