@@ -10,12 +10,15 @@ built from SystemVerilog RTL to GDS on ASAP7 with M8 and M9 removed, for a
 900 ps core clock at the slow corner. Since the block is the only level, its
 timing is already flat.
 
-![Placed and routed block](doc/layout.png)
+![Placed and routed block of run18](doc/layout.png)
 
-The picture shows the routed block without its signal wires: banks 0 and 1 in
-the north row, 2 and 3 in the south row, the middle channel with the bank
-pipelines and port chains, the tag and request logic and the writeback buffer
-in the west, and the engine port in the east.
+The picture shows the hand-off layout of run18_check_stack_grid, the one that
+signoff_run20 checked, without its signal wires, as `make pnr-picture` draws
+it. Banks 0 and 1 stand in the north row and banks 2 and 3 in the south row,
+with the SRAM macros colored by type. The middle channel between the rows
+holds the bank pipelines and port chains, and its cells are drawn in orange.
+The tag and request logic and the writeback buffer sit in the west region,
+and the engine port in the east.
 
 **Status: not signed off.** No sign-off run has given SIGNOFF PASS yet.
 The whole sign-off run signoff_run20 (`runs/signoff_run20.rst`), on the
