@@ -144,7 +144,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | Command | What it does |
 |---|---|
 | `make test` | the twelve testbench runs on the RTL (the test command) |
-| `bash .ci/run` | continuous integration: bench, sign-off's source checks and mutants, the formal proofs and their bad inputs, synthesis, the flow through detailed routing with its gate and the clock tree check, equivalence, early sign-off and the floorplan check |
+| `bash .ci/run` | continuous integration: bench, sign-off's source checks, mutants and coverage, the formal proofs and their bad inputs, synthesis, the flow through detailed routing with its gate and the clock tree check, equivalence, early sign-off and the floorplan check |
 | `make synth` | synthesis to `build/synth/trc.v` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
