@@ -24,6 +24,22 @@ gds = [
   "build/platform/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
 ]
 
+# Every corner extracts with the derived technology's rules. The kit's rules
+# for the full stack, read against the trimmed LEF, take the wrong tables for
+# wires that have metal both below and above, and give about 4% less wire
+# capacitance on this layout (run rcx_trimmed_stack).
+[[corner]]
+name = "SS"
+rcx = "build/platform/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/platform/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/platform/asap7/rcx_patterns.rules"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/trc_func.sdc"]
