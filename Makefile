@@ -19,7 +19,7 @@ all: views
 views:
 	$(MAKE) synth
 	$(MAKE) eco
-	$(MAKE) def gds lef liberty netlist spef pnr-picture
+	$(MAKE) def gds lef liberty netlist spef sdc pnr-picture
 
 signoff: views
 	signoff run signoff/trc.toml
