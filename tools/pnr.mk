@@ -15,6 +15,10 @@ PNR_STAMPS := $(PNR_DIR)/stamps
 PNR_PLATFORM := $(BUILD)/platform/asap7
 PNR_SCRIPTS := flow/scripts
 PNR_SDC := flow/constraints/trc_func.sdc
+PNR_SHIFT_SDC := flow/constraints/trc_shift.sdc
+PNR_CORNER_SPEFS := $(foreach corner,ss tt ff,$(PNR_DIR)/trc_$(corner).spef)
+PNR_VIEWS := $(PNR_DIR)/trc.lef $(PNR_DIR)/trc_ss.lib $(PNR_DIR)/trc_ff.lib
+PNR_MODE_SDCS := $(PNR_DIR)/trc_func.sdc $(PNR_DIR)/trc_shift.sdc
 
 # laypnr in place of openroad, with the project's settings
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -30,8 +34,12 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a script of flow/scripts in laypnr, with the flow's settings
 PNR_RUN = $(PNR_FLOW) run TRC_OUT=$(abspath $(PNR_DIR))
 
-.PHONY: pnr-platform floorplan place cts grt route final eco gds def lef liberty spef netlist \
-  pnr-picture pnr-report pnr-cuts pnr-ir pnr-clean-stamps
+# the same in openroad, for timing that must not rest on the tool that wrote
+# the views (the later OPENROAD_EXE on the command line wins)
+PNR_OPENROAD_RUN = $(PNR_FLOW) OPENROAD_EXE=$(OPENROAD_GUI) run TRC_OUT=$(abspath $(PNR_DIR))
+
+.PHONY: pnr-platform floorplan place cts grt route final eco gds def lef liberty spef netlist sdc \
+  view-timing view-timing-cases pnr-picture pnr-report pnr-cuts pnr-ir pnr-clean-stamps
 .PHONY: FORCE
 FORCE:
 
@@ -65,7 +73,9 @@ $(eval $(call pnr_stamp,route,$(PNR_RESULTS)/5_1_grt.odb,routing))
 $(eval $(call pnr_stamp,final,$(PNR_RESULTS)/5_route.odb,finishing))
 $(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl,))
 $(eval $(call pnr_stamp,gds,$(PNR_DIR)/trc.def,))
-$(eval $(call pnr_stamp,views,$(PNR_DIR)/trc.odb $(PNR_DIR)/trc.spef $(PNR_SDC) $(PNR_SCRIPTS)/views.tcl,))
+$(eval $(call pnr_stamp,spef,$(PNR_DIR)/trc.odb $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_SCRIPTS)/spef.tcl,))
+$(eval $(call pnr_stamp,views,$(PNR_DIR)/trc.odb $(PNR_CORNER_SPEFS) $(PNR_SDC) $(PNR_SCRIPTS)/views.tcl,))
+$(eval $(call pnr_stamp,sdc,$(PNR_DIR)/trc.odb $(PNR_CORNER_SPEFS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_SCRIPTS)/mode_sdc.tcl,))
 
 # trimmed technology
 pnr-platform: $(PNR_PLATFORM)/.derived
@@ -73,6 +83,8 @@ pnr-platform: $(PNR_PLATFORM)/.derived
 $(PNR_PLATFORM)/.derived: $(PNR_STAMPS)/platform.sha256
 	python3 flow/tech/derive_platform.py --out $(PNR_PLATFORM)
 	cp $< $@
+
+$(PNR_PLATFORM)/rcx_patterns.rules: $(PNR_PLATFORM)/.derived
 
 # netlist and constraints into the flow
 $(PNR_RESULTS)/1_synth.odb: $(PNR_STAMPS)/synth.sha256
@@ -126,7 +138,12 @@ $(PNR_DIR)/trc.def $(PNR_DIR)/trc.odb $(PNR_DIR)/trc.v $(PNR_DIR)/trc.spef &: $(
 	  HAND_OFF_ODB=$(PNR_LAST_ODB)
 
 netlist: $(PNR_DIR)/trc.v
-spef: $(PNR_DIR)/trc.spef
+
+# parasitics at each corner of sign-off, with its extraction rules
+spef: $(PNR_CORNER_SPEFS)
+$(PNR_CORNER_SPEFS) &: $(PNR_STAMPS)/spef.sha256
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/spef.tcl) RUN_LOG_NAME_STEM=9_spef \
+	  SPEF_CORNERS='ss tt ff' SPEF_RULES=$(abspath $(PNR_PLATFORM)/rcx_patterns.rules)
 
 # GDS from the hand-off DEF; the kit's pins already carry their datatype
 gds: $(PNR_DIR)/trc.gds
@@ -136,13 +153,69 @@ $(PNR_DIR)/trc.gds: $(PNR_STAMPS)/gds.sha256
 	cp $(PNR_RESULTS)/6_final.gds $@
 
 # LEF abstract and Liberty at SS and FF, each corner in a session of its own
-lef liberty: $(PNR_DIR)/trc.lef
-$(PNR_DIR)/trc.lef: $(PNR_STAMPS)/views.sha256
-	grep -v set_driving_cell $(PNR_SDC) > $(PNR_DIR)/trc_views.sdc
+lef liberty: $(PNR_VIEWS)
+$(PNR_VIEWS) &: $(PNR_STAMPS)/views.sha256
+	mkdir -p $(PNR_WORK)
+	grep -v set_driving_cell $(PNR_SDC) > $(PNR_WORK)/trc_views.sdc
 	for corner in slow fast; do \
 	  $(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/views.tcl) RUN_LOG_NAME_STEM=9_views_$$corner \
-	    CORNERS=$$corner VIEW_SDC=$(abspath $(PNR_DIR)/trc_views.sdc) || exit 1; \
+	    CORNERS=$$corner VIEW_SDC=$(abspath $(PNR_WORK)/trc_views.sdc) || exit 1; \
 	done
+
+# constraints of each mode as sign-off reads them, which holds scan_en by
+# case analysis in func too
+sdc: $(PNR_MODE_SDCS)
+$(PNR_MODE_SDCS) &: $(PNR_STAMPS)/sdc.sha256
+	for mode in func shift; do \
+	  $(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/mode_sdc.tcl) RUN_LOG_NAME_STEM=9_sdc_$$mode \
+	    MODE=$$mode MODE_SDC=$(abspath flow/constraints/trc_$$mode.sdc) SIGNOFF_MODE=$$mode || exit 1; \
+	done
+
+# Port timing of the Liberty views against the block's own netlist, parasitics
+# and constraints, at SS and FF, in openroad (make view-timing VIEW_PORTS='*'
+# takes every port).
+VIEW_PORTS ?= req_valid req_a_name[0] req_w_slot[5] req_ready rsp_valid rsp_hit \
+  dsp_valid dsp_name[9] dsp_ready dsp_rsp_slot[0] \
+  l2_fill_valid l2_fill_data[0] l2_fill_data[511] l2_fill_ready l2_req_valid l2_req_addr[41] \
+  l2_spill_ready l2_spill_valid l2_spill_data[0] l2_spill_data[511] \
+  eng_a_valid eng_a_data[0] eng_b_data[255] eng_c_data[511] \
+  eng_res_valid eng_res_data[0] eng_res_data[511] eng_res_ready \
+  apb_psel apb_pwdata[0] apb_prdata[31] apb_pready
+VIEW_TOLERANCE_PS ?= 5
+VIEW_TIMING_DIR = $(PNR_DIR)/view_timing
+view-timing: $(PNR_VIEWS) $(PNR_CORNER_SPEFS) $(PNR_DIR)/trc.v
+	mkdir -p $(VIEW_TIMING_DIR)
+	for corner in slow:ss fast:ff; do \
+	  suffix=$${corner#*:}; corner=$${corner%:*}; \
+	  $(PNR_OPENROAD_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/view_timing.tcl) \
+	    RUN_LOG_NAME_STEM=9_view_timing_block_$$suffix CORNERS=$$corner VIEW_SIDE=block \
+	    VIEW_SDC=$(abspath $(PNR_SDC)) VIEW_PORTS='$(VIEW_PORTS)' \
+	    VIEW_TABLE=$(abspath $(VIEW_TIMING_DIR))/block_$$suffix.tsv || exit 1; \
+	  $(PNR_OPENROAD_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/view_timing.tcl) \
+	    RUN_LOG_NAME_STEM=9_view_timing_model_$$suffix CORNERS=$$corner VIEW_SIDE=model \
+	    VIEW_LIB=$(abspath $(PNR_DIR))/trc_$$suffix.lib VIEW_LEF=$(abspath $(PNR_DIR))/trc.lef \
+	    VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	    VIEW_BLOCK_TABLE=$(abspath $(VIEW_TIMING_DIR))/block_$$suffix.tsv \
+	    VIEW_TABLE=$(abspath $(VIEW_TIMING_DIR))/compare_$$suffix.tsv || exit 1; \
+	done
+
+# A view that lacks a port or a file, or that strays from the block's timing,
+# must fail the comparison.
+VIEW_CASES = tests/cases/view_timing
+view-timing-cases:
+	mkdir -p $(CHECK_OUT)/cases
+	$(call expect_failure,view_timing_port,$(PNR_OPENROAD_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/view_timing.tcl) \
+	  RUN_LOG_NAME_STEM=case_view_timing_port CORNERS=slow VIEW_SIDE=model VIEW_TOLERANCE_PS=5 \
+	  VIEW_LIB=$(abspath $(VIEW_CASES))/trc_partial.lib VIEW_LEF=$(abspath $(VIEW_CASES))/trc_partial.lef \
+	  VIEW_BLOCK_TABLE=$(abspath $(VIEW_CASES))/block_ss.tsv \
+	  VIEW_TABLE=$(abspath $(CHECK_OUT))/cases/view_timing_port.tsv, \
+	  views/ss/port/l2_fill_valid views/ss/late/rsp_valid views/ss/early/rsp_valid)
+	$(call expect_failure,view_timing_view,$(PNR_OPENROAD_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/view_timing.tcl) \
+	  RUN_LOG_NAME_STEM=case_view_timing_view CORNERS=slow VIEW_SIDE=model VIEW_TOLERANCE_PS=5 \
+	  VIEW_LIB=$(abspath $(VIEW_CASES))/trc_missing.lib VIEW_LEF=$(abspath $(VIEW_CASES))/trc_partial.lef \
+	  VIEW_BLOCK_TABLE=$(abspath $(VIEW_CASES))/block_ss.tsv \
+	  VIEW_TABLE=$(abspath $(CHECK_OUT))/cases/view_timing_view.tsv, \
+	  views/ss/view)
 
 # layout picture for the README, drawn by KLayout from a DEF without signal
 # wires and the floorplan's regions, both written by laypnr
