@@ -76,26 +76,30 @@ proc eco_reroute {drc_report} {
   global_connect
 }
 
-# extraction of a written database, read back for timing
+# Extraction as sign-off makes it: OpenROAD reads the database's DEF and
+# extracts it with the same rules and cut resistances. With the same rules,
+# the router's own extraction read setup slack near the limit up to 4 ps
+# kinder, and hold slack up to 12 ps kinder, than this one (run
+# rcx_trimmed_stack). The constraints are read again on the new parasitics,
+# because the port budgets count from the register nearest the mean clock
+# arrival, and sign-off chooses that register on the wires.
 proc eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(EXTRACT_DEF) [file rootname $spef].def
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec {*}[auto_execok openroad] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    $::env(TRC_SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
+  file delete $::env(EXTRACT_DEF)
   read_spef $spef
+  uplevel #0 [list source $::env(TRC_SDC)]
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 }
 
-# constraints with the built tree, timed on the final stage's extraction
-# Extraction here would drop the router's patches, so it waits until the
-# database is written.
+# constraints with the built tree, timed on the final stage's layout
 set ::clock_tree_built 1
-source $::env(TRC_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+eco_extract $::env(RESULTS_DIR)/7_0_eco.spef
 
 eco_record
 
@@ -140,8 +144,8 @@ repair_timing_helper -hold
 
 # Hold buffers of the smallest drive can break the slew limit on long nets,
 # so the electrical repair follows, and hold is checked once more after it.
-# Its margins cover the sign-off extraction, whose rules give about 5% more
-# capacitance than the flow's trimmed ones.
+# Its margins leave room for the new nets, which are timed on estimates until
+# they are routed.
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 repair_design_helper
@@ -157,74 +161,22 @@ repair_timing_helper -setup
 eco_legalize
 eco_reroute $::env(REPORTS_DIR)/7_1_eco_drc.rpt
 
-# Extraction before the database is written would drop the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/7_1_eco.odb
 eco_extract $::env(RESULTS_DIR)/7_1_eco.spef
 
 # last round, on the routed extraction
-# Sign-off read the L2 fill handshake registers 9 ps slower than this
-# extraction did on run18 (-1.4 ps against +7.4 ps), so setup repair runs
-# once more with 20 ps in hand, and hold after it. The last hold pass can
+# With sign-off's parasitics, and the constraints read again on them, the
+# flow's timing of run18's layout was at most 0.7 ps kinder than sign-off's
+# at any endpoint under 50 ps (run rcx_trimmed_stack). Setup repair runs once
+# more with 5 ps in hand, which covers that and the 3 ps by which repaired
+# nets came out slower once routed, and hold after it. The last hold pass can
 # leave a new buffer over the slew or capacitance limit on a long net; the
 # electrical repair mends those few. Only the changed nets are routed again.
 remove_fillers
 global_route -start_incremental
 eco_record
 
-# Useful skew at registers that input ports reach. Sign-off times the input
-# ports against the reference register at the mean clock arrival, on its own
-# extraction, and read the L2 fill handshake registers 9 ps slower than this
-# extraction on run18. A register whose input-port path has under 20 ps in
-# hand, that is clocked no more than 5 ps after the reference register, and
-# whose own paths all have 60 ps or more, gets a clock buffer of its own on
-# its leaf net. That clocks it about 20 ps later, within the port
-# registers' 30 ps of the reference. Hold into it is repaired below.
-set skew_loads [dict create]
-set reference_arrival {}
-set reference_at [lsearch -exact $clk_arrival -reference_pin]
-if {$reference_at >= 0} {
-  set reference_arrival [get_property [get_pins [lindex $clk_arrival [expr {$reference_at + 1}]]] arrival_max_rise]
-}
-if {$reference_arrival eq {}} {
-  utl::error FLW 942 "The clock's port budgets have no reference register."
-}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100 -slack_max 20] {
-  set pin [get_property $path endpoint]
-  set cell [get_cells -of_objects $pin]
-  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-    continue
-  }
-  set clock_pin [get_pins [get_full_name $cell]/CLK]
-  set early [expr {$reference_arrival - [get_property $clock_pin arrival_max_rise]}]
-  if {$early < -5} {
-    puts [format "ECO: no skew at %s, clocked %.1f ps after the reference" [get_full_name $cell] [expr {-$early}]]
-    continue
-  }
-  set launched [find_timing_paths -from $clock_pin -path_delay max]
-  if {$launched ne {} && [get_property [lindex $launched 0] slack] < 60} {
-    puts "ECO: no skew at [get_full_name $cell], its own paths have [get_property [lindex $launched 0] slack] ps"
-    continue
-  }
-  set net [get_full_name [get_nets -of_objects $clock_pin]]
-  if {![dict exists $skew_loads $net] || [get_full_name $clock_pin] ni [dict get $skew_loads $net]} {
-    dict lappend skew_loads $net [get_full_name $clock_pin]
-  }
-}
-set skew_index 0
-set dbu [$block getDbUnitsPerMicron]
-dict for {net pins} $skew_loads {
-  set first [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $pins 0]]]]
-  lassign [$first getLocation] x y
-  puts "ECO: clock buffer on $net for [join $pins {, }]"
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [get_pins $pins] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name useful_skew_$skew_index
-  incr skew_index
-}
-report_worst_slack -max
-report_worst_slack -min
-
-set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) 5
 repair_timing_helper -setup
 repair_timing_helper -hold
 repair_design_helper
