@@ -71,7 +71,7 @@ $(eval $(call pnr_stamp,cts,$(PNR_RESULTS)/3_place.odb $(PNR_SDC) $(PNR_CTS_SCRI
 $(eval $(call pnr_stamp,grt,$(PNR_RESULTS)/4_cts.odb $(PNR_GRT_SCRIPTS),routing))
 $(eval $(call pnr_stamp,route,$(PNR_RESULTS)/5_1_grt.odb,routing))
 $(eval $(call pnr_stamp,final,$(PNR_RESULTS)/5_route.odb,finishing))
-$(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl,))
+$(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/extract.tcl,))
 $(eval $(call pnr_stamp,gds,$(PNR_DIR)/trc.def,))
 $(eval $(call pnr_stamp,spef,$(PNR_DIR)/trc.odb $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_SCRIPTS)/spef.tcl,))
 $(eval $(call pnr_stamp,views,$(PNR_DIR)/trc.odb $(PNR_CORNER_SPEFS) $(PNR_SDC) $(PNR_SCRIPTS)/views.tcl,))
