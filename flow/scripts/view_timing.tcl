@@ -127,7 +127,13 @@ if {$side eq "block"} {
         fail views/$suffix/timed/$name "no timed path in the block"
         continue
       }
-      dict set ports $name [get_name [get_property [lindex $ends 0] $role]]
+      # The reset inputs have no clock, only a bound to their synchronizers.
+      set clock [get_property [lindex $ends 0] $role]
+      if {$clock in {NULL {}}} {
+        puts "note  views/$suffix/port/$name: no clock at the port, left out"
+        continue
+      }
+      dict set ports $name [get_name $clock]
     }
   }
   dict for {name clock} $ports {
