@@ -166,7 +166,7 @@ eco_extract $::env(RESULTS_DIR)/7_1_eco.spef
 
 # last round, on the routed extraction
 # With sign-off's parasitics, and the constraints read again on them, the
-# flow's timing of run18's layout was at most 0.7 ps kinder than sign-off's
+# flow's timing of run18's layout was at most 0.2 ps kinder than sign-off's
 # at any endpoint under 50 ps (run rcx_trimmed_stack). Setup repair runs once
 # more with 5 ps in hand, which covers that and the 3 ps by which repaired
 # nets came out slower once routed, and hold after it. The last hold pass can
