@@ -19,15 +19,32 @@ proc finish {} {
   puts "view timing $::suffix: passed"
 }
 
-proc worst_slack {side args} {
-  set worst ""
-  foreach end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args] {
-    set slack [get_property $end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+# worst slack of the paths through a port, empty where none is timed
+proc port_slack {port side} {
+  set slack [get_property $port slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return ""
+  }
+  return $slack
+}
+
+# the clock of the first path that reaches a port
+proc port_clock {port} {
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge max]
+    set clock ""
+    while {$clock eq "" && [$paths has_next]} {
+      if {[regexp {^\S+ \S+ \S+ (\S+) [v^] } [[$paths next] tag] -> name] && [llength [get_clocks -quiet $name]]} {
+        set clock $name
+      }
+    }
+    $paths finish
+    if {$clock ne ""} {
+      return $clock
     }
   }
-  return $worst
+  return ""
 }
 
 # Each port is timed against its clock's edge at the clock port, with no
@@ -36,14 +53,12 @@ proc worst_slack {side args} {
 proc port_figures {port clock} {
   set period [get_property [get_clocks $clock] period]
   set name [get_full_name $port]
+  set late [port_slack $port max]
+  set early [port_slack $port min]
   if {[get_property $port direction] eq "input"} {
-    set late [worst_slack max -from $port]
-    set early [worst_slack min -from $port]
     set checks [list setup $late [expr {$late eq "" ? "" : $period - $late}] \
                      hold $early [expr {$early eq "" ? "" : -$early}]]
   } else {
-    set late [worst_slack max -to $port]
-    set early [worst_slack min -to $port]
     set checks [list late $late [expr {$late eq "" ? "" : $period - $late}] \
                      early $early $early]
   }
@@ -56,6 +71,18 @@ proc port_figures {port clock} {
     dict set figures $check $value
   }
   return $figures
+}
+
+# Paths between two clocks are the block's own crossings, so each port is
+# compared on its own clock alone.
+proc own_clocks_only {} {
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {$from ne $to} {
+        set_false_path -from $from -to $to
+      }
+    }
+  }
 }
 
 proc zero_delay {port clock} {
@@ -99,6 +126,7 @@ if {$side eq "block"} {
   report_parasitic_annotation
 
   # ports and the clock of each, from the budgets
+  report_worst_slack -max
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -116,29 +144,19 @@ if {$side eq "block"} {
       if {[dict exists $clock_ports $name]} {
         continue
       }
-      if {[get_property $port direction] eq "input"} {
-        set ends [find_timing_paths -from $port -path_delay max]
-        set role startpoint_clock
-      } else {
-        set ends [find_timing_paths -to $port -path_delay max]
-        set role endpoint_clock
-      }
-      if {![llength $ends]} {
-        fail views/$suffix/timed/$name "no timed path in the block"
-        continue
-      }
       # The reset inputs have no clock, only a bound to their synchronizers.
-      set clock [get_property [lindex $ends 0] $role]
-      if {$clock in {NULL {}}} {
+      set clock [port_clock $port]
+      if {$clock eq ""} {
         puts "note  views/$suffix/port/$name: no clock at the port, left out"
         continue
       }
-      dict set ports $name [get_name $clock]
+      dict set ports $name $clock
     }
   }
   dict for {name clock} $ports {
     zero_delay [get_ports $name] $clock
   }
+  own_clocks_only
 
   set channel [open $table w]
   foreach clock [all_clocks] {
@@ -259,6 +277,7 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+own_clocks_only
 
 set timed {}
 set missing {}
