@@ -172,19 +172,14 @@ $(PNR_MODE_SDCS) &: $(PNR_STAMPS)/sdc.sha256
 	done
 
 # Port timing of the Liberty views against the block's own netlist, parasitics
-# and constraints, at SS and FF, in openroad (make view-timing VIEW_PORTS='*'
-# takes every port).
-VIEW_PORTS ?= req_valid req_a_name[0] req_w_slot[5] req_ready rsp_valid rsp_hit \
-  dsp_valid dsp_name[9] dsp_ready dsp_rsp_slot[0] \
-  l2_fill_valid l2_fill_data[0] l2_fill_data[511] l2_fill_ready l2_req_valid l2_req_addr[41] \
-  l2_spill_ready l2_spill_valid l2_spill_data[0] l2_spill_data[511] \
-  eng_a_valid eng_a_data[0] eng_b_data[255] eng_c_data[511] \
-  eng_res_valid eng_res_data[0] eng_res_data[511] eng_res_ready \
-  apb_psel apb_pwdata[0] apb_prdata[31] apb_pready
+# and constraints, at SS and FF, in openroad, for every port (VIEW_PORTS takes
+# a list of ports or patterns). Both corners run before a failure is reported.
+VIEW_PORTS ?= *
 VIEW_TOLERANCE_PS ?= 5
 VIEW_TIMING_DIR = $(PNR_DIR)/view_timing
 view-timing: $(PNR_VIEWS) $(PNR_CORNER_SPEFS) $(PNR_DIR)/trc.v
 	mkdir -p $(VIEW_TIMING_DIR)
+	status=0; \
 	for corner in slow:ss fast:ff; do \
 	  suffix=$${corner#*:}; corner=$${corner%:*}; \
 	  $(PNR_OPENROAD_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/view_timing.tcl) \
@@ -196,8 +191,9 @@ view-timing: $(PNR_VIEWS) $(PNR_CORNER_SPEFS) $(PNR_DIR)/trc.v
 	    VIEW_LIB=$(abspath $(PNR_DIR))/trc_$$suffix.lib VIEW_LEF=$(abspath $(PNR_DIR))/trc.lef \
 	    VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
 	    VIEW_BLOCK_TABLE=$(abspath $(VIEW_TIMING_DIR))/block_$$suffix.tsv \
-	    VIEW_TABLE=$(abspath $(VIEW_TIMING_DIR))/compare_$$suffix.tsv || exit 1; \
-	done
+	    VIEW_TABLE=$(abspath $(VIEW_TIMING_DIR))/compare_$$suffix.tsv || status=1; \
+	done; \
+	exit $$status
 
 # A view that lacks a port or a file, or that strays from the block's timing,
 # must fail the comparison.
