@@ -16,7 +16,7 @@ CHECK_DRC = $(PNR_REPORTS)/$(GATE_STAGE)_drc.rpt
 
 .PHONY: checks check-floorplan check-stack check-targets check-clock scan-shift feed-points flow-gate \
   check-cases check-cases-floorplan check-cases-stack check-cases-targets check-cases-scan \
-  check-cases-gate check-cases-feeds check-cases-clock
+  check-cases-gate check-cases-feeds check-cases-clock check-cases-derive
 
 checks: check-floorplan check-stack check-targets check-clock scan-shift known-outputs
 
@@ -74,7 +74,7 @@ endef
 # The bad inputs are judged without the project's pending list, whose rows
 # describe the real layout.
 check-cases: check-cases-floorplan check-cases-stack check-cases-targets check-cases-scan \
-  check-cases-gate check-cases-feeds check-cases-clock known-outputs-case
+  check-cases-gate check-cases-feeds check-cases-clock check-cases-derive known-outputs-case
 
 check-cases-floorplan:
 	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py \
@@ -115,3 +115,15 @@ check-cases-feeds:
 	@mkdir -p $(CHECK_OUT)/cases
 	! python3 scripts/feed_points.py --def tests/cases/floorplan/placed.def --platform $(CHECK_PLATFORM) \
 	  --out $(CHECK_OUT)/cases/feeds.toml
+
+# The derivation writes no report: it must stop on a kit whose extraction
+# rules lack one table of the trimmed stack, and name that table.
+check-cases-derive:
+	@mkdir -p $(CHECK_OUT)/cases
+	$(PYTHON_EXE) tests/cases/derive/missing_table.py $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(CHECK_OUT)/cases/missing_table.rules
+	! python3 flow/tech/derive_platform.py --rcx-rules $(CHECK_OUT)/cases/missing_table.rules \
+	  --out $(CHECK_OUT)/cases/derive_platform > $(CHECK_OUT)/cases/derive.txt 2>&1
+	sed 's/^/  /' $(CHECK_OUT)/cases/derive.txt
+	grep -q "lacks the table Metal 4 OVER 3 UNDER 5$$" $(CHECK_OUT)/cases/derive.txt \
+	  || { echo "case derive: the missing table is not named"; exit 1; }

@@ -146,26 +146,52 @@ than M1. An M3 wire between M2 and M6 read 0 fF there, from the empty
 Checks of the derivation
 ------------------------
 
-``flow/tech/derive_platform.py`` was run on three copies of the kit, made
-outside the repository, each with a broken rules file:
+``flow/tech/derive_platform.py`` was run on copies of the kit's rules, each
+with one fault. The script of commit f6ae363 read them from copies of the
+whole kit made outside the repository, and the present script reads them
+through its ``--rcx-rules`` option:
 
-==================================  ==========================================
-kit's rules file                    result
-==================================  ==========================================
-without its ``LayerCount`` line     exit 1,
-                                    ``the extraction rules have no single LayerCount line``
-without the Metal 7 tables          exit 1,
-                                    ``rcx_patterns.rules lacks metal 7``
-without ``Metal 4 OVER 3 UNDER 5``  exit 0, and the extractor then crashed
-                                    (segmentation fault) on the derived rules
-unchanged                           exit 0, rules identical to
-                                    ``build/platform/asap7``
-==================================  ==========================================
+==================================  =============================  ===============================
+kit's rules file                    script of f6ae363              present script
+==================================  =============================  ===============================
+without its ``LayerCount`` line     exit 1, ``the extraction       exit 1, the same message
+                                    rules have no single
+                                    LayerCount line``
+without the Metal 7 tables          exit 1, ``rcx_patterns.rules   exit 1, the same message and
+                                    lacks metal 7``                one line for each of the 18
+                                                                   missing headings
+without ``Metal 4 OVER 3 UNDER 5``  exit 0, and the extractor      exit 1, ``rcx_patterns.rules
+                                    then crashed (segmentation     lacks the table Metal 4 OVER 3
+                                    fault) on the derived rules    UNDER 5``
+that table after the next one       not run                        exit 1, ``rcx_patterns.rules
+                                                                   has Metal 4 OVER 3 UNDER 6 out
+                                                                   of the kit's order``
+that table twice                    not run                        exit 1, ``... has Metal 4 OVER
+                                                                   3 UNDER 5 out of the kit's
+                                                                   order``
+unchanged                           exit 0, rules identical to     exit 0, rules identical to
+                                    ``build/platform/asap7``       ``build/platform/asap7``
+==================================  =============================  ===============================
 
-The script counts layers and looks for each metal's tables, but not for
-every table, and the extractor reads the tables by position. A kit with a
-table missing is caught only by the extractor's crash. No make target or
-case in ``tests/cases`` runs the derivation on a bad kit.
+The script of f6ae363 counted the layers and looked for each metal's RESOVER
+heading, but not for every table, so a kit with one table missing was caught
+only by the extractor's crash. The script now builds the list of tables that
+metals 1 to 7 need from the layer numbers alone: for each metal a RESOVER and
+an OVER table for the substrate and every metal below, an UNDER and a
+DIAGUNDER table for every metal above, and an OVERUNDER table for every pair
+of a metal below and a metal above. With their group headings that gives the
+166 headings of the derived file (133 tables), in the kit's order. The
+derivation stops when the derived rules lack one of them, hold another, or
+hold them in another order. The unchanged run was ``make pnr-platform`` into
+a scratch build folder, and its rules file is byte for byte the one in
+``build/platform/asap7``.
+
+``make check-cases-derive`` shows the fault on every run of the checks. It
+writes the kit's rules without ``Metal 4 OVER 3 UNDER 5`` into the build
+folder, derives a platform from them into the same folder, and passes only
+when the derivation fails and names that table::
+
+  derive_platform: rcx_patterns.rules lacks the table Metal 4 OVER 3 UNDER 5
 
 Commands
 --------
@@ -204,5 +230,7 @@ Not checked
   rules on the full LEF (0.02% of the block total) was not traced to its
   cause in the extractor. Single M7 wires beside M7 lines, M7 straps and
   crossing M5 or M6 lines read the same with both.
+* The derivation checks the name and place of every table, not what the
+  table holds. A table with a damaged distance list would still pass.
 * The rules file holds one model (``DensityModel 0``), which the three
   corners of sign-off all name. Only that model was extracted here.

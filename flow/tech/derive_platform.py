@@ -108,6 +108,29 @@ def trim_rcx_rules(text):
     return result
 
 
+# extraction tables of metals 1 to 7, in the kit's order
+# The extractor takes each metal's tables by position and not by name, so one
+# missing table would shift every table after it.
+def rcx_tables(diagonal):
+    tables = []
+    for metal in range(1, TOP_METAL + 1):
+        below = range(1, metal)
+        above = range(metal + 1, TOP_METAL + 1)
+        tables.append(f"Metal {metal} RESOVER")
+        tables += [f"Metal {metal} RESOVER {lower}" for lower in range(metal)]
+        tables.append(f"Metal {metal} OVER")
+        tables += [f"Metal {metal} OVER {lower}" for lower in range(metal)]
+        tables.append(f"Metal {metal} UNDER")
+        tables += [f"Metal {metal} UNDER {upper}" for upper in above]
+        if diagonal:
+            tables.append(f"Metal {metal} DIAGUNDER")
+            tables += [f"Metal {metal} DIAGUNDER {upper}" for upper in above]
+        if below and above:
+            tables.append(f"Metal {metal} OVERUNDER")
+            tables += [f"Metal {metal} OVER {lower} UNDER {upper}" for lower in below for upper in above]
+    return tables
+
+
 # KLayout layer map and connectivity
 def trim_klayout_tech(text):
     def keep_entry(entry):
@@ -177,6 +200,17 @@ def check_platform(platform):
     for n in range(1, TOP_METAL + 1):
         if f"Metal {n} RESOVER" not in rules:
             problems.append(f"{RCX_RULES} lacks metal {n}")
+    expected = rcx_tables(re.search(r"^DIAGMODEL ON", rules, re.M) is not None)
+    found = [line.strip() for line in re.findall(r"^Metal \d+ .*$", rules, re.M)]
+    missing = [table for table in expected if table not in found]
+    for table in missing:
+        problems.append(f"{RCX_RULES} lacks the table {table}")
+    extra = [table for table in found if table not in expected]
+    if extra:
+        problems.append(f"{RCX_RULES} has {len(extra)} tables outside the trimmed stack, first {extra[0]}")
+    if not missing and not extra and found != expected:
+        position = next((index for index, table in enumerate(expected) if found[index] != table), len(expected))
+        problems.append(f"{RCX_RULES} has {found[position]} out of the kit's order")
 
     lyt = open(os.path.join(platform, KLAYOUT_TECH)).read()
     if re.search(r"'(M8|M9|V7|V8|V9)\s*:", lyt) or re.search(r"<connection>[^<]*(M8|V7)", lyt):
@@ -194,6 +228,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7"))
+    parser.add_argument("--rcx-rules")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check-only", action="store_true")
     args = parser.parse_args()
@@ -219,8 +254,8 @@ def main():
                 continue
             os.symlink(os.path.join(root, name), os.path.join(args.out, path))
 
-    def derive(path, transform):
-        text = open(os.path.join(args.kit, path)).read()
+    def derive(path, transform, source=None):
+        text = open(source or os.path.join(args.kit, path)).read()
         with open(os.path.join(args.out, path), "w") as handle:
             handle.write(transform(text))
 
@@ -228,7 +263,7 @@ def main():
     with open(os.path.join(args.out, TECH_LEF), "w") as handle:
         handle.write(tech)
     derive(RC_SCRIPT, trim_rc_script)
-    derive(RCX_RULES, trim_rcx_rules)
+    derive(RCX_RULES, trim_rcx_rules, args.rcx_rules)
     derive(KLAYOUT_TECH, trim_klayout_tech)
     derive(TRACKS, trim_tracks)
 
