@@ -185,3 +185,35 @@ eco_reroute $::env(REPORTS_DIR)/7_eco_drc.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
 eco_extract $::env(RESULTS_DIR)/7_eco.spef
+
+# electrical repair on the routed extraction
+# Hold buffers of the smallest drive, and buffers that the electrical repair
+# adds, can come out over the slew limit once routed, where the router takes
+# a detour that the estimate did not see (0.41 ns against 0.32 on run19). The
+# electrical repair reads the routed parasitics of every unchanged net, so it
+# runs again on each new extraction, with 20% in hand for the nets that it
+# adds, and setup and hold are repaired after it in the same round. Rounds
+# go on until no limit is broken and no path misses, three at most.
+proc eco_misses {} {
+  set slew [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set setup [expr {[sta::worst_slack_cmd max] < 0}]
+  set hold [expr {[sta::worst_slack_cmd min] < 0}]
+  puts "ECO: $slew slew or capacitance violations, setup missed $setup, hold missed $hold"
+  expr {$slew + $setup + $hold}
+}
+
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+for {set round 1} {$round <= 3 && [eco_misses] > 0} {incr round} {
+  remove_fillers
+  global_route -start_incremental
+  eco_record
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  eco_legalize
+  eco_reroute $::env(REPORTS_DIR)/7_eco_drc.rpt
+  orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+  eco_extract $::env(RESULTS_DIR)/7_eco.spef
+}
+eco_misses

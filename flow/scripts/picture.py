@@ -1,6 +1,7 @@
 """Layout picture of the hand-off layout for the README."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -77,7 +78,8 @@ def main():
     args = parser.parse_args()
 
     regions = read_regions(args.regions)
-    lef_dir = f"{args.platform}/lef"
+    # The reader takes relative LEF paths from the DEF's folder.
+    lef_dir = os.path.join(os.path.abspath(args.platform), "lef")
     lefs = [f"{lef_dir}/asap7_tech_1x_201209.lef"]
     lefs += [f"{lef_dir}/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "SL")]
     lefs += [f"{lef_dir}/{master}.lef" for master in MACROS]
