@@ -205,3 +205,63 @@ already handled keep their test.
        the syndrome is 0x03 whatever the data.
      - ``+test=ecc`` (poisoned words whose check bits take all 256 values,
        on every poison path)
+
+Faults found at sign-off
+========================
+
+The whole sign-off runs on the routed block showed faults that the reviews of
+the plan had not. Each was fixed at its cause and taken through the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - S1
+     - ``l2_fill_valid`` arrives 450 ps into the cycle and drives the fill
+       register's clock gates, its 256-bit selects, the staging registers
+       and the handshake registers. A clock gate is clocked about 170 ps
+       ahead of the registers below it, so the enable had about 200 ps
+       where the port budget leaves 420 ps. The path held only with sixteen
+       port registers clocked 20 ps late (+14.1 ps at SS in signoff_run20).
+     - Medium
+     - Rows from L2 pass a port register that loads while a row can be
+       accepted, and its valid bit records the transfer. The port then
+       drives only the two handshake registers and that bit. Every row from
+       L2 takes one cycle more, and the ready pattern is unchanged.
+       ``eng_res_valid`` and ``l2_spill_ready`` keep their gate enables,
+       with the margins that the specification gives.
+     - Every bench run; run19 and signoff_run22 (+70.0 ps on these paths
+       at SS)
+   * - S2
+     - The extraction rules of the full stack, read against the trimmed
+       technology, take the wrong tables for wires with metal both below and
+       above, and read about 4% less wire capacitance than the derived
+       rules. Sign-off then timed the block kinder than the product.
+     - Medium
+     - Every sign-off corner, and the flow's extraction in the ECO, take the
+       derived technology's rules. The derivation stops on rules that lack
+       one of the tables that metals 1 to 7 need.
+     - rcx_trimmed_stack, ``make check-cases-derive``
+   * - S3
+     - The placer put the clock gate of a result queue entry by its enable
+       logic, about 150 um from its registers, and five port registers below
+       it came 38.5 ps after the mean clock arrival, against 30 ps.
+     - Medium
+     - Before the tree is built, every clock gate more than 20 um from the
+       centre of its registers is moved there (36 of 43 on run19). The port
+       registers then lie within 26.8 ps of the mean.
+     - ``make check-clock``, run19
+   * - S4
+     - Hold buffers of the smallest drive, and buffers of the electrical
+       repair, came out over the 0.32 ns slew limit once routed (up to
+       0.41 ns), where the router took a detour that the estimate did not
+       see.
+     - Low
+     - The ECO's electrical repair runs again on each routed extraction,
+       with setup and hold after it, until nothing misses.
+     - run19, signoff_run22 (electrical)

@@ -27,7 +27,7 @@ zero can be chosen as victims, least recently used first.
 
 The design is one flat sign-off level, ``trc``, with 25 SRAM macros on a
 cost-reduced ASAP7 stack that ends at M7. The synthesis run of the current RTL
-gives 88,352 cells, against the requirements' estimate of about 80,000 (see
+gives 89,809 cells, against the requirements' estimate of about 80,000 (see
 `Sizing`_). It runs at 1.11 GHz (900 ps). Keeping it flat avoids a block
 boundary inside the six-cycle read pipeline and a split of the 3% IR-drop
 budget between levels.
@@ -384,7 +384,7 @@ Units
      - 1,500
 
 The estimates total about 75,500 cells before placement buffers and hold
-cells. The synthesis run of the current RTL gives 88,352 cells in all, 23,801
+cells. The synthesis run of the current RTL gives 89,809 cells in all, 24,315
 of them registers, as `Sizing`_ lists. The row ECC modules
 (``trc_row_encode``, ``trc_row_decode``, built from ``trc_secded_enc`` and
 ``trc_secded_dec``) are shared by the banks and the writeback buffer. SRAMs,
@@ -604,9 +604,52 @@ registers, the port chain and engine output registers, the result queue and
 the buffer's registers. A gated register that has a reset gets the reset in
 its gate's enable. In shift mode ``scan_en`` opens every gate.
 
+A clock gate's enable must settle before the gate's own clock, which arrives
+about 150 ps ahead of the registers below it, so an enable straight from an
+input port loses that much of the port's budget. The L2 fill port therefore
+has a port register (see `L2 port register`_). Two ports still drive a clock
+gate enable through one or two gates: ``eng_res_valid`` opens the gate of
+the result queue entry that it writes, and ``l2_spill_ready`` the gate of the
+buffer's output register. A port register there would cost every result row
+or every drained row a cycle, and both paths have room in sign-off's
+timing. The table gives the worst setup slack of each port's paths into a
+clock gate enable and into its other registers, in mode ``func`` on the
+hand-off layout of run19 (whole sign-off run signoff_run22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock gate enables
+     - Slack at SS
+     - Slack at FF
+   * - ``eng_res_valid``
+     - result queue entries (``u_engine_port.g_entry[*].u_gate``)
+     - 54.4 ps
+     - 220.7 ps
+   * - ``l2_spill_ready``
+     - buffer output register (``u_writeback.u_out_gate``)
+     - 31.6 ps (26.5 ps to the check bits)
+     - 190.9 ps
+   * - ``l2_fill_valid``
+     - none (handshake registers and the port register's valid bit)
+     - 70.0 ps
+     - 204.9 ps
+
+L2 port register
+----------------
+
+A row from L2 is taken into a port register in every cycle in which one can
+be accepted (``l2_fill_ready`` high and the head job waiting for L2 rows),
+and a valid bit records whether ``l2_fill_valid`` was high. The fill register
+takes the row from there in the next cycle. ``l2_fill_valid`` then drives
+only the two handshake registers and that valid bit, through one or two
+gates. The port's ready pattern is unchanged, and every row from L2 takes
+one cycle more to reach its bank.
+
 There are 16 scan chains on ``clk`` and one on ``pclk``. The synthesis run of
-the current RTL has 23,801 flops, about 120 of them on ``pclk``, so a ``clk``
-chain is about 1,480 flops long and shifts in about 15 us at 100 MHz. Chains
+the current RTL has 24,315 flops, 124 of them on ``pclk``, so a ``clk``
+chain is 1,512 flops long and shifts in about 15 us at 100 MHz. Chains
 are stitched by location after the first global placement. ASAP7's scan flop
 has only an inverted output, so the chains invert.
 
@@ -628,20 +671,20 @@ Core size
      - 28,656
    * - Flops at the size of their scan twin, 0.3645 um2 each
      - 7,290 (about 20,000)
-     - 8,676 (23,801)
+     - 8,863 (24,315)
    * - Other cells
      - 5,110 (about 55,000 at about 0.093 um2)
-     - 7,009 (64,526)
+     - 7,058 (65,469)
    * - Macros and cells
      - 41,056
-     - 44,341
+     - 44,577
    * - Core at 60% utilization
      - 68,427
-     - 73,902
+     - 74,295
 
 The plan estimated the core at about 68,500 um2, which at 1.5 to 1 is 320 by
 214 um. The synthesis run of the current RTL gives the figures in the last
-column, and the same derivation then gives about 74,000 um2, or about 333 by
+column, and the same derivation then gives about 74,300 um2, or about 334 by
 222 um. The flow sizes the core in exactly this way from the netlist that it
 places, rounded to whole rows and sites, and the README gives the outline of
 the placed design. The utilization stays at 60% to leave room for the buses,
@@ -653,8 +696,11 @@ the 214 um height.
 Placed outline
 --------------
 
-The hand-off layout of run18 uses the outline below, read from its DEF. The
-die area is the figure that a goal on ``die_area_um2`` would hold. The core
+The hand-off layout of run19 uses the outline below, read from its DEF. The
+die area is the figure of the goal on ``die_area_um2``, which holds it to
+76,300 um2, the outline of the RTL at its freeze. The L2 port register that
+followed the freeze added about 1,450 cells, and at 60% utilization the die
+is 0.6% over that goal. The core
 margin is 2.16 um on every side, and the floorplan's utilization is taken
 over the core.
 
@@ -666,16 +712,16 @@ over the core.
      - Size
      - Area
    * - Die
-     - 338.364 x 225.450 um, width over height 1.501
-     - 76,284 um2
+     - 339.228 x 226.260 um, width over height 1.499
+     - 76,753 um2
    * - Core
-     - 334.044 x 221.130 um
-     - 73,867 um2
+     - 334.908 x 221.940 um
+     - 74,330 um2
    * - Utilization at the floorplan
      - 60.0% of the core, macros included
      -
    * - Utilization after placement
-     - 63.0%
+     - 62.8%
      -
 
 Macro placement
@@ -1125,14 +1171,13 @@ clock pins included. Skew at the port registers must stay within 30 ps (5% of
 900 ps is 45 ps, and the lower 30 ps binds). The tree's wires use M5 and M6
 with a non-default rule of double width and spacing.
 
-The ECO on the routed block gives a register that an input port reaches with
-under 20 ps in hand a clock buffer of its own, about 20 ps late, when its own
-paths have 60 ps or more and it stays within the port registers' 30 ps. On
-the hand-off layout ten such buffers clock sixteen registers: the two of the
-L2 fill handshake, the fill unit's staging and bus registers, the tag unit's
-ready register and one check-bit register of the writeback buffer. The clock tree check
-(``make check-clock``) measures the arrival at every register and SRAM
-clock pin of the hand-off database.
+The placer puts a clock gate next to its enable logic, which can be 100 um
+or more from its registers, and the tree below such a gate then starts with
+a long wire. Before the tree is built, every gate more than 20 um from the
+centre of its registers is moved to that centre, and the enable path is
+repaired with the built tree. The clock tree check (``make check-clock``)
+measures the arrival at every register and SRAM clock pin of the hand-off
+database.
 
 Sizing
 ======
@@ -1155,27 +1200,30 @@ RTL, at both values.
      - ``NUM_BANKS`` = 4
      - ``NUM_BANKS`` = 2
    * - Cells, macros included
-     - 88,352
-     - 69,738
+     - 89,809
+     - 72,438
    * - Distance from 80,000
-     - 8,352
-     - 10,262
+     - 9,809
+     - 7,562
    * - Registers
-     - 23,801
-     - 18,852
+     - 24,315
+     - 19,366
    * - Macros
      - 25
      - 25
    * - Area, macros included (um2)
-     - 41,977, of which macros 28,028
-     - 38,867, of which macros 28,028
+     - 42,177, of which macros 28,028
+     - 39,135, of which macros 28,028
    * - SLVT share of instances
-     - 5.9% (28% allowed)
-     - 6.2%
+     - 8.3% (28% allowed)
+     - 8.3%
 
-Four banks are nearest 80,000, so ``NUM_BANKS`` stays 4. Going to two banks
-would save 18,614 cells, about 21%, where the requirements expected about a
-third. The 88,352 cells lie within the roughly 110,000 synthesized cells that
+At the first synthesis four banks were nearest 80,000, so ``NUM_BANKS`` is 4.
+Since the L2 port register was added, two banks come nearer (7,562 cells
+away against 9,809), but the parameter was set by the first synthesis, and
+with two banks an operation would take 32 cycles where the goal allows 16.
+Going to two banks would save 17,371 cells, about 19%, where the
+requirements expected about a third. The 89,809 cells lie within the roughly 110,000 synthesized cells that
 sign-off fits in one level on ASAP7, and within the specification's ceiling
 of 160,000.
 
@@ -1280,6 +1328,13 @@ four, so that a flush always ends (case R3 in *Alphecca-TRC design review*).
 Run15 in the record of runs took both through the flow. A later change to the
 RTL needs a reason from a report, a review or a failing test, given in its
 commit message and in the record of runs.
+
+One such change followed, at commit 6c63b45. The whole sign-off run
+signoff_run20 found its worst setup path from ``l2_fill_valid`` into the fill
+register's clock gates, its 256-bit selects and the handshake registers, held
+only by clocking sixteen port registers late. Rows from L2 now pass a port
+register first (see `L2 port register`_), and run19 in the record of runs took
+the change through the flow.
 
 Decided rules
 =============

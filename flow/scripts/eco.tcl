@@ -77,12 +77,10 @@ proc eco_reroute {drc_report} {
 }
 
 # Extraction as sign-off makes it: OpenROAD reads the database's DEF and
-# extracts it with the same rules and cut resistances. With the same rules,
-# the router's own extraction read setup slack near the limit up to 4 ps
-# kinder, and hold slack up to 12 ps kinder, than this one (run
-# rcx_trimmed_stack). The constraints are read again on the new parasitics,
-# because the port budgets count from the register nearest the mean clock
-# arrival, and sign-off chooses that register on the wires.
+# extracts it with the same rules and cut resistances. The constraints are
+# read again on the new parasitics, because the port budgets count from the
+# register nearest the mean clock arrival, and sign-off chooses that register
+# on the wires.
 proc eco_extract {spef} {
   set ::env(EXTRACT_DEF) [file rootname $spef].def
   set ::env(EXTRACT_SPEF) $spef
@@ -166,10 +164,10 @@ eco_extract $::env(RESULTS_DIR)/7_1_eco.spef
 
 # last round, on the routed extraction
 # With sign-off's parasitics, and the constraints read again on them, the
-# flow's timing of run18's layout was at most 0.2 ps kinder than sign-off's
-# at any endpoint under 50 ps (run rcx_trimmed_stack). Setup repair runs once
-# more with 5 ps in hand, which covers that and the 3 ps by which repaired
-# nets came out slower once routed, and hold after it. The last hold pass can
+# flow's timing of run19's layout was at most 0.9 ps kinder than sign-off's
+# at any endpoint under 50 ps (signoff_run22). Setup repair runs once more
+# with 5 ps in hand, which covers that and the 3 ps by which repaired nets
+# came out slower once routed, and hold after it. The last hold pass can
 # leave a new buffer over the slew or capacitance limit on a long net; the
 # electrical repair mends those few. Only the changed nets are routed again.
 remove_fillers
