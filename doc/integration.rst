@@ -9,10 +9,13 @@ so the block and the core tile around it have M1 to M7 only. The ports are
 specified in *Alphecca-TRC ports and registers*, and the design in
 *Alphecca-TRC specification*.
 
-The block is not signed off. The whole sign-off run signoff_run20 passed 24
-checks on the hand-off layout, setup, hold, static drop, DRC and LVS among
-them, and ended with SIGNOFF FAIL because sign-off's four timing audits ran
-past its time-out. The README keeps the current state.
+The block is not signed off. The whole sign-off run signoff_run22 on
+run19's hand-off layout had passed 23 checks when these notes were written,
+setup, hold, static drop, DRC and LVS among them, and none had failed. Its
+four timing audits (sdc, constrained, exceptions and clocks) were still
+running, and its verdict waits on them. The worst setup in its timing is
++5.0 ps in mode ``func`` at SS, and the worst hold +5.9 ps at FF. The README
+keeps the current state.
 
 Every figure below names the run that made it:
 
@@ -22,16 +25,26 @@ Every figure below names the run that made it:
 
    * - Run
      - What it is
-   * - run18
-     - The flow at commit 4323614, whose last ECO round is the hand-off
-       layout. ``make views`` at commit 9826d8d rebuilt the same database,
-       DEF, GDS and netlist.
-   * - signoff_run20
-     - The whole sign-off run on that layout, with the kit's extraction
-       rules at every corner.
-   * - views_run21
-     - ``make spef liberty sdc view-timing`` at commit b7adf94 on the same
-       hand-off database, in a build folder of its own.
+   * - run19
+     - The flow at commit 87d847b from a clean build, with the fill unit's
+       L2 port register. Its last ECO round is the hand-off layout, at
+       +5.31 ps of setup and +5.80 ps of hold in the flow's own timing with
+       no slew or capacitance miss. ``make check-clock`` on that database
+       gives the clock tree figures named after it.
+   * - views_run22
+     - The LEF abstract, Liberty, SPEF and SDC that ``make views`` wrote
+       from run19's hand-off database at commit 87d847b, and
+       ``make view-timing`` and ``make view-timing-cases`` on them at the
+       same commit.
+   * - signoff_run22
+     - The whole sign-off run on run19's layout at commit 87d847b, with the
+       derived technology's extraction rules at every corner.
+
+For a new layout the figures are read again from the same places: pins and
+outline from ``build/flow/trc.lef``, port timing and clock arrival from the
+tables that ``make view-timing`` leaves in ``build/flow/view_timing``, skew at
+the port registers from ``make check-clock``, and drop and power from the
+``ir`` and ``power`` reports of a whole sign-off run.
 
 Hand-off views
 ==============
@@ -92,23 +105,24 @@ tools, into ``build/flow/``. Each view also has a target of its own.
      -
      - Described under `Power`_
 
-In views_run21 the LEF abstract, Liberty, SPEF and SDC were written from the
-hand-off database of run18. The GDS, DEF and netlist are that database's own.
-``make view-timing`` compares the Liberty views with the block, and
+In views_run22 the LEF abstract, Liberty, SPEF and SDC were written from
+run19's hand-off database, and the GDS, DEF and netlist are that database's
+own. ``make view-timing`` compares the Liberty views with the block, and
 ``make view-timing-cases`` shows that comparison failing on a view that lacks
-a port or a file.
+a port or a file, or strays from the block. Both of its bad inputs failed as
+expected in views_run22.
 
 Outline and pins
 ================
 
-The block is a rectangle of 338.364 by 225.450 um (76,284 um2), with the core
+The block is a rectangle of 339.228 by 226.260 um (76,754 um2), with the core
 2.16 um inside the outline on every side. It has 3,416 signal pins, all on
 the west, east and south edges, and none on the north edge. Along the west
 and east edges the bits of a bus alternate between M4 and M6. Each pin is a
 shape on the die edge and on a track of its layer, 84 by 24 nm on M4, 70 by
 32 nm on M6 and 24 by 84 nm on M5. The table gives the groups in order along
-each edge, with their span from the block's south-west corner, as read from
-the LEF of views_run21.
+each edge, with the span of their pin centres from the block's south-west
+corner, as read from the LEF of views_run22.
 
 .. list-table::
    :header-rows: 1
@@ -123,53 +137,53 @@ the LEF of views_run21.
      - M4 614, M6 613
      - 1,227
      - L2 spill (``l2_spill_*``)
-     - y 2.3 to 102.6
+     - y 2.3 to 103.0
    * -
      -
      -
      - Dispatch (``dsp_*``)
-     - y 102.8 to 107.3
+     - y 103.2 to 107.7
    * -
      -
      -
      - Hit and replay (``rsp_hit``, ``rsp_valid``)
-     - y 107.5 to 107.7
+     - y 107.9 to 108.0
    * -
      -
      -
      - Request (``req_w``, ``req_c``, ``req_b``, ``req_a``, ``req_ready``,
        ``req_valid``)
-     - y 107.9 to 122.4
+     - y 108.3 to 122.9
    * -
      -
      -
      - L2 fill data and handshake (``l2_fill_*``)
-     - y 122.7 to 215.3
+     - y 123.1 to 216.1
    * -
      -
      -
      - L2 fill request (``l2_req_*``)
-     - y 215.4 to 223.2
+     - y 216.2 to 224.0
    * - East
      - M4 1,035, M6 1,034
      - 2,069
      - Engine C rows (``eng_c_*``)
-     - y 2.2 to 57.5
+     - y 2.2 to 57.7
    * -
      -
      -
      - Engine result (``eng_res_*``)
-     - y 57.6 to 112.5
+     - y 57.8 to 112.9
    * -
      -
      -
      - Engine B rows (``eng_b_*``)
-     - y 112.6 to 167.9
+     - y 113.0 to 168.5
    * -
      -
      -
      - Engine A rows (``eng_a_*``)
-     - y 168.0 to 223.3
+     - y 168.6 to 224.0
    * - South
      - M5
      - 120
@@ -198,7 +212,7 @@ the LEF of views_run21.
      - x 180.5 to 183.6
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 62 of each,
-0.576 um wide and running from y 2.151 to 223.299 um. The obstructions cover
+0.576 um wide and running from y 2.151 to 224.109 um. The obstructions cover
 the whole outline on M1 to M7 (and on the threshold-voltage implant layers),
 because the block's grid and buses use those layers everywhere. The chip
 cannot route over the block, and its wiring must reach each pin from outside
@@ -249,23 +263,59 @@ A budget counts from the mean clock arrival at the block's registers, not
 from the clock pin. An input budget of 360 ps means that the data reach the
 pin at most 360 ps after the clock edge reaches the block's registers on
 average, and an output budget of 315 ps leaves the neighbour 315 ps from the
-time that the data leave the pin less the same mean. The written SDC of each
-mode sets every port delay against ``-reference_pin`` of the register whose
-arrival is nearest that mean at SS and at FF. ``rsp_hit`` is the one output
-that is not straight from a register. It leaves the block with the 315 ps
-budget in the cycle after the request registers.
+time that the data leave the pin less the same mean. The arrival is taken
+midway between early and late. ``rsp_hit`` is the one output that is not
+straight from a register. It leaves the block with the 315 ps budget in the
+cycle after the request registers.
+
+The written SDC of each mode sets every port delay against
+``-reference_pin`` of one register for each clock, chosen with both corners
+loaded as the register nearest the mean at SS and at FF. In views_run22 both
+modes name the same two, whose clock pins arrive as follows (ps from the
+clock pin, the registers' mean in parentheses):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 24
+
+   * - Clock
+     - Reference register
+     - SS
+     - FF
+   * - ``clk``
+     - ``u_fill.hold_data_q[112]``
+     - 326.9 (326.8)
+     - 197.6 (197.7)
+   * - ``pclk``
+     - ``u_apb.apb_req_wdata[15]``
+     - 109.1 (109.5)
+     - 64.8 (65.0)
+
+Sign-off chooses its own reference register in each corner's session. In
+signoff_run22 it took ``u_port_chain.g_port[0].data_e5[283]`` (326.8 ps) at
+SS and ``g_bank[0].u_bank.raw_data[460]`` (199.2 ps) at FF for ``clk``, and
+``u_apb.apb_prdata[9]`` (107.7 ps) at SS and ``u_apb.apb_req_wdata[15]``
+(63.9 ps) at FF for ``pclk``. The budgets of the written SDC therefore lie
+within 1.6 ps of sign-off's.
 
 Timing models
 =============
 
 The two Liberty views stand for the routed block at SS (0.63 V, 100 C) and
-FF. Each was written in a session with only its own corner loaded, because
-with several corners loaded every view takes the slow clock-to-output. Each
-was written from the functional constraints without ``set_driving_cell``,
-which would otherwise count the driving cell's delay into every arc, and with
-``scan_en`` left free, so that the views also carry the arcs of ``scan_en``
-and the scan ports. The top holds ``scan_en`` by case analysis in each mode,
-as the block's own constraints do.
+FF (0.77 V, 0 C). Each was written in a session with only its own corner
+loaded, because with several corners loaded every view takes the slow
+clock-to-output. Each was written from the functional constraints without
+``set_driving_cell``, which would otherwise count the driving cell's delay
+into every arc, and with ``scan_en`` left free, so that the views also carry
+the arcs of ``scan_en`` and the scan ports. The top holds ``scan_en`` by case
+analysis in each mode, as the block's own constraints do.
+
+In views_run22 the session of each view read only its own corner's
+libraries, and the constraints that it read had no ``set_driving_cell``. The
+fast view's clock-to-output is the fast corner's. At ``eng_a_data[0]``, for
+20 ps of clock slew at the pin and 5.76 fF of load, the latest rising output
+comes 477.1 ps after the clock edge in ``trc_ss.lib`` and 276.1 ps after it
+in ``trc_ff.lib``.
 
 The views hold the block's setup and hold at its inputs with the block's
 derates (5% OCV, 10% on the typical-only SRAM views) already in them, but
@@ -273,17 +323,25 @@ its clock-to-output arcs without derate. The top must therefore derate the
 block's cell delays by 5% early and late as it does every other cell, and
 must not derate its checks (``-cell_check``). A top that left the block out
 of its cell derate would see every output about 5% too early for setup and
-too late for hold, by 13 to 38 ps at SS.
+too late for hold, by 12 to 37 ps at SS.
 
-``make view-timing`` times each port of a list both ways at SS and FF in
+``make view-timing`` times every port of the block both ways at SS and FF in
 openroad: the block from its own netlist, SPEF and committed functional
 constraints, and the view in a wrapper with the same clock, driver
 (``BUFx4_ASAP7_75t_L``) and 5 fF load and the top's 5% cell derate. Each
 port is timed against its clock's edge at the clock pin, with no
-uncertainty. It fails where the view is kinder to the top than the block by
-more than 5 ps, or lacks a port or a file, and notes where the view is
-harsher. In views_run21 it passed at both corners. The table gives one or two
-ports of each interface (ps, block against view).
+uncertainty, and the reset inputs are left out because no clock reaches
+them. It fails where the view is kinder to the top than the block by more
+than 5 ps, or lacks a port or a file, and notes where the view is harsher.
+
+In views_run22 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
+failed at both corners. At 41 inputs the view asks 5.0 to 12.2 ps less hold
+than the block at SS, and at 19 of them up to 7.0 ps less at FF. Of the
+other ports, 3,215 agree within 1 ps at both corners. The table gives one or
+two ports of each interface (ps, block against view). A negative setup, as
+at ``req_a_name[0]``, means that the data may reach the pin after the edge
+reaches the ``clk`` pin, since the registers see that edge about 327 ps
+later at SS.
 
 .. list-table::
    :header-rows: 1
@@ -297,148 +355,212 @@ ports of each interface (ps, block against view).
      - FF view
    * - ``req_valid``
      - setup
-     - 42.1
-     - 42.5
-     - 8.1
-     - 8.2
+     - 56.5
+     - 57.0
+     - 14.7
+     - 14.8
    * -
      - hold
-     - 225.2
-     - 225.4
-     - 156.8
-     - 156.9
+     - 190.9
+     - 191.0
+     - 135.6
+     - 135.7
    * - ``req_a_name[0]``
      - setup
-     - -150.9
-     - -150.9
-     - -107.9
-     - -108.0
+     - -105.4
+     - -105.4
+     - -84.9
+     - -85.0
    * -
      - hold
-     - 246.3
-     - 246.6
-     - 162.7
-     - 162.8
+     - 202.7
+     - 202.8
+     - 138.0
+     - 138.1
    * - ``rsp_hit``
      - latest out
-     - 802.2
-     - 802.3
-     - 471.4
-     - 471.7
+     - 751.2
+     - 751.7
+     - 423.9
+     - 424.1
    * -
      - earliest out
-     - 578.9
-     - 578.8
-     - 350.8
-     - 350.5
+     - 534.0
+     - 534.1
+     - 313.5
+     - 308.8
    * - ``dsp_ready``
      - latest out
-     - 790.3
-     - 791.3
-     - 467.0
-     - 467.4
+     - 751.3
+     - 751.7
+     - 441.9
+     - 442.3
    * -
      - earliest out
-     - 554.6
-     - 554.6
-     - 319.1
-     - 318.9
+     - 494.2
+     - 494.2
+     - 284.0
+     - 284.1
    * - ``l2_fill_valid``
      - setup
-     - 32.6
-     - 34.9
-     - 26.6
-     - 28.4
+     - 0.0
+     - 6.7
+     - 3.4
+     - 8.4
    * -
      - hold
-     - 239.1
-     - 237.9
-     - 145.7
-     - 144.3
+     - 209.4
+     - 203.5
+     - 116.2
+     - 111.7
    * - ``l2_fill_data[0]``
      - setup
-     - -85.6
-     - -78.5
-     - -64.0
-     - -61.1
+     - -107.8
+     - -101.3
+     - -82.6
+     - -77.2
    * -
      - hold
-     - 204.1
-     - 215.2
-     - 130.0
-     - 135.2
+     - 212.4
+     - 206.0
+     - 136.3
+     - 131.6
+   * - ``l2_fill_data[460]``
+     - setup
+     - -82.7
+     - -70.1
+     - -52.3
+     - -44.1
+   * -
+     - hold
+     - 179.8
+     - 167.6
+     - 109.5
+     - 103.3
    * - ``l2_spill_data[511]``
      - latest out
-     - 558.5
-     - 559.0
-     - 322.4
-     - 322.9
+     - 606.9
+     - 607.7
+     - 340.2
+     - 340.4
    * -
      - earliest out
-     - 485.0
-     - 485.0
-     - 281.0
-     - 281.1
+     - 527.6
+     - 527.4
+     - 297.8
+     - 297.7
    * - ``eng_a_data[0]``
      - latest out
-     - 501.9
-     - 502.7
-     - 291.8
-     - 292.2
+     - 502.4
+     - 503.1
+     - 289.9
+     - 290.4
    * -
      - earliest out
-     - 426.9
-     - 426.8
-     - 251.7
-     - 251.8
+     - 425.0
+     - 424.7
+     - 249.6
+     - 249.8
    * - ``eng_res_data[511]``
      - setup
-     - -109.3
-     - -109.5
-     - -81.9
-     - -82.0
+     - -65.8
+     - -65.1
+     - -63.7
+     - -63.1
    * -
      - hold
-     - 220.4
-     - 220.7
-     - 153.3
-     - 153.4
+     - 192.4
+     - 191.9
+     - 132.8
+     - 132.4
    * - ``apb_psel``
      - setup
-     - 313.1
-     - 313.0
-     - 158.9
-     - 158.1
+     - 316.2
+     - 316.2
+     - 174.4
+     - 174.3
    * -
      - hold
-     - -12.5
-     - -6.5
-     - -0.3
-     - 3.4
+     - -24.8
+     - -18.9
+     - -8.3
+     - -5.2
    * - ``apb_prdata[31]``
      - latest out
-     - 311.0
-     - 313.1
-     - 164.2
-     - 166.5
+     - 286.9
+     - 291.7
+     - 157.5
+     - 161.4
    * -
      - earliest out
-     - 266.8
-     - 268.6
-     - 143.5
-     - 145.4
+     - 240.8
+     - 244.4
+     - 136.3
+     - 139.6
 
-Of the 32 ports of the default list, 26 agree within 1 ps at both corners.
-The rest differ where a port's own wire is long. The view lumps that wire
-into the pin's capacitance for the driver outside, and takes its internal
-timing from an ideal ramp at the pin, while the block times the driver's
-waveform through the wire's resistance. ``l2_fill_data[0]`` reaches a weak
-first inverter over 12.7 fF of wire, so its setup and hold are 7 and 11 ps
-harsher in the view at SS. ``pclk`` reaches its root buffer over 13.2 fF,
-which moves the APB figures by 2 to 6 ps, harsher for setup at the inputs
-and kinder by about 2 ps for hold at ``apb_prdata`` and ``apb_pready``.
-``l2_fill_valid`` and ``dsp_valid`` differ by up to 2.3 ps in the same way.
-No difference kinder to the top than 2.0 ps was found.
+Each of the 41 failing inputs has a long wire between the pin and its first
+cell, which the view gives as 13.0 to 29.2 fF of pin capacitance. Every input
+with less than 13 fF asks at most 3.3 ps less hold in the view. At these
+ports the view puts the data later at the register than the block does, by
+about the same amount for setup and for hold, so it asks more setup and less
+hold. We traced ``l2_fill_data[460]`` (24.1 fF) at SS. In the block the
+outside driver reaches the pin at 53.1 ps on the hold path and the first
+buffer's input with a slew of 144 ps, because it drives the wire's
+resistance, and the data then take 136.8 ps to the port register
+``u_fill.l2_data_q[460]``. The view lumps the wire into the pin, so the same
+driver reaches the pin at 27.9 ps, and the view's hold arc, characterized
+from a ramp at the pin, is 191.0 ps. The block thus asks 179.8 ps of hold and
+the view 167.6 ps. The two split the wire's delay between the driver and the
+block differently, and for these wires the view's split is the kinder one
+for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Interface
+     - Hold too small in the view at SS and FF
+     - At SS only
+   * - L2 fill
+     - ``l2_fill_err``, ``l2_fill_data`` bits 5, 51, 80, 89, 92, 126, 394
+       and 460
+     - ``l2_fill_valid``, ``l2_fill_data`` bits 0, 76, 84, 98, 120, 124,
+       130, 131, 142, 161, 197, 204, 212 and 384
+   * - Request
+     - ``req_a_row[3:0]``, ``req_b_row[0]``, ``req_b_row[3]``,
+       ``req_c_row[0]``, ``req_c_row[3]``
+     - ``req_w_row[1]``
+   * - Engine result
+     - ``eng_res_data[416]``
+     - ``eng_res_data[425]``, ``eng_res_data[476]``
+   * - Scan
+     - ``scan_in[2]``
+     - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[4]``
+   * - APB
+     -
+     - ``apb_pwdata[21]``
+
+Until the views agree with the block at these ports, a top that times hold
+with the views must add 13 ps at SS and 8 ps at FF to the hold of these 41
+inputs, or time them against the block's netlist and SPEF. In the block
+itself hold is far from binding at any input. The largest hold of a ``clk``
+input is 253.6 ps at SS and 148.5 ps at FF (``req_b_row[2]``), and a
+neighbour that keeps its budget of 0 ps for hold changes its data no earlier
+than the registers' mean arrival, 73 ps and 49 ps later.
+
+Apart from ``apb_pwdata[21]``, the APB ports differ by up to 6 ps. Every
+``pclk`` output leaves 3.4 to 5.2 ps later in the view at SS (3.2 to 4.2 ps
+at FF), which is harsher for the latest output and kinder by up to 4.0 ps
+for the earliest. The APB inputs ask up to 3.1 ps less setup and up to
+5.8 ps more hold (``apb_psel``) in the view. The ``pclk`` pin has 16.4 fF of
+wire to its root buffer, and we take these to be the same effect at the
+clock pin, but they were not traced. ``apb_pwdata[21]`` fails on its own pin
+wire of 28.1 fF, like the inputs above.
+
+Two more differences are harsher in the view. ``l2_req_ready`` asks 10.5 ps
+more setup in the view at SS (6.0 ps at FF) with its hold within 0.6 ps, and
+the earliest ``rsp_hit`` leaves 4.7 ps earlier in the view at FF. Neither was
+traced to the arc that makes the difference.
 
 Clocks
 ======
@@ -447,8 +569,9 @@ Clocks
 are asynchronous to each other, and the block crosses between them itself.
 Both pins are at mid-south. Each clock has a tree of its own, and the SRAM
 clock pins hang on the leaves of the register tree. The table gives the
-clock arrival from the clock pin, midway between early and late, as the port
-budgets take it, in views_run21.
+clock arrival from the clock pin, midway between early and late as the port
+budgets take it, in views_run22, read in the session that
+``make view-timing`` sets up for the block.
 
 .. list-table::
    :header-rows: 1
@@ -461,34 +584,42 @@ budgets take it, in views_run21.
      - FF least, mean, most (ps)
    * - ``clk``
      - Registers
-     - 23,702
-     - 328.7, 349.3, 416.1
-     - 196.7, 211.4, 256.7
+     - 24,191
+     - 308.8, 326.8, 365.9
+     - 181.8, 197.7, 227.8
    * - ``clk``
      - SRAM clock pins
      - 25
-     - 352.1, 380.7, 416.1
-     - 215.6, 234.0, 256.7
+     - 329.2, 362.6, 398.6
+     - 199.8, 220.5, 248.5
    * - ``pclk``
      - Registers
      - 124
-     - 84.6, 85.4, 87.2
-     - 48.8, 49.9, 51.4
+     - 106.7, 109.5, 113.0
+     - 61.2, 65.0, 69.3
 
-The spread at the ``clk`` registers (87 ps at SS) includes ten clock buffers
-of the ECO that clock sixteen port registers about 20 ps late. The registers
-on port paths lie within 27.4 ps of the mean (``make check-clock`` on run18),
-inside the specification's 30 ps. The SRAM clock pins arrive 3 to 67 ps after
-the registers' mean at SS.
+The ``latency`` rows that ``make view-timing`` writes count the SRAM clock
+pins among the registers as well (24,216 sinks of ``clk``), so their most is
+an SRAM's. The registers alone, as in the table, were read in a session set
+up the same way.
+
+The skew at the ``clk`` registers is 57.1 ps at SS and 46.0 ps at FF.
+``make check-clock`` on run19 takes the late arrival at SS and gives 332.2 to
+390.6 ps at the ``clk`` registers, a mean of 351.2 ps and a skew of 58.5 ps,
+and 112.8 to 119.7 ps (mean 116.0 ps) at the ``pclk`` registers. Only the
+registers on port paths are held to the mean, within the specification's
+30 ps. The 5,777 of them on ``clk`` lie within 26.8 ps of it and the 87 on
+``pclk`` within 3.8 ps. The SRAM clock pins arrive 2.7 to 74.4 ps after the
+registers' mean at SS.
 
 The top must balance its tree to the mean at the registers: the neighbours'
 registers must see the edge when the block's registers do on average, which
-is 349 ps after the edge at the block's ``clk`` pin at SS and 211 ps at FF.
-The Liberty views give the same insertion delay in their clock-tree arcs
-(317 to 417 ps at SS and 191 to 258 ps at FF, for a clock slew of about
-15 ps at the pin). A top whose edge at the block's pin is early or late by
-some amount shifts every budget above by that amount. The ``clk`` pin loads
-2.8 fF at SS and the ``pclk`` pin 13.2 fF.
+is 327 ps after the edge at the block's ``clk`` pin at SS and 198 ps at FF.
+The Liberty views carry the earliest and latest insertion delay as
+clock-tree arcs (299 and 400 ps at SS, 177 and 250 ps at FF, for 15 ps of
+clock slew at the pin). A top whose edge at the block's pin is early or late
+by some amount shifts every budget above by that amount. The ``clk`` pin
+loads 2.6 fF at SS and the ``pclk`` pin 16.4 fF.
 
 Scan and modes
 ==============
@@ -502,7 +633,7 @@ Scan and modes
    * - ``scan_en``
      - 1 in ``shift``, 0 in ``func``. It also opens every clock gate.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Chains 0 to 15 on ``clk``, about 1,480 flops each
+     - Chains 0 to 15 on ``clk``, 1,511 or 1,512 flops each in run19
    * - ``scan_in[16]``, ``scan_out[16]``
      - Chain 16 on ``pclk``, 124 flops
 
@@ -553,7 +684,8 @@ The product has no M8 or M9, so the chip's supply reaches the block only
 through the package redistribution layer, landing on the block's M7 straps.
 The block's analysis assumes feed points on those straps in a 30 um array
 for each rail, as ``signoff/trc.feeds.toml`` lists them. The chip's feed must
-land on these points or be at least as dense.
+land on these points or be at least as dense. Every point lies on a strap of
+its own rail in the LEF of views_run22.
 
 .. list-table::
    :header-rows: 1
@@ -594,19 +726,20 @@ block's own.
    * - M1, M2
      - Cell rails on every row
 
-The static drop of signoff_run20, measured from those feed points to the
-cells and macros, is 2.39% on ``VDD`` (16.7 mV of 0.7 V) and 2.22% on
-``VSS`` (15.5 mV), against the specification's 3% per rail, with 252.7 mW in
+The static drop of signoff_run22, measured from those feed points to the
+cells and macros, is 2.38% on ``VDD`` (16.7 mV of 0.7 V) and 2.21% on
+``VSS`` (15.5 mV), against the specification's 3% per rail, with 252 mW in
 all. It is an estimate, because the macros' power rests on their abstract
-views. The worst cells lie at the writeback buffer's three stacked check
-macros. The block spends its drop from the feed points down, and the drop of
-the package and anything above the feed points adds to it. If the chip holds
-3% from its bumps, the block leaves it 0.61% on ``VDD`` and 0.78% on ``VSS``.
+views. The worst points of both rails lie at the writeback buffer's three
+stacked check macros. The block spends its drop from the feed points down,
+and the drop of the package and anything above the feed points adds to it.
+If the chip holds 3% from its bumps, the block leaves it 0.62% on ``VDD`` and
+0.79% on ``VSS``.
 
 Sign-off's analysis took each SRAM's Liberty power at the sustained workload
 (TT, 0.7 V) and added the estimate that the limits give for it with every
 macro active. The macros' Liberty is typical-only and abstract, so every
-figure in the table is an estimate.
+figure in the table is an estimate. The figures are those of signoff_run22.
 
 .. list-table::
    :header-rows: 1
@@ -619,14 +752,14 @@ figure in the table is an estimate.
      - In the drop analysis, mW each (estimate)
    * - ``fakeram_256x128``
      - 16
-     - 3.29 (3.15 to 3.48)
+     - 3.31 (3.15 to 3.52)
      - 6
-     - 9.29
+     - 9.31
    * - ``fakeram_256x64``
      - 4
-     - 3.21 (3.16 to 3.27)
+     - 3.22 (3.17 to 3.30)
      - 3
-     - 6.21
+     - 6.22
    * - ``fakeram7_64x256``
      - 2
      - 3.12
@@ -639,13 +772,13 @@ figure in the table is an estimate.
      - 4.12
    * - All 25
      -
-     - 81.1 in all
+     - 81.4 in all
      - 119 in all
-     - 200.1 in all
+     - 200.4 in all
 
 Most of each macro's Liberty power is about 3.0 mW of internal power at its
-clock pin, the same for every size, and 0.13 mW of leakage. The cells
-and wires add 52.6 mW at the workload.
+clock pin, the same for every size, and 0.13 mW of leakage. The cells and
+wires add 52.1 mW at the workload.
 
 Derived technology
 ==================
@@ -741,18 +874,19 @@ What was not run or checked
   placed, routed or checked in one, so whether a top's router reaches the
   pins inside the full-outline obstructions, and whether the merged GDS
   passes the kit's rules there, is untried.
-* ``make view-timing`` compares the 32 ports of its default list. The
-  figures of the views were not compared with sign-off's own timing, which
-  extracts and reads the constraints in its own sessions.
+* ``make view-timing`` fails on views_run22 at the hold of the 41 inputs
+  listed under `Timing models`_. The views were not written again, so the
+  failure stands, and the hold margin given there is the top's workaround.
+* The differences at the APB ports, at ``l2_req_ready`` and at ``rsp_hit``
+  were not traced to the arcs that make them.
+* The figures of the views were not compared with sign-off's own timing,
+  which extracts and reads the constraints in its own sessions. Only the
+  reference registers were compared, at SS and FF.
 * No Liberty view was written at TT, and none for ``shift``. The TT SPEF is
   for sign-off's typical corner.
-* The SDC's reference register is chosen with both corners loaded.
-  Sign-off chooses it in each corner's session, and may take another
-  register within a few ps of the mean.
-* signoff_run20 extracted with the kit's rules for the full stack, which read
-  4.2% less wire capacitance on this layout than the derived rules that the
-  views and later sign-off runs take. Its timing and drop figures have not
-  been repeated with the derived rules.
+* signoff_run22's four timing audits had not ended when these notes were
+  written, so whether the constraints pass them on this layout is open. Its
+  figures here come from its slack, power and ir checks, which had ended.
 * Power and drop are static, at TT with the workload's activity. Dynamic drop
   and electromigration were not analysed, and the kit gives no current
   limits.
