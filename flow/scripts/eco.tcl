@@ -105,34 +105,53 @@ remove_fillers
 global_route -start_incremental
 
 # port buffers
-# The setup repairs of earlier stages can restructure an input port's net so
-# that the port drives logic beside its buffer. Those loads get a buffer of
-# their own again, placed at the port. Inverters and delay cells count as
-# buffers here.
+# The repairs of earlier stages restructure input port nets: a port can
+# drive logic beside its buffer, and hold repair turns port buffers into
+# delay cells that no longer fit at the crowded edges, so legalization moves
+# them up to 100 um inside (run19). The wire then hangs on the pin, and a
+# timing view, which lumps it into the pin's capacitance, asked up to 12 ps
+# less hold than the block. Each input whose loads are not one buffer within
+# 10 um of its pin gets a buffer at the pin again, which the later repairs
+# leave as it is.
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in $clock_ports} {
     continue
   }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set port_net [get_nets -of_objects [get_ports [$bterm getName]]]
   set loads {}
+  set near 0
   foreach pin [get_pins -of_objects $port_net] {
     if {[get_property $pin direction] ne "input"} {
       continue
     }
-    if {![regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend loads $pin
+    lappend loads $pin
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x / double($dbu) - $x) + abs($inst_y / double($dbu) - $y)}]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && $distance <= 10} {
+      incr near
     }
   }
-  if {[llength $loads] == 0} {
+  if {[llength $loads] == 0 || ([llength $loads] == 1 && $near == 1)} {
     continue
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   puts "ECO: buffer for [llength $loads] loads of port [$bterm getName]"
+  set buffer port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net $port_net -load_pins $loads -location [list $x $y] \
-    -buffer_name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+    -buffer_name $buffer
+  set_dont_touch [get_cells $buffer]
 }
 
 # Buffer removal is left out, since it takes port buffers as well.
