@@ -614,7 +614,7 @@ buffer's output register. A port register there would cost every result row
 or every drained row a cycle, and both paths have room in sign-off's
 timing. The table gives the worst setup slack of each port's paths into a
 clock gate enable and into its other registers, in mode ``func`` on the
-hand-off layout of run19 (whole sign-off run signoff_run22).
+hand-off layout of run20 (sign-off run signoff_run23).
 
 .. list-table::
    :header-rows: 1
@@ -625,16 +625,16 @@ hand-off layout of run19 (whole sign-off run signoff_run22).
      - Slack at FF
    * - ``eng_res_valid``
      - result queue entries (``u_engine_port.g_entry[*].u_gate``)
-     - 54.4 ps
-     - 220.7 ps
+     - 36.0 ps
+     - 206.4 ps
    * - ``l2_spill_ready``
      - buffer output register (``u_writeback.u_out_gate``)
-     - 31.6 ps (26.5 ps to the check bits)
-     - 190.9 ps
+     - 41.6 ps (33.1 ps to the check bits)
+     - 191.4 ps to the check bits
    * - ``l2_fill_valid``
      - none (handshake registers and the port register's valid bit)
-     - 70.0 ps
-     - 204.9 ps
+     - 52.6 ps
+     - 192.4 ps
 
 L2 port register
 ----------------
@@ -696,7 +696,7 @@ the 214 um height.
 Placed outline
 --------------
 
-The hand-off layout of run19 uses the outline below, read from its DEF. The
+The hand-off layout of run20 uses the outline below, read from its DEF. The
 die area is the figure of the goal on ``die_area_um2``, which holds it to
 76,300 um2, the outline of the RTL at its freeze. The L2 port register that
 followed the freeze added about 1,450 cells, and at 60% utilization the die
