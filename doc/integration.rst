@@ -9,13 +9,13 @@ so the block and the core tile around it have M1 to M7 only. The ports are
 specified in *Alphecca-TRC ports and registers*, and the design in
 *Alphecca-TRC specification*.
 
-The block is not signed off. The whole sign-off run signoff_run22 on
-run19's hand-off layout had passed 23 checks when these notes were written,
-setup, hold, static drop, DRC and LVS among them, and none had failed. Its
-four timing audits (sdc, constrained, exceptions and clocks) were still
-running, and its verdict waits on them. The worst setup in its timing is
-+5.0 ps in mode ``func`` at SS, and the worst hold +5.9 ps at FF. The README
-keeps the current state.
+The block is not signed off. The sign-off run signoff_run23 on run20's
+hand-off layout ran every check but the four timing audits (sdc,
+constrained, exceptions and clocks). It passed 23 checks, among them setup,
+hold, static drop, DRC and LVS. It failed one, the goals check, on the die
+area of 76,754 um2 against the goal of 76,300 um2, because run20 keeps
+run19's outline. The worst setup in its timing is +5.0 ps in mode ``func`` at SS,
+and the worst hold +5.2 ps at FF. The README keeps the current state.
 
 Every figure below names the run that made it:
 
@@ -25,20 +25,27 @@ Every figure below names the run that made it:
 
    * - Run
      - What it is
-   * - run19
-     - The flow at commit 87d847b from a clean build, with the fill unit's
-       L2 port register. Its last ECO round is the hand-off layout, at
-       +5.31 ps of setup and +5.80 ps of hold in the flow's own timing with
-       no slew or capacitance miss. ``make check-clock`` on that database
-       gives the clock tree figures named after it.
-   * - views_run22
+   * - run20
+     - The ECO at commit 15488d8 run again on the routed database of run19
+       (the flow at commit 87d847b from a clean build, with the fill unit's
+       L2 port register). It puts a buffer back at the pin of every input
+       whose loads are not one buffer within 10 um of it, 390 ports in all.
+       Its last ECO round is the hand-off layout, at +4.94 ps of setup and
+       +5.16 ps of hold in the flow's own timing with no slew or
+       capacitance miss. ``make check-clock`` on that database gives the
+       clock tree figures named after it.
+   * - views_run23
      - The LEF abstract, Liberty, SPEF and SDC that ``make views`` wrote
-       from run19's hand-off database at commit 87d847b, and
-       ``make view-timing`` and ``make view-timing-cases`` on them at the
-       same commit.
-   * - signoff_run22
-     - The whole sign-off run on run19's layout at commit 87d847b, with the
-       derived technology's extraction rules at every corner.
+       from run20's hand-off database at commit 15488d8, and
+       ``make view-timing`` on them at the same commit.
+   * - signoff_run23
+     - Sign-off on run20's layout at commit 15488d8 with every check but
+       the four timing audits, with the derived technology's extraction
+       rules at every corner.
+   * - views_run22, signoff_run22
+     - The same on run19's layout at commit 87d847b, before the port
+       buffers, with ``make view-timing-cases`` in views_run22 and the
+       whole sign-off run in signoff_run22.
 
 For a new layout the figures are read again from the same places: pins and
 outline from ``build/flow/trc.lef``, port timing and clock arrival from the
@@ -105,12 +112,12 @@ tools, into ``build/flow/``. Each view also has a target of its own.
      -
      - Described under `Power`_
 
-In views_run22 the LEF abstract, Liberty, SPEF and SDC were written from
-run19's hand-off database, and the GDS, DEF and netlist are that database's
+In views_run23 the LEF abstract, Liberty, SPEF and SDC were written from
+run20's hand-off database, and the GDS, DEF and netlist are that database's
 own. ``make view-timing`` compares the Liberty views with the block, and
 ``make view-timing-cases`` shows that comparison failing on a view that lacks
 a port or a file, or strays from the block. Both of its bad inputs failed as
-expected in views_run22.
+expected in views_run22, and it was not run again on views_run23.
 
 Outline and pins
 ================
@@ -122,7 +129,8 @@ and east edges the bits of a bus alternate between M4 and M6. Each pin is a
 shape on the die edge and on a track of its layer, 84 by 24 nm on M4, 70 by
 32 nm on M6 and 24 by 84 nm on M5. The table gives the groups in order along
 each edge, with the span of their pin centres from the block's south-west
-corner, as read from the LEF of views_run22.
+corner, as read from the LEF of views_run23. They are the same as in
+views_run22, since the port buffers of run20 moved no pin.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +278,7 @@ cycle after the request registers.
 
 The written SDC of each mode sets every port delay against
 ``-reference_pin`` of one register for each clock, chosen with both corners
-loaded as the register nearest the mean at SS and at FF. In views_run22 both
+loaded as the register nearest the mean at SS and at FF. In views_run23 both
 modes name the same two, whose clock pins arrive as follows (ps from the
 clock pin, the registers' mean in parentheses):
 
@@ -283,20 +291,20 @@ clock pin, the registers' mean in parentheses):
      - SS
      - FF
    * - ``clk``
-     - ``u_fill.hold_data_q[112]``
-     - 326.9 (326.8)
-     - 197.6 (197.7)
+     - ``u_port_chain.g_port[2].data_e5[177]``
+     - 327.2 (327.2)
+     - 197.9 (197.9)
    * - ``pclk``
      - ``u_apb.apb_req_wdata[15]``
-     - 109.1 (109.5)
-     - 64.8 (65.0)
+     - 109.5 (109.9)
+     - 65.0 (65.2)
 
 Sign-off chooses its own reference register in each corner's session. In
-signoff_run22 it took ``u_port_chain.g_port[0].data_e5[283]`` (326.8 ps) at
-SS and ``g_bank[0].u_bank.raw_data[460]`` (199.2 ps) at FF for ``clk``, and
-``u_apb.apb_prdata[9]`` (107.7 ps) at SS and ``u_apb.apb_req_wdata[15]``
-(63.9 ps) at FF for ``pclk``. The budgets of the written SDC therefore lie
-within 1.6 ps of sign-off's.
+signoff_run23 it took, in both modes, ``g_bank[0].u_bank.fill_low_data[51]``
+(327.2 ps) at SS and ``u_engine_port.out_data[167]`` (199.4 ps) at FF for
+``clk``, and ``u_apb.apb_prdata[9]`` (108.1 ps) at SS and
+``u_apb.apb_req_wdata[15]`` (64.1 ps) at FF for ``pclk``. The budgets of the
+written SDC therefore lie within 1.5 ps of sign-off's.
 
 Timing models
 =============
@@ -310,7 +318,7 @@ into every arc, and with ``scan_en`` left free, so that the views also carry
 the arcs of ``scan_en`` and the scan ports. The top holds ``scan_en`` by case
 analysis in each mode, as the block's own constraints do.
 
-In views_run22 the session of each view read only its own corner's
+In views_run23 the session of each view read only its own corner's
 libraries, and the constraints that it read had no ``set_driving_cell``. The
 fast view's clock-to-output is the fast corner's. At ``eng_a_data[0]``, for
 20 ps of clock slew at the pin and 5.76 fF of load, the latest rising output
@@ -323,7 +331,7 @@ its clock-to-output arcs without derate. The top must therefore derate the
 block's cell delays by 5% early and late as it does every other cell, and
 must not derate its checks (``-cell_check``). A top that left the block out
 of its cell derate would see every output about 5% too early for setup and
-too late for hold, by 12 to 37 ps at SS.
+too late for hold, by 11 to 39 ps at SS in views_run23.
 
 ``make view-timing`` times every port of the block both ways at SS and FF in
 openroad: the block from its own netlist, SPEF and committed functional
@@ -334,12 +342,12 @@ uncertainty, and the reset inputs are left out because no clock reaches
 them. It fails where the view is kinder to the top than the block by more
 than 5 ps, or lacks a port or a file, and notes where the view is harsher.
 
-In views_run22 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
-failed at both corners. At 41 inputs the view asks 5.0 to 12.2 ps less hold
-than the block at SS, and at 19 of them up to 7.0 ps less at FF. Of the
-other ports, 3,215 agree within 1 ps at both corners. The table gives one or
-two ports of each interface (ps, block against view). A negative setup, as
-at ``req_a_name[0]``, means that the data may reach the pin after the edge
+In views_run23 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
+passed at both corners. Of these ports, 3,322 agree within 1 ps at both
+corners, and no input asks more than 0.22 ps less hold in the view than in
+the block at SS, or 0.12 ps at FF. The table gives one or two ports of each
+interface (ps, block against view). A negative setup, as at
+``req_a_name[0]``, means that the data may reach the pin after the edge
 reaches the ``clk`` pin, since the registers see that edge about 327 ps
 later at SS.
 
@@ -355,212 +363,185 @@ later at SS.
      - FF view
    * - ``req_valid``
      - setup
-     - 56.5
-     - 57.0
-     - 14.7
-     - 14.8
+     - 56.8
+     - 57.3
+     - 14.9
+     - 15.0
    * -
      - hold
-     - 190.9
-     - 191.0
-     - 135.6
-     - 135.7
+     - 191.6
+     - 191.7
+     - 135.8
+     - 135.9
    * - ``req_a_name[0]``
      - setup
-     - -105.4
-     - -105.4
-     - -84.9
-     - -85.0
+     - -106.4
+     - -106.4
+     - -85.4
+     - -85.5
    * -
      - hold
-     - 202.7
-     - 202.8
-     - 138.0
-     - 138.1
+     - 203.7
+     - 203.8
+     - 138.5
+     - 138.6
    * - ``rsp_hit``
      - latest out
-     - 751.2
-     - 751.7
-     - 423.9
-     - 424.1
+     - 753.2
+     - 753.6
+     - 424.8
+     - 425.0
    * -
      - earliest out
-     - 534.0
-     - 534.1
-     - 313.5
-     - 308.8
+     - 543.0
+     - 537.2
+     - 314.3
+     - 309.6
    * - ``dsp_ready``
      - latest out
-     - 751.3
-     - 751.7
-     - 441.9
-     - 442.3
+     - 747.7
+     - 748.0
+     - 440.1
+     - 440.4
    * -
      - earliest out
-     - 494.2
-     - 494.2
-     - 284.0
-     - 284.1
+     - 491.2
+     - 491.1
+     - 282.5
+     - 282.5
    * - ``l2_fill_valid``
      - setup
-     - 0.0
-     - 6.7
-     - 3.4
-     - 8.4
+     - 19.1
+     - 19.3
+     - 15.1
+     - 15.0
    * -
      - hold
-     - 209.4
-     - 203.5
-     - 116.2
-     - 111.7
+     - 192.3
+     - 192.2
+     - 105.7
+     - 105.8
    * - ``l2_fill_data[0]``
      - setup
-     - -107.8
-     - -101.3
-     - -82.6
-     - -77.2
+     - -131.5
+     - -131.6
+     - -87.9
+     - -88.1
    * -
      - hold
-     - 212.4
-     - 206.0
-     - 136.3
-     - 131.6
+     - 224.2
+     - 224.1
+     - 141.2
+     - 141.4
    * - ``l2_fill_data[460]``
      - setup
-     - -82.7
-     - -70.1
-     - -52.3
-     - -44.1
+     - -130.9
+     - -130.9
+     - -76.5
+     - -76.6
    * -
      - hold
-     - 179.8
-     - 167.6
-     - 109.5
-     - 103.3
+     - 219.8
+     - 219.7
+     - 131.3
+     - 131.5
    * - ``l2_spill_data[511]``
      - latest out
-     - 606.9
-     - 607.7
-     - 340.2
-     - 340.4
+     - 603.9
+     - 604.7
+     - 338.8
+     - 339.0
    * -
      - earliest out
-     - 527.6
-     - 527.4
-     - 297.8
-     - 297.7
+     - 525.1
+     - 524.9
+     - 296.5
+     - 296.3
    * - ``eng_a_data[0]``
      - latest out
-     - 502.4
+     - 502.5
      - 503.1
-     - 289.9
+     - 290.0
      - 290.4
    * -
      - earliest out
      - 425.0
-     - 424.7
-     - 249.6
+     - 424.8
+     - 249.7
      - 249.8
    * - ``eng_res_data[511]``
      - setup
-     - -65.8
-     - -65.1
-     - -63.7
-     - -63.1
+     - -91.1
+     - -91.2
+     - -69.9
+     - -69.9
    * -
      - hold
-     - 192.4
-     - 191.9
-     - 132.8
-     - 132.4
+     - 202.8
+     - 203.0
+     - 138.2
+     - 138.4
    * - ``apb_psel``
      - setup
-     - 316.2
-     - 316.2
-     - 174.4
-     - 174.3
+     - 328.3
+     - 324.9
+     - 182.8
+     - 179.7
    * -
      - hold
-     - -24.8
-     - -18.9
-     - -8.3
-     - -5.2
+     - -38.4
+     - -28.7
+     - -14.8
+     - -8.4
    * - ``apb_prdata[31]``
      - latest out
-     - 286.9
-     - 291.7
-     - 157.5
-     - 161.4
+     - 288.5
+     - 293.3
+     - 158.2
+     - 162.1
    * -
      - earliest out
-     - 240.8
-     - 244.4
-     - 136.3
-     - 139.6
+     - 241.9
+     - 245.6
+     - 136.9
+     - 140.2
 
-Each of the 41 failing inputs has a long wire between the pin and its first
-cell, which the view gives as 13.0 to 29.2 fF of pin capacitance. Every input
-with less than 13 fF asks at most 3.3 ps less hold in the view. At these
-ports the view puts the data later at the register than the block does, by
-about the same amount for setup and for hold, so it asks more setup and less
-hold. We traced ``l2_fill_data[460]`` (24.1 fF) at SS. In the block the
-outside driver reaches the pin at 53.1 ps on the hold path and the first
-buffer's input with a slew of 144 ps, because it drives the wire's
-resistance, and the data then take 136.8 ps to the port register
-``u_fill.l2_data_q[460]``. The view lumps the wire into the pin, so the same
-driver reaches the pin at 27.9 ps, and the view's hold arc, characterized
-from a ramp at the pin, is 191.0 ps. The block thus asks 179.8 ps of hold and
-the view 167.6 ps. The two split the wire's delay between the driver and the
-block differently, and for these wires the view's split is the kinder one
-for hold.
+On run19's layout the same comparison (views_run22) failed at 41 inputs, where
+the view asked 5.0 to 12.2 ps less hold than the block at SS and up to 7.0 ps
+less at FF. Hold repair had turned their port buffers into delay cells, which
+legalization then moved up to 100 um inside the crowded edges, so each of
+these pins carried a long wire to its first cell. The view lumps such a wire
+into the pin's capacitance (13.0 to 29.2 fF there), and that split of the
+wire's delay between the outside driver and the block is the kinder one for
+hold. run20 removes the cause in the layout. Every input whose loads are not
+one buffer within 10 um of its pin gets a buffer at the pin again, and the
+later repairs leave it alone. In run20 the loads of every input lie within
+16.2 um of its pin (the x and y distances added), apart from ``pclk``'s clock
+tree root, and no data input of ``trc_ss.lib`` has more than 5.4 fF of pin
+capacitance (``apb_paddr[7]``). The top can therefore time hold at every input
+with the views as they are.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
+In the block itself hold is far from binding at any input. The largest hold
+of a ``clk`` input is 252.0 ps at SS (``req_b_row[0]``) and 145.2 ps at FF
+(``req_b_row[2]``), and a neighbour that keeps its budget of 0 ps for hold
+changes its data no earlier than the registers' mean arrival, 75 ps and
+53 ps later.
 
-   * - Interface
-     - Hold too small in the view at SS and FF
-     - At SS only
-   * - L2 fill
-     - ``l2_fill_err``, ``l2_fill_data`` bits 5, 51, 80, 89, 92, 126, 394
-       and 460
-     - ``l2_fill_valid``, ``l2_fill_data`` bits 0, 76, 84, 98, 120, 124,
-       130, 131, 142, 161, 197, 204, 212 and 384
-   * - Request
-     - ``req_a_row[3:0]``, ``req_b_row[0]``, ``req_b_row[3]``,
-       ``req_c_row[0]``, ``req_c_row[3]``
-     - ``req_w_row[1]``
-   * - Engine result
-     - ``eng_res_data[416]``
-     - ``eng_res_data[425]``, ``eng_res_data[476]``
-   * - Scan
-     - ``scan_in[2]``
-     - ``scan_in[1]``, ``scan_in[3]``, ``scan_in[4]``
-   * - APB
-     -
-     - ``apb_pwdata[21]``
+The ``pclk`` ports (APB and scan chain 16) differ by up to 9.7 ps. Every
+``pclk`` output leaves 3.4 to 5.2 ps later in the view at SS (3.2 to 4.4 ps at
+FF), which is harsher for the latest output and kinder by up to 4.0 ps for the
+earliest (3.5 ps at FF). The ``pclk`` inputs ask up to 3.7 ps less setup (3.2
+ps at FF) and 4.0 to 9.7 ps more hold (``apb_psel``) in the view at SS. The
+``pclk`` pin has 16.6 fF of wire to its root buffer, 87.6 um from the pin, and
+we take these to be the same effect at the clock pin, but they were not
+traced.
 
-Until the views agree with the block at these ports, a top that times hold
-with the views must add 13 ps at SS and 8 ps at FF to the hold of these 41
-inputs, or time them against the block's netlist and SPEF. In the block
-itself hold is far from binding at any input. The largest hold of a ``clk``
-input is 253.6 ps at SS and 148.5 ps at FF (``req_b_row[2]``), and a
-neighbour that keeps its budget of 0 ps for hold changes its data no earlier
-than the registers' mean arrival, 73 ps and 49 ps later.
-
-Apart from ``apb_pwdata[21]``, the APB ports differ by up to 6 ps. Every
-``pclk`` output leaves 3.4 to 5.2 ps later in the view at SS (3.2 to 4.2 ps
-at FF), which is harsher for the latest output and kinder by up to 4.0 ps
-for the earliest. The APB inputs ask up to 3.1 ps less setup and up to
-5.8 ps more hold (``apb_psel``) in the view. The ``pclk`` pin has 16.4 fF of
-wire to its root buffer, and we take these to be the same effect at the
-clock pin, but they were not traced. ``apb_pwdata[21]`` fails on its own pin
-wire of 28.1 fF, like the inputs above.
-
-Two more differences are harsher in the view. ``l2_req_ready`` asks 10.5 ps
-more setup in the view at SS (6.0 ps at FF) with its hold within 0.6 ps, and
-the earliest ``rsp_hit`` leaves 4.7 ps earlier in the view at FF. Neither was
-traced to the arc that makes the difference.
+Two more differences are harsher in the view. ``l2_req_ready`` asks 9.5 ps
+more setup in the view at SS (5.0 ps at FF) with its hold within 0.2 ps, and
+the earliest ``rsp_hit`` leaves 5.8 ps earlier in the view at SS (4.7 ps at
+FF). Neither was traced to the arc that makes the difference. Five more
+``clk`` outputs (``scan_out[6]`` and four bits of ``eng_c_data``) leave up
+to 1.1 ps later in the view at SS.
 
 Clocks
 ======
@@ -570,7 +551,7 @@ are asynchronous to each other, and the block crosses between them itself.
 Both pins are at mid-south. Each clock has a tree of its own, and the SRAM
 clock pins hang on the leaves of the register tree. The table gives the
 clock arrival from the clock pin, midway between early and late as the port
-budgets take it, in views_run22, read in the session that
+budgets take it, in views_run23, read in the session that
 ``make view-timing`` sets up for the block.
 
 .. list-table::
@@ -585,41 +566,41 @@ budgets take it, in views_run22, read in the session that
    * - ``clk``
      - Registers
      - 24,191
-     - 308.8, 326.8, 365.9
-     - 181.8, 197.7, 227.8
+     - 309.0, 327.2, 366.4
+     - 182.1, 197.9, 228.3
    * - ``clk``
      - SRAM clock pins
      - 25
-     - 329.2, 362.6, 398.6
-     - 199.8, 220.5, 248.5
+     - 329.3, 363.1, 399.0
+     - 199.9, 220.8, 249.6
    * - ``pclk``
      - Registers
      - 124
-     - 106.7, 109.5, 113.0
-     - 61.2, 65.0, 69.3
+     - 107.0, 109.9, 113.5
+     - 61.4, 65.2, 69.5
 
 The ``latency`` rows that ``make view-timing`` writes count the SRAM clock
 pins among the registers as well (24,216 sinks of ``clk``), so their most is
 an SRAM's. The registers alone, as in the table, were read in a session set
 up the same way.
 
-The skew at the ``clk`` registers is 57.1 ps at SS and 46.0 ps at FF.
-``make check-clock`` on run19 takes the late arrival at SS and gives 332.2 to
-390.6 ps at the ``clk`` registers, a mean of 351.2 ps and a skew of 58.5 ps,
-and 112.8 to 119.7 ps (mean 116.0 ps) at the ``pclk`` registers. Only the
+The skew at the ``clk`` registers is 57.4 ps at SS and 46.2 ps at FF.
+``make check-clock`` on run20 takes the late arrival at SS and gives 332.4 to
+391.4 ps at the ``clk`` registers, a mean of 351.6 ps and a skew of 59.0 ps,
+and 113.2 to 120.3 ps (mean 116.4 ps) at the ``pclk`` registers. Only the
 registers on port paths are held to the mean, within the specification's
-30 ps. The 5,777 of them on ``clk`` lie within 26.8 ps of it and the 87 on
-``pclk`` within 3.8 ps. The SRAM clock pins arrive 2.7 to 74.4 ps after the
+30 ps. The 5,777 of them on ``clk`` lie within 26.7 ps of it and the 87 on
+``pclk`` within 3.9 ps. The SRAM clock pins arrive 2.4 to 75.4 ps after the
 registers' mean at SS.
 
 The top must balance its tree to the mean at the registers: the neighbours'
 registers must see the edge when the block's registers do on average, which
 is 327 ps after the edge at the block's ``clk`` pin at SS and 198 ps at FF.
 The Liberty views carry the earliest and latest insertion delay as
-clock-tree arcs (299 and 400 ps at SS, 177 and 250 ps at FF, for 15 ps of
+clock-tree arcs (299 and 400 ps at SS, 178 and 251 ps at FF, for 15 ps of
 clock slew at the pin). A top whose edge at the block's pin is early or late
 by some amount shifts every budget above by that amount. The ``clk`` pin
-loads 2.6 fF at SS and the ``pclk`` pin 16.4 fF.
+loads 2.6 fF at SS and the ``pclk`` pin 16.6 fF.
 
 Scan and modes
 ==============
@@ -633,7 +614,7 @@ Scan and modes
    * - ``scan_en``
      - 1 in ``shift``, 0 in ``func``. It also opens every clock gate.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Chains 0 to 15 on ``clk``, 1,511 or 1,512 flops each in run19
+     - Chains 0 to 15 on ``clk``, 1,511 or 1,512 flops each in run20
    * - ``scan_in[16]``, ``scan_out[16]``
      - Chain 16 on ``pclk``, 124 flops
 
@@ -685,7 +666,7 @@ through the package redistribution layer, landing on the block's M7 straps.
 The block's analysis assumes feed points on those straps in a 30 um array
 for each rail, as ``signoff/trc.feeds.toml`` lists them. The chip's feed must
 land on these points or be at least as dense. Every point lies on a strap of
-its own rail in the LEF of views_run22.
+its own rail in the LEF of views_run23.
 
 .. list-table::
    :header-rows: 1
@@ -726,9 +707,9 @@ block's own.
    * - M1, M2
      - Cell rails on every row
 
-The static drop of signoff_run22, measured from those feed points to the
+The static drop of signoff_run23, measured from those feed points to the
 cells and macros, is 2.38% on ``VDD`` (16.7 mV of 0.7 V) and 2.21% on
-``VSS`` (15.5 mV), against the specification's 3% per rail, with 252 mW in
+``VSS`` (15.5 mV), against the specification's 3% per rail, with 253 mW in
 all. It is an estimate, because the macros' power rests on their abstract
 views. The worst points of both rails lie at the writeback buffer's three
 stacked check macros. The block spends its drop from the feed points down,
@@ -739,7 +720,7 @@ If the chip holds 3% from its bumps, the block leaves it 0.62% on ``VDD`` and
 Sign-off's analysis took each SRAM's Liberty power at the sustained workload
 (TT, 0.7 V) and added the estimate that the limits give for it with every
 macro active. The macros' Liberty is typical-only and abstract, so every
-figure in the table is an estimate. The figures are those of signoff_run22.
+figure in the table is an estimate. The figures are those of signoff_run23.
 
 .. list-table::
    :header-rows: 1
@@ -752,9 +733,9 @@ figure in the table is an estimate. The figures are those of signoff_run22.
      - In the drop analysis, mW each (estimate)
    * - ``fakeram_256x128``
      - 16
-     - 3.31 (3.15 to 3.52)
+     - 3.30 (3.15 to 3.52)
      - 6
-     - 9.31
+     - 9.30
    * - ``fakeram_256x64``
      - 4
      - 3.22 (3.17 to 3.30)
@@ -778,7 +759,7 @@ figure in the table is an estimate. The figures are those of signoff_run22.
 
 Most of each macro's Liberty power is about 3.0 mW of internal power at its
 clock pin, the same for every size, and 0.13 mW of leakage. The cells and
-wires add 52.1 mW at the workload.
+wires add 52.2 mW at the workload.
 
 Derived technology
 ==================
@@ -874,19 +855,20 @@ What was not run or checked
   placed, routed or checked in one, so whether a top's router reaches the
   pins inside the full-outline obstructions, and whether the merged GDS
   passes the kit's rules there, is untried.
-* ``make view-timing`` fails on views_run22 at the hold of the 41 inputs
-  listed under `Timing models`_. The views were not written again, so the
-  failure stands, and the hold margin given there is the top's workaround.
-* The differences at the APB ports, at ``l2_req_ready`` and at ``rsp_hit``
+* ``make view-timing-cases`` was not run on views_run23. Its bad inputs
+  failed as expected on views_run22, with the same comparison script.
+* The differences at the ``pclk`` ports, at ``l2_req_ready`` and at ``rsp_hit``
   were not traced to the arcs that make them.
 * The figures of the views were not compared with sign-off's own timing,
   which extracts and reads the constraints in its own sessions. Only the
   reference registers were compared, at SS and FF.
 * No Liberty view was written at TT, and none for ``shift``. The TT SPEF is
   for sign-off's typical corner.
-* signoff_run22's four timing audits had not ended when these notes were
-  written, so whether the constraints pass them on this layout is open. Its
-  figures here come from its slack, power and ir checks, which had ended.
+* The four timing audits were not run on run20's layout, so whether the
+  constraints pass them there is open. signoff_run22 runs them on run19's
+  layout with the same constraints, and they had not ended when these notes
+  were written. signoff_run23 also lists the frozen, rebuilt, levels, faults
+  and record checks as not run.
 * Power and drop are static, at TT with the workload's activity. Dynamic drop
   and electromigration were not analysed, and the kit gives no current
   limits.
