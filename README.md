@@ -10,108 +10,112 @@ built from SystemVerilog RTL to GDS on ASAP7 with M8 and M9 removed, for a
 900 ps core clock at the slow corner. Since the block is the only level, its
 timing is already flat.
 
-![Placed and routed block of run18](doc/layout.png)
+![Placed and routed block of run20](doc/layout.png)
 
-The picture shows the hand-off layout of run18_check_stack_grid, the one that
-signoff_run20 checked, without its signal wires, as `make pnr-picture` draws
-it. Banks 0 and 1 stand in the north row and banks 2 and 3 in the south row,
-with the SRAM macros colored by type. The middle channel between the rows
-holds the bank pipelines and port chains, and its cells are drawn in orange.
-The tag and request logic and the writeback buffer sit in the west region,
-and the engine port in the east.
+The picture shows the hand-off layout of run20_port_buffers without its
+signal wires, as `make pnr-picture` draws it. Banks 0 and 1 stand in the
+north row and banks 2 and 3 in the south row, with the SRAM macros colored
+by type. The middle channel between the rows holds the bank pipelines and
+port chains, and its cells are drawn in orange. The tag and request logic
+and the writeback buffer sit in the west region, and the engine port in the
+east.
 
-**Status: not signed off.** No sign-off run has given SIGNOFF PASS yet.
-The whole sign-off run signoff_run20 (`runs/signoff_run20.rst`), on the
-hand-off layout built again from commit 9826d8d, ended with SIGNOFF FAIL:
-24 checks passed, setup, hold, static drop, DRC, LVS, equivalence,
-crossings, bench, coverage, mutants and goals among them, and the four
-timing audits (sdc, constrained, exceptions, clocks) were stopped by
-sign-off's time-out at 180 minutes before they had judged anything. They
-are listed in `signoff/pending`; the configuration's patience is now 6, for
-a next whole run of about five hours. The run wrote the first
-`runs/signoff.csv`. CI passed at commit ef4c3e2 (23.1 minutes, empty HOME),
-with the new pending rows and patience; the commits after it change the
-README only. What is open is listed under Open items below and in
-`signoff/pending`. Figures are from the runs named in the table.
+**Status: not signed off.** No sign-off run has given SIGNOFF PASS yet. The
+hand-off layout is run20 (`runs/run20_port_buffers.rst`), which the flow at
+commit 15488d8 builds from a clean checkout. Sign-off on it with every
+check but the four timing audits (signoff_run23) passed 23 checks and
+failed one: the die is 76,754 um2 against the goal of at most 76,300 um2,
+because the L2 port register that followed the RTL freeze added about 1,450
+cells at the required 60% starting utilization. That miss is listed in
+`signoff/pending`. The whole sign-off run of run19's layout (signoff_run22)
+is the first in which the timing audits ran to an end; the whole run of
+run20's layout (signoff_run24) decides them for the hand-off layout. What
+is open is listed under Open items below and in `signoff/pending`.
 
-The RTL is frozen at commit dc15bae (see *Alphecca-TRC specification*,
-section "RTL freeze"). A later change to `rtl/` needs a reason from a report,
-a review or a failing test.
+The RTL was frozen at commit dc15bae (see *Alphecca-TRC specification*,
+section "RTL freeze"). One change followed, at commit 6c63b45, from the
+worst setup path of signoff_run20: L2 rows pass a port register, so that
+`l2_fill_valid` no longer drives clock gate enables
+(`runs/run19_fill_port_register.rst`).
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +14.1 ps (sign-off, extracted); +16.0 ps in the flow's own timing | signoff_run20, run18_check_stack_grid |
-| Hold at SS and FF | slack not negative | +4.9 ps at FF, +23.4 ps at SS (sign-off) | signoff_run20 |
-| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | bench `+test=workload` |
-| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | bench `+test=smoke` |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +5.0 ps (sign-off, extracted with the derived rules); +4.9 ps in the flow's own timing | signoff_run23, run20 |
+| Hold at SS and FF | slack not negative | +5.2 ps at FF, +26.4 ps at SS (sign-off) | signoff_run23 |
+| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run23 (bench `+test=workload`) |
+| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run23 (bench `+test=smoke`) |
 | Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
-| SLVT share | at most 28% of instances | 18.1% | `make check-targets`, run18 |
-| Outline | rectangle, width 1.5 times height | 338.4 x 225.5 um (76,284 um2), 1.501 | `make check-targets`, run18 |
-| Starting utilization | 60% | 60.0% at the floorplan, 63.0% placed | `make check-floorplan`, run18 |
-| Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-floorplan`, run18 |
-| Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run18 |
-| M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run18 |
-| M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run18 |
-| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.22% (sign-off, at the writeback check macros) | signoff_run20 |
-| Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree | 27.4 ps; all 25 beside leaf buffers of registers; clk insertion 352 to 406 ps, skew 53.5 ps at the registers | `make check-clock`, run18 |
-| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run20, run18 |
-| Cells | about 80,000 (estimate) | 88,352 synthesized with the 25 macros (sign-off's size check: 88,327 without them, 88,062 with buffers and ties aside); 149,984 after layout, hold buffers included | synthesis, signoff_run20, run18 |
-| SRAM macros | 25 | 25 | run18 |
-| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 3,606 of 76,773 compare points on 20,000 random cycles | signoff_run20 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run20 |
-| Coverage | 90% of lines and branches | 99.7% of lines (1,152 of 1,156) and 99.0% of branches (411 of 415) | signoff_run20 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run20 |
-Layout figures are from run18_check_stack_grid (`runs/run18_check_stack_grid.rst`),
-the flow at commit 4323614, which is the hand-off layout that the flow of this
-commit builds, and from the whole sign-off run on it (`runs/signoff_run20.rst`).
+| SLVT share | at most 28% of instances | 14.5% | `make check-targets`, run20 |
+| Outline | rectangle, width 1.5 times height | 339.2 x 226.3 um, 1.499 | `make check-targets`, run20 |
+| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,754 um2, 0.6% over (pending) | signoff_run23 |
+| Starting utilization | 60% | 60.0% at the floorplan, 62.8% placed | `make check-floorplan`, run20 |
+| Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run20 |
+| Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run20 |
+| M7 straps | at most 30% of M7 tracks | 27.5% counting the wide-metal spacing | `make check-stack`, run20 |
+| M6 straps | at most 20% of M6 tracks | 18.0% counting the wide-metal spacing | `make check-stack`, run20 |
+| Static IR drop | 3% per rail | VDD 2.38%, VSS 2.21% (sign-off, at the writeback check macros) | signoff_run23 |
+| Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree | 26.7 ps, no useful skew; all 25 beside leaf buffers of registers; clk insertion 332 to 391 ps, skew 59.0 ps at the registers | `make check-clock`, run20 |
+| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run23, run20 |
+| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 154,419 after layout, hold buffers included | synthesis, signoff_run23, run20 |
+| SRAM macros | 25 | 25 | run20 |
+| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,238 of 78,315 compare points on 20,000 random cycles | signoff_run23 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run23 |
+| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run23 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run23 |
+
+Layout figures are from run20_port_buffers (`runs/run20_port_buffers.rst`),
+the flow at commit 15488d8, which is the hand-off layout that the flow of
+this commit builds, and from sign-off on it with every check but the timing
+audits (signoff_run23, `runs/signoff_run23.rst`).
 
 ## Open items
 
 Open and known weak points, beyond the rows of `signoff/pending`:
 
-- The timing audits of sign-off (sdc, constrained, exceptions, clocks) have
-  not been judged on the routed layout. They trace each of the 3,416 ports
-  alone in one thread, twice, and in signoff_run20 the time-out of 180
-  minutes stopped the `func` audit at 2,396 of the 3,416 ports of its second
-  census. The
-  patience is now 6; the next whole run takes about five hours. The first
-  three passed in `signoff run --early` on the placed DEF in CI.
-- The specification's size ceiling is 160,000 cells, twice the planned
-  80,000, because synthesis settings alone move the count by about half.
-  The synthesized netlist has 88,352 cells against the estimate of about
-  80,000 (targets table).
+- The die is 0.6% over the die-area goal (76,754 against 76,300 um2). The
+  goal was recorded as the outline of the RTL at its freeze at 60% starting
+  utilization, and the L2 port register added about 1,450 cells. Keeping the
+  goal means either an outline fixed at the goal, at about 60.4% starting
+  utilization, or a port register of fewer bits; neither was tried.
+- The timing audits of sign-off (sdc, constrained, exceptions, clocks) on
+  the hand-off layout are decided by the whole run signoff_run24. Until
+  then they stay in `signoff/pending`.
+- The layout is near the edge of timing. Setup closes at +5.0 ps in
+  sign-off, and run20's ECO needed all three of its rounds of electrical,
+  setup and hold repair on the routed extraction. The flow's timing reads at
+  most 0.9 ps kinder than sign-off's at any endpoint under 50 ps (run19).
+- Global routing of run19 left 287 gcell edges over the adjusted capacity
+  (all with free tracks), against 12 on run18; detailed routing ended
+  without a violation.
+- `eng_res_valid` and `l2_spill_ready` drive clock gate enables through one
+  or two gates from their ports, with 36.0 and 41.6 ps at SS (the
+  specification's table).
+- `pclk`'s clock tree root sits 87.6 um from its pin. Every data input's
+  first cell lies within 16.2 um of its pin.
 - The reset inputs `rst_n` and `presetn` are asynchronous and bounded by
   `set_max_delay` to their synchronizers. The timer's `check_setup` counts the
   two first stages as unconstrained endpoints, which the CI gate lists as open.
-- The layout is near the edge of timing: the same netlist placed again after
-  a change of one scan link (run16 to run17) read -100.7 ps after the clock
-  tree instead of +3.0 ps. On run18 the ECO's last round closed the L2 fill
-  handshake with useful skew: sixteen registers that input ports reach are
-  clocked about 20 ps late by ten buffers of their own, and the flow's timing of
-  port paths reads about 9 ps kinder than sign-off's.
-- The SRAM clock pins arrive 2 to 69 ps after the registers' mean, where the
+- The synthesized netlist has 89,809 cells against the estimate of about
+  80,000, and the clock tree, hold buffers and repairs take the layout to
+  154,419 cells. Since the port register, two
+  banks would come nearer 80,000 (72,438 cells), but the parameter was set
+  by the first synthesis and two banks would take 32 cycles an operation.
+- The SRAM clock pins arrive 2 to 75 ps after the registers' mean, where the
   specification plans them about 40 ps early; hold at the SRAM inputs is
-  met (+4.9 ps at FF, the block's worst), with the hold buffers that the
+  met (+5.2 ps at FF, the block's worst), with the hold buffers that the
   later arrival needs.
 - The port chains join the four banks' rows in one expression per bus, so
   synthesis builds one gate per bit and placement puts it where the banks
   meet, close to the central crossbar that the plan removed.
-- `l2_fill_valid` and `eng_res_valid` drive clock gate enables straight from
-  their ports, and the L2 fill handshake is the worst setup path in sign-off
-  (+14.1 ps after the useful skew). A registered enable would take them off
-  the port budget.
-- Sign-off extracts with the kit's rules for the full stack. The trimmed
-  rules of the derived technology read about 5% more capacitance; they are
-  not given to sign-off as its corners' extraction rules.
-- Hold repair pads about 8,000 endpoints that meet hold narrowly, so the
-  layout has 149,984 cells against the estimate of 80,000.
 - Sign-off's static drop takes each macro's Liberty power at the workload
   (about 3 mW for every macro) plus the customer's estimate that the limits
   give, so the writeback buffer's small check macros count about 4 mW each
   where the requirements estimate 1 mW. The grid carries extra M6 straps
   over them for that reason.
+- The technology derivation checks the headings and order of the extraction
+  rules' tables, not their contents (`runs/rcx_trimmed_stack.rst`).
 - Three mutants survive sign-off's draw (the tag bypass in the request unit,
   the spill flag of slot 61, and the transfer term of the back end's idle).
   Each rests on a state invariant: a request at its slot's allocation edge
@@ -148,7 +152,8 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make synth` | synthesis to `build/synth/trc.v` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; the sign-off run takes about five hours here, most of it in the timing audits (signoff_run20) |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; the sign-off run takes a few hours here, most of it in the timing audits (signoff_run22) |
+| `make view-timing` | port timing of the Liberty views against the block's own netlist and parasitics at SS and FF; `make view-timing-cases` shows it failing on bad views |
 | `make checks` | floorplan and scan, stack, unmeasured targets, clock tree, scan shift, known outputs after reset |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make formal`, `make formal-cases` | the k-induction proofs of `formal/`, and the broken properties that they must reject |
