@@ -27,9 +27,11 @@ check but the four timing audits (signoff_run23) passed 23 checks and
 failed one: the die is 76,754 um2 against the goal of at most 76,300 um2,
 because the L2 port register that followed the RTL freeze added about 1,450
 cells at the required 60% starting utilization. That miss is listed in
-`signoff/pending`. The whole sign-off run of run19's layout (signoff_run22)
-is the first in which the timing audits ran to an end; the whole run of
-run20's layout (signoff_run24) decides them for the hand-off layout. What
+`signoff/pending`. The whole sign-off run of run19's layout, with the same
+constraints (signoff_run22, `runs/signoff_run22.rst`), is the first in
+which the timing audits (sdc, constrained, exceptions, clocks) ran to their
+end, in about two hours, and every item that they judge passed. The whole
+run of run20's layout (signoff_run24) was started at commit d895794. What
 is open is listed under Open items below and in `signoff/pending`.
 
 The RTL was frozen at commit dc15bae (see *Alphecca-TRC specification*,
@@ -79,9 +81,8 @@ Open and known weak points, beyond the rows of `signoff/pending`:
   utilization, and the L2 port register added about 1,450 cells. Keeping the
   goal means either an outline fixed at the goal, at about 60.4% starting
   utilization, or a port register of fewer bits; neither was tried.
-- The timing audits of sign-off (sdc, constrained, exceptions, clocks) on
-  the hand-off layout are decided by the whole run signoff_run24. Until
-  then they stay in `signoff/pending`.
+- The timing audits passed on run19's layout (signoff_run22); on run20's
+  layout they are judged by the whole run signoff_run24.
 - The layout is near the edge of timing. Setup closes at +5.0 ps in
   sign-off, and run20's ECO needed all three of its rounds of electrical,
   setup and hold repair on the routed extraction. The flow's timing reads at
