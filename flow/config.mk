@@ -35,6 +35,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TRC_MACRO_LIBS)
 export TRC_UTILIZATION = 60
 export TRC_WIDTH_OVER_HEIGHT = 1.5
 export TRC_CORE_MARGIN = 2.16
+export TRC_DIE_AREA_MAX = 76300
 export PRE_FLOORPLAN_TCL = $(TRC_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL = $(TRC_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TRC_SCRIPTS)/post_floorplan.tcl

@@ -36,6 +36,15 @@ set a $width_over_height
 set b [expr {-2.0 * $margin * ($a + 1)}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+
+# The die-area goal was set at the RTL freeze from the outline at 60%.
+# Where the netlist has grown since, the outline stays at the goal and the
+# starting utilization rises by that share, and the rows and sites below
+# are rounded down so that the die stays inside it.
+set capped [expr {$a * $die_height * $die_height > $::env(TRC_DIE_AREA_MAX)}]
+if {$capped} {
+  set die_height [expr {sqrt($::env(TRC_DIE_AREA_MAX) / $a)}]
+}
 set core_height [expr {$die_height - 2 * $margin}]
 set core_width [expr {$a * $die_height - 2 * $margin}]
 
@@ -48,8 +57,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
+if {$capped} {
+  set rows [expr {int(floor($core_height / $row_height))}]
+  set sites [expr {int(floor($core_width / $site_width))}]
+} else {
+  set rows [expr {int(round($core_height / $row_height))}]
+  set sites [expr {int(round($core_width / $site_width))}]
+}
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 
