@@ -22,13 +22,22 @@ tee -file $out/sdc.txt -quiet [list source $::env(TRC_SDC)]
 set_propagated_clock [all_clocks]
 
 # parasitics: extracted once routed, estimated before
-# Timing reads the extraction through a SPEF, as in the flow's final report.
+# A routed stage is extracted as sign-off and the ECO extract it, from its
+# DEF in a session of its own with the cut resistances, and the constraints
+# are read again on the wires, since the port budgets count from the
+# register nearest the mean clock arrival. The database's own extraction,
+# without cut resistances and with the reference register chosen before any
+# wires, read setup 10.9 ps worse than sign-off's method on run21.
 if {[regexp {^(5_2_route|5_3|5_route|6_|7_)} $stage]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $out/$stage.spef
+  set ::env(EXTRACT_DEF) $out/$stage.def
+  set ::env(EXTRACT_SPEF) $out/$stage.spef
+  write_def $::env(EXTRACT_DEF)
+  exec {*}[auto_execok openroad] -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    $::env(TRC_SCRIPTS)/extract.tcl >@ stdout 2>@ stderr
   read_spef $out/$stage.spef
-  file delete $out/$stage.spef
+  file delete $out/$stage.def $out/$stage.spef
+  source $::env(TRC_SDC)
+  set_propagated_clock [all_clocks]
 } elseif {$stage eq "5_1_grt"} {
   estimate_parasitics -global_routing
 } else {
