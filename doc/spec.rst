@@ -611,10 +611,11 @@ has a port register (see `L2 port register`_). Two ports still drive a clock
 gate enable through one or two gates: ``eng_res_valid`` opens the gate of
 the result queue entry that it writes, and ``l2_spill_ready`` the gate of the
 buffer's output register. A port register there would cost every result row
-or every drained row a cycle, and both paths have room in sign-off's
-timing. The table gives the worst setup slack of each port's paths into a
-clock gate enable and into its other registers, in mode ``func`` on the
-hand-off layout of run20 (sign-off run signoff_run23).
+or every drained row a cycle, and both paths meet sign-off's timing, though
+the result queue's gate enable is among the tightest paths of the block.
+The table gives the worst setup slack of each port's paths into a clock gate
+enable and into its other registers, in mode ``func`` on the hand-off layout
+of run21 (whole sign-off run signoff_run25).
 
 .. list-table::
    :header-rows: 1
@@ -625,16 +626,16 @@ hand-off layout of run20 (sign-off run signoff_run23).
      - Slack at FF
    * - ``eng_res_valid``
      - result queue entries (``u_engine_port.g_entry[*].u_gate``)
-     - 36.0 ps
-     - 206.4 ps
+     - 9.9 ps
+     - 188.5 ps
    * - ``l2_spill_ready``
      - buffer output register (``u_writeback.u_out_gate``)
-     - 41.6 ps (33.1 ps to the check bits)
-     - 191.4 ps to the check bits
+     - 68.7 ps (40.3 ps to the check bits)
+     - 229.7 ps (190.7 ps to ``out_last``)
    * - ``l2_fill_valid``
      - none (handshake registers and the port register's valid bit)
-     - 52.6 ps
-     - 192.4 ps
+     - 56.4 ps
+     - 285.5 ps
 
 L2 port register
 ----------------
@@ -688,7 +689,9 @@ column, and the same derivation then gives about 74,300 um2, or about 334 by
 222 um. The flow sizes the core in exactly this way from the netlist that it
 places, rounded to whole rows and sites, and the README gives the outline of
 the placed design. The utilization stays at 60% to leave room for the buses,
-the hold cells and the tree. Synthesis itself counts the macros at 28,028 um2,
+the hold cells and the tree. The outline is also held inside the die-area
+goal of the RTL freeze (76,300 um2), so a netlist that has grown since
+raises the starting utilization instead of the die. Synthesis itself counts the macros at 28,028 um2,
 the area in their timing views, which is a little below their LEF outlines.
 The rest of this section keeps the plan's dimensions, which were derived for
 the 214 um height.
@@ -696,13 +699,14 @@ the 214 um height.
 Placed outline
 --------------
 
-The hand-off layout of run20 uses the outline below, read from its DEF. The
-die area is the figure of the goal on ``die_area_um2``, which holds it to
-76,300 um2, the outline of the RTL at its freeze. The L2 port register that
-followed the freeze added about 1,450 cells, and at 60% utilization the die
-is 0.6% over that goal. The core
-margin is 2.16 um on every side, and the floorplan's utilization is taken
-over the core.
+The hand-off layout of run21 uses the outline below, read from its DEF. The
+goal on ``die_area_um2`` holds the die to 76,300 um2, the outline of the RTL
+at its freeze at 60% utilization. The L2 port register that followed the
+freeze added about 1,450 cells, which would have made the die 76,754 um2 at
+60% (run19 and run20). The floorplan keeps the die inside the goal instead,
+with rows and sites rounded down, and the starting utilization is 60.4%. The
+core margin is 2.16 um on every side, and the floorplan's utilization is
+taken over the core.
 
 .. list-table::
    :header-rows: 1
@@ -712,16 +716,16 @@ over the core.
      - Size
      - Area
    * - Die
-     - 339.228 x 226.260 um, width over height 1.499
-     - 76,753 um2
+     - 338.256 x 225.450 um, width over height 1.500
+     - 76,260 um2
    * - Core
-     - 334.908 x 221.940 um
-     - 74,330 um2
+     - 333.936 x 221.130 um
+     - 73,843 um2
    * - Utilization at the floorplan
-     - 60.0% of the core, macros included
+     - 60.4% of the core, macros included
      -
    * - Utilization after placement
-     - 62.8%
+     - 63.2%
      -
 
 Macro placement

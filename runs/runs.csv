@@ -24,3 +24,4 @@ run18_check_stack_grid,665e2eb,ECO on the routed database,5.7,0.0,10.0,0,0,
 run18_check_stack_grid (last ECO round),4323614,ECO on the routed database,16.0,0.0,10.1,0,0,
 run19_fill_port_register,87d847b,ECO on the routed database,5.3,0.0,5.8,0,0,
 run20_port_buffers,15488d8,ECO on the routed database,4.9,0.0,5.2,0,0,49893
+run21_die_goal,f8191f3,ECO on the routed database,7.6,0.0,11.3,0,0,49634
