@@ -9,13 +9,14 @@ so the block and the core tile around it have M1 to M7 only. The ports are
 specified in *Alphecca-TRC ports and registers*, and the design in
 *Alphecca-TRC specification*.
 
-The block is not signed off. The sign-off run signoff_run23 on run20's
-hand-off layout ran every check but the four timing audits (sdc,
-constrained, exceptions and clocks). It passed 23 checks, among them setup,
-hold, static drop, DRC and LVS. It failed one, the goals check, on the die
-area of 76,754 um2 against the goal of 76,300 um2, because run20 keeps
-run19's outline. The worst setup in its timing is +5.0 ps in mode ``func`` at SS,
-and the worst hold +5.2 ps at FF. The README keeps the current state.
+The block is not signed off yet. The whole sign-off run signoff_run25 on
+run21's hand-off layout had passed 23 checks when these notes were written,
+among them setup, hold, static drop, DRC and LVS, and had failed none. The
+four timing audits (sdc, constrained, exceptions and clocks) were still
+running, and the goals check, which failed on run20's die area, follows
+them. The worst setup in its timing is +9.5 ps in mode
+``func`` at SS, and the worst hold +11.3 ps at FF. The README keeps the
+current state.
 
 Every figure below names the run that made it:
 
@@ -25,27 +26,29 @@ Every figure below names the run that made it:
 
    * - Run
      - What it is
-   * - run20
-     - The ECO at commit 15488d8 run again on the routed database of run19
-       (the flow at commit 87d847b from a clean build, with the fill unit's
-       L2 port register). It puts a buffer back at the pin of every input
-       whose loads are not one buffer within 10 um of it, 390 ports in all.
-       Its last ECO round is the hand-off layout, at +4.94 ps of setup and
-       +5.16 ps of hold in the flow's own timing with no slew or
-       capacitance miss. ``make check-clock`` on that database gives the
-       clock tree figures named after it.
-   * - views_run23
+   * - run21
+     - The flow at commit f8191f3, rebuilt from the floorplan with the
+       outline held at the die-area goal, and its ECO, which puts a buffer
+       back at the pin of every input whose loads are not one buffer within
+       10 um of it (438 ports). The last ECO round is the hand-off layout,
+       at +7.56 ps of setup and +11.27 ps of hold in the flow's own timing
+       with no slew or capacitance miss. ``make checks`` on that database
+       gives the clock tree and strap figures named after it.
+   * - views_run24
      - The LEF abstract, Liberty, SPEF and SDC that ``make views`` wrote
-       from run20's hand-off database at commit 15488d8, and
-       ``make view-timing`` on them at the same commit.
-   * - signoff_run23
-     - Sign-off on run20's layout at commit 15488d8 with every check but
-       the four timing audits, with the derived technology's extraction
-       rules at every corner.
+       from run21's hand-off database at commit f8191f3, and
+       ``make view-timing`` on them.
+   * - signoff_run25
+     - The whole sign-off run on run21's layout at commit 18c5407, with the
+       derived technology's extraction rules at every corner.
+   * - run20
+     - The ECO at commit 15488d8 on run19's routed database, which first put
+       the port buffers back, on the earlier outline of 339.228 by 226.260 um
+       (76,754 um2).
    * - views_run22, signoff_run22
-     - The same on run19's layout at commit 87d847b, before the port
-       buffers, with ``make view-timing-cases`` in views_run22 and the
-       whole sign-off run in signoff_run22.
+     - The views and the whole sign-off run on run19's layout at commit
+       87d847b, before the port buffers, with ``make view-timing-cases`` in
+       views_run22.
 
 For a new layout the figures are read again from the same places: pins and
 outline from ``build/flow/trc.lef``, port timing and clock arrival from the
@@ -112,25 +115,29 @@ tools, into ``build/flow/``. Each view also has a target of its own.
      -
      - Described under `Power`_
 
-In views_run23 the LEF abstract, Liberty, SPEF and SDC were written from
-run20's hand-off database, and the GDS, DEF and netlist are that database's
+In views_run24 the LEF abstract, Liberty, SPEF and SDC were written from
+run21's hand-off database, and the GDS, DEF and netlist are that database's
 own. ``make view-timing`` compares the Liberty views with the block, and
 ``make view-timing-cases`` shows that comparison failing on a view that lacks
 a port or a file, or strays from the block. Both of its bad inputs failed as
-expected in views_run22, and it was not run again on views_run23.
+expected in views_run22, and it was not run on views_run24.
 
 Outline and pins
 ================
 
-The block is a rectangle of 339.228 by 226.260 um (76,754 um2), with the core
-2.16 um inside the outline on every side. It has 3,416 signal pins, all on
-the west, east and south edges, and none on the north edge. Along the west
-and east edges the bits of a bus alternate between M4 and M6. Each pin is a
+The block is a rectangle of 338.256 by 225.450 um (76,260 um2) in run21,
+with the core (333.936 by 221.130 um) 2.16 um inside the outline on every
+side. The outline is held at the die-area goal of the RTL freeze
+(76,300 um2), and since the netlist has grown after the freeze, the
+starting utilization is 60.4%. The block has 3,416 signal pins, all on the
+west, east and south edges, and none on the north edge. Along the west and
+east edges the bits of a bus alternate between M4 and M6. Each pin is a
 shape on the die edge and on a track of its layer, 84 by 24 nm on M4, 70 by
 32 nm on M6 and 24 by 84 nm on M5. The table gives the groups in order along
 each edge, with the span of their pin centres from the block's south-west
-corner, as read from the LEF of views_run23. They are the same as in
-views_run22, since the port buffers of run20 moved no pin.
+corner, as read from the LEF of views_run24. The pins are spread along the
+edges, so on the shorter west and east edges of run21 they lie up to 0.8 um
+further south than on run20's outline, and the south groups have not moved.
 
 .. list-table::
    :header-rows: 1
@@ -145,53 +152,53 @@ views_run22, since the port buffers of run20 moved no pin.
      - M4 614, M6 613
      - 1,227
      - L2 spill (``l2_spill_*``)
-     - y 2.3 to 103.0
+     - y 2.3 to 102.6
    * -
      -
      -
      - Dispatch (``dsp_*``)
-     - y 103.2 to 107.7
+     - y 102.8 to 107.3
    * -
      -
      -
      - Hit and replay (``rsp_hit``, ``rsp_valid``)
-     - y 107.9 to 108.0
+     - y 107.5 to 107.7
    * -
      -
      -
      - Request (``req_w``, ``req_c``, ``req_b``, ``req_a``, ``req_ready``,
        ``req_valid``)
-     - y 108.3 to 122.9
+     - y 107.9 to 122.4
    * -
      -
      -
      - L2 fill data and handshake (``l2_fill_*``)
-     - y 123.1 to 216.1
+     - y 122.7 to 215.3
    * -
      -
      -
      - L2 fill request (``l2_req_*``)
-     - y 216.2 to 224.0
+     - y 215.4 to 223.2
    * - East
      - M4 1,035, M6 1,034
      - 2,069
      - Engine C rows (``eng_c_*``)
-     - y 2.2 to 57.7
+     - y 2.2 to 57.5
    * -
      -
      -
      - Engine result (``eng_res_*``)
-     - y 57.8 to 112.9
+     - y 57.6 to 112.5
    * -
      -
      -
      - Engine B rows (``eng_b_*``)
-     - y 113.0 to 168.5
+     - y 112.6 to 167.9
    * -
      -
      -
      - Engine A rows (``eng_a_*``)
-     - y 168.6 to 224.0
+     - y 168.0 to 223.3
    * - South
      - M5
      - 120
@@ -220,11 +227,11 @@ views_run22, since the port buffers of run20 moved no pin.
      - x 180.5 to 183.6
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 62 of each,
-0.576 um wide and running from y 2.151 to 224.109 um. The obstructions cover
-the whole outline on M1 to M7 (and on the threshold-voltage implant layers),
-because the block's grid and buses use those layers everywhere. The chip
-cannot route over the block, and its wiring must reach each pin from outside
-the outline on the pin's own layer.
+0.576 um wide and running from y 2.151 to 223.299 um in views_run24. The
+obstructions cover the whole outline on M1 to M7 (and on the
+threshold-voltage implant layers), because the block's grid and buses use
+those layers everywhere. The chip cannot route over the block, and its
+wiring must reach each pin from outside the outline on the pin's own layer.
 
 Port budgets
 ============
@@ -278,7 +285,7 @@ cycle after the request registers.
 
 The written SDC of each mode sets every port delay against
 ``-reference_pin`` of one register for each clock, chosen with both corners
-loaded as the register nearest the mean at SS and at FF. In views_run23 both
+loaded as the register nearest the mean at SS and at FF. In views_run24 both
 modes name the same two, whose clock pins arrive as follows (ps from the
 clock pin, the registers' mean in parentheses):
 
@@ -291,20 +298,21 @@ clock pin, the registers' mean in parentheses):
      - SS
      - FF
    * - ``clk``
-     - ``u_port_chain.g_port[2].data_e5[177]``
-     - 327.2 (327.2)
-     - 197.9 (197.9)
+     - ``g_bank[1].u_bank.row_data[155]``
+     - 317.3 (317.2)
+     - 189.5 (189.4)
    * - ``pclk``
-     - ``u_apb.apb_req_wdata[15]``
-     - 109.5 (109.9)
-     - 65.0 (65.2)
+     - ``u_apb.read_data[25]``
+     - 93.2 (93.3)
+     - 54.8 (54.7)
 
 Sign-off chooses its own reference register in each corner's session. In
-signoff_run23 it took, in both modes, ``g_bank[0].u_bank.fill_low_data[51]``
-(327.2 ps) at SS and ``u_engine_port.out_data[167]`` (199.4 ps) at FF for
-``clk``, and ``u_apb.apb_prdata[9]`` (108.1 ps) at SS and
-``u_apb.apb_req_wdata[15]`` (64.1 ps) at FF for ``pclk``. The budgets of the
-written SDC therefore lie within 1.5 ps of sign-off's.
+signoff_run25 it took, in both modes, ``u_port_chain.spill_out_data[129]``
+(319.0 ps) at SS and ``u_regs.corrected_count[5]`` (188.8 ps) at FF for
+``clk``, and ``u_apb.apb_req_addr[0]`` (93.3 ps) at SS and
+``u_apb.apb_req_addr[1]`` (54.7 ps) at FF for ``pclk``, with the arrivals
+read in the same session as the table. The budgets of the written SDC
+therefore lie within 1.7 ps of sign-off's.
 
 Timing models
 =============
@@ -318,11 +326,11 @@ into every arc, and with ``scan_en`` left free, so that the views also carry
 the arcs of ``scan_en`` and the scan ports. The top holds ``scan_en`` by case
 analysis in each mode, as the block's own constraints do.
 
-In views_run23 the session of each view read only its own corner's
+In views_run24 the session of each view read only its own corner's
 libraries, and the constraints that it read had no ``set_driving_cell``. The
 fast view's clock-to-output is the fast corner's. At ``eng_a_data[0]``, for
 20 ps of clock slew at the pin and 5.76 fF of load, the latest rising output
-comes 477.1 ps after the clock edge in ``trc_ss.lib`` and 276.1 ps after it
+comes 462.3 ps after the clock edge in ``trc_ss.lib`` and 266.4 ps after it
 in ``trc_ff.lib``.
 
 The views hold the block's setup and hold at its inputs with the block's
@@ -331,7 +339,7 @@ its clock-to-output arcs without derate. The top must therefore derate the
 block's cell delays by 5% early and late as it does every other cell, and
 must not derate its checks (``-cell_check``). A top that left the block out
 of its cell derate would see every output about 5% too early for setup and
-too late for hold, by 11 to 39 ps at SS in views_run23.
+too late for hold, by 11 to 38 ps at SS in views_run24.
 
 ``make view-timing`` times every port of the block both ways at SS and FF in
 openroad: the block from its own netlist, SPEF and committed functional
@@ -342,13 +350,15 @@ uncertainty, and the reset inputs are left out because no clock reaches
 them. It fails where the view is kinder to the top than the block by more
 than 5 ps, or lacks a port or a file, and notes where the view is harsher.
 
-In views_run23 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
-passed at both corners. Of these ports, 3,322 agree within 1 ps at both
-corners, and no input asks more than 0.22 ps less hold in the view than in
-the block at SS, or 0.12 ps at FF. The table gives one or two ports of each
-interface (ps, block against view). A negative setup, as at
+In views_run24 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
+passed at both corners. Of these ports, 3,321 agree within 1 ps at both
+corners, and no input asks more than 0.26 ps less hold in the view than in
+the block at SS, or 0.13 ps at FF. The setup that the view asks at an input
+lies between 1.44 ps less and 9.37 ps more than the block's at SS, and
+between 1.57 ps less and 2.31 ps more at FF. The table gives one or two
+ports of each interface (ps, block against view). A negative setup, as at
 ``req_a_name[0]``, means that the data may reach the pin after the edge
-reaches the ``clk`` pin, since the registers see that edge about 327 ps
+reaches the ``clk`` pin, since the registers see that edge about 317 ps
 later at SS.
 
 .. list-table::
@@ -363,148 +373,148 @@ later at SS.
      - FF view
    * - ``req_valid``
      - setup
-     - 56.8
-     - 57.3
-     - 14.9
-     - 15.0
+     - 92.8
+     - 92.9
+     - 33.3
+     - 33.3
    * -
      - hold
-     - 191.6
-     - 191.7
-     - 135.8
-     - 135.9
+     - 192.9
+     - 193.0
+     - 130.0
+     - 130.2
    * - ``req_a_name[0]``
      - setup
-     - -106.4
-     - -106.4
-     - -85.4
-     - -85.5
+     - -100.4
+     - -100.5
+     - -79.0
+     - -79.1
    * -
      - hold
-     - 203.7
-     - 203.8
-     - 138.5
-     - 138.6
-   * - ``rsp_hit``
-     - latest out
-     - 753.2
-     - 753.6
-     - 424.8
-     - 425.0
-   * -
-     - earliest out
-     - 543.0
-     - 537.2
-     - 314.3
-     - 309.6
-   * - ``dsp_ready``
-     - latest out
-     - 747.7
-     - 748.0
-     - 440.1
-     - 440.4
-   * -
-     - earliest out
-     - 491.2
-     - 491.1
-     - 282.5
-     - 282.5
-   * - ``l2_fill_valid``
-     - setup
-     - 19.1
-     - 19.3
-     - 15.1
-     - 15.0
-   * -
-     - hold
-     - 192.3
-     - 192.2
-     - 105.7
-     - 105.8
-   * - ``l2_fill_data[0]``
-     - setup
-     - -131.5
-     - -131.6
-     - -87.9
-     - -88.1
-   * -
-     - hold
-     - 224.2
-     - 224.1
-     - 141.2
-     - 141.4
-   * - ``l2_fill_data[460]``
-     - setup
-     - -130.9
-     - -130.9
-     - -76.5
-     - -76.6
-   * -
-     - hold
-     - 219.8
-     - 219.7
+     - 196.5
+     - 196.6
      - 131.3
      - 131.5
+   * - ``rsp_hit``
+     - latest out
+     - 734.8
+     - 735.1
+     - 416.2
+     - 416.5
+   * -
+     - earliest out
+     - 532.3
+     - 525.3
+     - 310.2
+     - 305.2
+   * - ``dsp_ready``
+     - latest out
+     - 714.8
+     - 714.8
+     - 421.6
+     - 421.9
+   * -
+     - earliest out
+     - 477.3
+     - 477.0
+     - 278.9
+     - 279.0
+   * - ``l2_fill_valid``
+     - setup
+     - 33.0
+     - 32.9
+     - -0.5
+     - -0.7
+   * -
+     - hold
+     - 191.9
+     - 192.1
+     - 122.9
+     - 123.1
+   * - ``l2_fill_data[0]``
+     - setup
+     - -74.2
+     - -74.3
+     - -69.7
+     - -69.8
+   * -
+     - hold
+     - 184.5
+     - 184.6
+     - 124.4
+     - 124.6
+   * - ``l2_fill_data[460]``
+     - setup
+     - -65.9
+     - -65.7
+     - -47.4
+     - -47.5
+   * -
+     - hold
+     - 162.4
+     - 162.3
+     - 101.9
+     - 102.0
    * - ``l2_spill_data[511]``
      - latest out
-     - 603.9
-     - 604.7
-     - 338.8
-     - 339.0
+     - 489.8
+     - 490.4
+     - 283.4
+     - 283.9
    * -
      - earliest out
-     - 525.1
-     - 524.9
-     - 296.5
-     - 296.3
+     - 418.4
+     - 418.2
+     - 245.3
+     - 245.3
    * - ``eng_a_data[0]``
      - latest out
-     - 502.5
-     - 503.1
-     - 290.0
-     - 290.4
+     - 487.5
+     - 488.3
+     - 279.8
+     - 280.1
    * -
      - earliest out
-     - 425.0
-     - 424.8
-     - 249.7
-     - 249.8
+     - 413.0
+     - 412.8
+     - 241.4
+     - 241.6
    * - ``eng_res_data[511]``
      - setup
-     - -91.1
-     - -91.2
-     - -69.9
-     - -69.9
+     - -100.2
+     - -100.3
+     - -74.7
+     - -74.8
    * -
      - hold
-     - 202.8
-     - 203.0
-     - 138.2
-     - 138.4
+     - 207.2
+     - 207.5
+     - 134.3
+     - 134.5
    * - ``apb_psel``
      - setup
-     - 328.3
-     - 324.9
-     - 182.8
-     - 179.7
+     - 343.8
+     - 343.0
+     - 183.1
+     - 181.8
    * -
      - hold
-     - -38.4
-     - -28.7
-     - -14.8
-     - -8.4
+     - -59.4
+     - -53.0
+     - -27.7
+     - -23.6
    * - ``apb_prdata[31]``
      - latest out
-     - 288.5
-     - 293.3
-     - 158.2
-     - 162.1
+     - 339.7
+     - 341.7
+     - 179.5
+     - 181.4
    * -
      - earliest out
-     - 241.9
-     - 245.6
-     - 136.9
-     - 140.2
+     - 295.9
+     - 297.4
+     - 157.1
+     - 158.7
 
 On run19's layout the same comparison (views_run22) failed at 41 inputs, where
 the view asked 5.0 to 12.2 ps less hold than the block at SS and up to 7.0 ps
@@ -513,35 +523,38 @@ legalization then moved up to 100 um inside the crowded edges, so each of
 these pins carried a long wire to its first cell. The view lumps such a wire
 into the pin's capacitance (13.0 to 29.2 fF there), and that split of the
 wire's delay between the outside driver and the block is the kinder one for
-hold. run20 removes the cause in the layout. Every input whose loads are not
-one buffer within 10 um of its pin gets a buffer at the pin again, and the
-later repairs leave it alone. In run20 the loads of every input lie within
-16.2 um of its pin (the x and y distances added), apart from ``pclk``'s clock
-tree root, and no data input of ``trc_ss.lib`` has more than 5.4 fF of pin
-capacitance (``apb_paddr[7]``). The top can therefore time hold at every input
-with the views as they are.
+hold. Since run20 the ECO removes the cause in the layout. Every input whose
+loads are not one buffer within 10 um of its pin gets a buffer at the pin
+again, and the later repairs leave it alone (438 inputs in run21). In run21
+the loads of every input lie within 15.2 um of its pin (the x and y
+distances added), apart from ``pclk``'s clock tree root, and no data input
+of ``trc_ss.lib`` has more than 5.4 fF of pin capacitance
+(``apb_paddr[11]``). The top can therefore time hold at every input with the
+views as they are.
 
-In the block itself hold is far from binding at any input. The largest hold
-of a ``clk`` input is 252.0 ps at SS (``req_b_row[0]``) and 145.2 ps at FF
-(``req_b_row[2]``), and a neighbour that keeps its budget of 0 ps for hold
-changes its data no earlier than the registers' mean arrival, 75 ps and
-53 ps later.
+In the block itself hold is far from binding at any input. In views_run24
+the largest hold of a ``clk`` input is 248.6 ps at SS (``eng_res_data[190]``)
+and 139.2 ps at FF (``l2_spill_ready``), and a neighbour that keeps its
+budget of 0 ps for hold changes its data no earlier than the registers' mean
+arrival, 69 ps and 50 ps later.
 
-The ``pclk`` ports (APB and scan chain 16) differ by up to 9.7 ps. Every
-``pclk`` output leaves 3.4 to 5.2 ps later in the view at SS (3.2 to 4.4 ps at
-FF), which is harsher for the latest output and kinder by up to 4.0 ps for the
-earliest (3.5 ps at FF). The ``pclk`` inputs ask up to 3.7 ps less setup (3.2
-ps at FF) and 4.0 to 9.7 ps more hold (``apb_psel``) in the view at SS. The
-``pclk`` pin has 16.6 fF of wire to its root buffer, 87.6 um from the pin, and
-we take these to be the same effect at the clock pin, but they were not
+The ``pclk`` ports (APB and scan chain 16) differ by up to 6.3 ps in
+views_run24. Every ``pclk`` output leaves 1.0 to 2.2 ps later in the view at
+SS (1.5 to 2.3 ps at FF), which is harsher for the latest output and kinder
+by up to 1.7 ps for the earliest (also 1.7 ps at FF). The ``pclk`` inputs
+ask 0.6 to 1.4 ps less setup (0.9 to 1.6 ps at FF) and 1.3 to 6.3 ps more
+hold (``apb_psel``) in the view at SS (1.4 to 4.0 ps at FF). The ``pclk`` pin
+loads 12.5 fF at SS, mostly the wire to its root buffer 67.3 um from the pin,
+and we take these to be the same effect at the clock pin, but they were not
 traced.
 
-Two more differences are harsher in the view. ``l2_req_ready`` asks 9.5 ps
-more setup in the view at SS (5.0 ps at FF) with its hold within 0.2 ps, and
-the earliest ``rsp_hit`` leaves 5.8 ps earlier in the view at SS (4.7 ps at
-FF). Neither was traced to the arc that makes the difference. Five more
-``clk`` outputs (``scan_out[6]`` and four bits of ``eng_c_data``) leave up
-to 1.1 ps later in the view at SS.
+Three more differences are harsher in the view. ``l2_req_ready`` asks 9.4 ps
+more setup in the view at SS (2.3 ps at FF) with its hold within 0.3 ps, the
+earliest ``rsp_hit`` leaves 7.1 ps earlier in the view at SS (4.9 ps at FF),
+and ``req_c_slot[3]`` asks 5.5 ps more hold in the view at SS (0.4 ps at
+FF). None was traced to the arc that makes the difference. Five more
+``clk`` outputs (``scan_out[11]``, ``scan_out[13]`` and three bits of
+``eng_c_data``) leave up to 1.2 ps later in the view at SS.
 
 Clocks
 ======
@@ -551,7 +564,7 @@ are asynchronous to each other, and the block crosses between them itself.
 Both pins are at mid-south. Each clock has a tree of its own, and the SRAM
 clock pins hang on the leaves of the register tree. The table gives the
 clock arrival from the clock pin, midway between early and late as the port
-budgets take it, in views_run23, read in the session that
+budgets take it, in views_run24, read in the session that
 ``make view-timing`` sets up for the block.
 
 .. list-table::
@@ -566,41 +579,42 @@ budgets take it, in views_run23, read in the session that
    * - ``clk``
      - Registers
      - 24,191
-     - 309.0, 327.2, 366.4
-     - 182.1, 197.9, 228.3
+     - 297.9, 317.2, 355.5
+     - 174.3, 189.4, 204.8
    * - ``clk``
      - SRAM clock pins
      - 25
-     - 329.3, 363.1, 399.0
-     - 199.9, 220.8, 249.6
+     - 320.0, 362.4, 424.2
+     - 192.7, 213.6, 241.0
    * - ``pclk``
      - Registers
      - 124
-     - 107.0, 109.9, 113.5
-     - 61.4, 65.2, 69.5
+     - 92.3, 93.3, 94.3
+     - 53.6, 54.7, 55.9
 
 The ``latency`` rows that ``make view-timing`` writes count the SRAM clock
 pins among the registers as well (24,216 sinks of ``clk``), so their most is
 an SRAM's. The registers alone, as in the table, were read in a session set
 up the same way.
 
-The skew at the ``clk`` registers is 57.4 ps at SS and 46.2 ps at FF.
-``make check-clock`` on run20 takes the late arrival at SS and gives 332.4 to
-391.4 ps at the ``clk`` registers, a mean of 351.6 ps and a skew of 59.0 ps,
-and 113.2 to 120.3 ps (mean 116.4 ps) at the ``pclk`` registers. Only the
-registers on port paths are held to the mean, within the specification's
-30 ps. The 5,777 of them on ``clk`` lie within 26.7 ps of it and the 87 on
-``pclk`` within 3.9 ps. The SRAM clock pins arrive 2.4 to 75.4 ps after the
-registers' mean at SS.
+The skew at the ``clk`` registers is 57.7 ps at SS and 30.5 ps at FF in
+views_run24. ``make check-clock`` on run21 takes the late arrival at SS and
+gives 323.0 to 380.3 ps at the ``clk`` registers, a mean of 343.1 ps and a
+skew of 57.3 ps, and 98.6 to 100.9 ps (mean 99.7 ps, skew 2.3 ps) at the
+``pclk`` registers. Only the registers on port paths are held to the mean,
+within the specification's 30 ps. The 5,776 of them on ``clk`` lie within
+22.0 ps of it and the 87 on ``pclk`` within 1.1 ps. The SRAM clock pins
+arrive 3.7 to 111.0 ps after the registers' mean at SS (346.8 to 454.1 ps
+from the clock pin).
 
 The top must balance its tree to the mean at the registers: the neighbours'
 registers must see the edge when the block's registers do on average, which
-is 327 ps after the edge at the block's ``clk`` pin at SS and 198 ps at FF.
-The Liberty views carry the earliest and latest insertion delay as
-clock-tree arcs (299 and 400 ps at SS, 178 and 251 ps at FF, for 15 ps of
-clock slew at the pin). A top whose edge at the block's pin is early or late
-by some amount shifts every budget above by that amount. The ``clk`` pin
-loads 2.6 fF at SS and the ``pclk`` pin 16.6 fF.
+is 317 ps after the edge at the block's ``clk`` pin at SS and 189 ps at FF
+in views_run24. The Liberty views carry the earliest and latest insertion
+delay as clock-tree arcs (287 and 426 ps at SS, 170 and 242 ps at FF, for
+15 ps of clock slew at the pin). A top whose edge at the block's pin is
+early or late by some amount shifts every budget above by that amount. The
+``clk`` pin loads 2.8 fF at SS and the ``pclk`` pin 12.5 fF.
 
 Scan and modes
 ==============
@@ -614,7 +628,7 @@ Scan and modes
    * - ``scan_en``
      - 1 in ``shift``, 0 in ``func``. It also opens every clock gate.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Chains 0 to 15 on ``clk``, 1,511 or 1,512 flops each in run20
+     - Chains 0 to 15 on ``clk``, 1,511 or 1,512 flops each in run21
    * - ``scan_in[16]``, ``scan_out[16]``
      - Chain 16 on ``pclk``, 124 flops
 
@@ -665,8 +679,9 @@ The product has no M8 or M9, so the chip's supply reaches the block only
 through the package redistribution layer, landing on the block's M7 straps.
 The block's analysis assumes feed points on those straps in a 30 um array
 for each rail, as ``signoff/trc.feeds.toml`` lists them. The chip's feed must
-land on these points or be at least as dense. Every point lies on a strap of
-its own rail in the LEF of views_run23.
+land on these points or be at least as dense. ``make feed-points`` on run21
+gives the same points as before, and every point lies on a strap of its own
+rail in the LEF of views_run24.
 
 .. list-table::
    :header-rows: 1
@@ -707,20 +722,23 @@ block's own.
    * - M1, M2
      - Cell rails on every row
 
-The static drop of signoff_run23, measured from those feed points to the
-cells and macros, is 2.38% on ``VDD`` (16.7 mV of 0.7 V) and 2.21% on
-``VSS`` (15.5 mV), against the specification's 3% per rail, with 253 mW in
+In run21 the straps take 27.6% of the M7 tracks over the core and 18.1% of
+the M6 tracks, against the specification's 30% and 20%.
+
+The static drop of signoff_run25, measured from those feed points to the
+cells and macros, is 2.39% on ``VDD`` (16.7 mV of 0.7 V) and 2.22% on
+``VSS`` (15.6 mV), against the specification's 3% per rail, with 252 mW in
 all. It is an estimate, because the macros' power rests on their abstract
 views. The worst points of both rails lie at the writeback buffer's three
 stacked check macros. The block spends its drop from the feed points down,
 and the drop of the package and anything above the feed points adds to it.
-If the chip holds 3% from its bumps, the block leaves it 0.62% on ``VDD`` and
-0.79% on ``VSS``.
+If the chip holds 3% from its bumps, the block leaves it 0.61% on ``VDD`` and
+0.78% on ``VSS``.
 
 Sign-off's analysis took each SRAM's Liberty power at the sustained workload
 (TT, 0.7 V) and added the estimate that the limits give for it with every
 macro active. The macros' Liberty is typical-only and abstract, so every
-figure in the table is an estimate. The figures are those of signoff_run23.
+figure in the table is an estimate. The figures are those of signoff_run25.
 
 .. list-table::
    :header-rows: 1
@@ -733,14 +751,14 @@ figure in the table is an estimate. The figures are those of signoff_run23.
      - In the drop analysis, mW each (estimate)
    * - ``fakeram_256x128``
      - 16
-     - 3.30 (3.15 to 3.52)
+     - 3.32 (3.15 to 3.54)
      - 6
-     - 9.30
+     - 9.32
    * - ``fakeram_256x64``
      - 4
-     - 3.22 (3.17 to 3.30)
+     - 3.23 (3.16 to 3.28)
      - 3
-     - 6.22
+     - 6.23
    * - ``fakeram7_64x256``
      - 2
      - 3.12
@@ -753,13 +771,13 @@ figure in the table is an estimate. The figures are those of signoff_run23.
      - 4.12
    * - All 25
      -
-     - 81.4 in all
+     - 81.6 in all
      - 119 in all
-     - 200.4 in all
+     - 200.6 in all
 
 Most of each macro's Liberty power is about 3.0 mW of internal power at its
 clock pin, the same for every size, and 0.13 mW of leakage. The cells and
-wires add 52.2 mW at the workload.
+wires add 51.9 mW at the workload.
 
 Derived technology
 ==================
@@ -855,20 +873,21 @@ What was not run or checked
   placed, routed or checked in one, so whether a top's router reaches the
   pins inside the full-outline obstructions, and whether the merged GDS
   passes the kit's rules there, is untried.
-* ``make view-timing-cases`` was not run on views_run23. Its bad inputs
+* ``make view-timing-cases`` was not run on views_run24. Its bad inputs
   failed as expected on views_run22, with the same comparison script.
-* The differences at the ``pclk`` ports, at ``l2_req_ready`` and at ``rsp_hit``
-  were not traced to the arcs that make them.
+* The differences at the ``pclk`` ports, at ``l2_req_ready``, ``rsp_hit``
+  and ``req_c_slot[3]`` were not traced to the arcs that make them.
 * The figures of the views were not compared with sign-off's own timing,
   which extracts and reads the constraints in its own sessions. Only the
   reference registers were compared, at SS and FF.
 * No Liberty view was written at TT, and none for ``shift``. The TT SPEF is
   for sign-off's typical corner.
-* The four timing audits were not run on run20's layout, so whether the
-  constraints pass them there is open. signoff_run22 runs them on run19's
-  layout with the same constraints, and they had not ended when these notes
-  were written. signoff_run23 also lists the frozen, rebuilt, levels, faults
-  and record checks as not run.
+* The four timing audits of signoff_run25 had not ended when these notes
+  were written, and nor had the goals check, which holds the die area to
+  its goal, so their results on run21's layout were not read. In
+  signoff_run22 the four audits passed every item on run19's layout with
+  the same constraints. signoff_run25 gives the frozen, rebuilt and antenna
+  checks as not applicable.
 * Power and drop are static, at TT with the workload's activity. Dynamic drop
   and electromigration were not analysed, and the kit gives no current
   limits.
