@@ -10,29 +10,24 @@ built from SystemVerilog RTL to GDS on ASAP7 with M8 and M9 removed, for a
 900 ps core clock at the slow corner. Since the block is the only level, its
 timing is already flat.
 
-![Placed and routed block of run20](doc/layout.png)
+![Placed and routed block of run21](doc/layout.png)
 
-The picture shows the hand-off layout of run20_port_buffers without its
-signal wires, as `make pnr-picture` draws it. Banks 0 and 1 stand in the
-north row and banks 2 and 3 in the south row, with the SRAM macros colored
-by type. The middle channel between the rows holds the bank pipelines and
-port chains, and its cells are drawn in orange. The tag and request logic
-and the writeback buffer sit in the west region, and the engine port in the
-east.
+The picture shows the hand-off layout of run21_die_goal without its signal
+wires, as `make pnr-picture` draws it. Banks 0 and 1 stand in the north row
+and banks 2 and 3 in the south row, with the SRAM macros colored by type.
+The middle channel between the rows holds the bank pipelines and port
+chains, and its cells are drawn in orange. The tag and request logic and the
+writeback buffer sit in the west region, and the engine port in the east.
 
 **Status: not signed off.** No sign-off run has given SIGNOFF PASS yet. The
-hand-off layout is run20 (`runs/run20_port_buffers.rst`), which the flow at
-commit 15488d8 builds from a clean checkout. Sign-off on it with every
-check but the four timing audits (signoff_run23) passed 23 checks and
-failed one: the die is 76,754 um2 against the goal of at most 76,300 um2,
-because the L2 port register that followed the RTL freeze added about 1,450
-cells at the required 60% starting utilization. That miss is listed in
-`signoff/pending`. The whole sign-off run of run19's layout, with the same
-constraints (signoff_run22, `runs/signoff_run22.rst`), is the first in
-which the timing audits (sdc, constrained, exceptions, clocks) ran to their
-end, in about two hours, and every item that they judge passed. The whole
-run of run20's layout (signoff_run24) was started at commit d895794. What
-is open is listed under Open items below and in `signoff/pending`.
+hand-off layout is run21 (`runs/run21_die_goal.rst`), which the flow of
+commit f8191f3 builds from a clean checkout. The whole sign-off run on it,
+signoff_run25 at commit 18c5407, had passed 24 checks and failed none after an hour, setup, hold, static drop, DRC, LVS, equivalence, bench, coverage and mutants among them; its timing audits were still running when this was written. The whole run of run19's layout
+with the same constraints (signoff_run22, `runs/signoff_run22.rst`) was the
+first in which the timing audits (sdc, constrained, exceptions, clocks) ran
+to their end, in about two hours, and every item that they judge passed.
+CI passed at commit b1ce4e2 (23.0 minutes, empty HOME), which holds every change to the flow and checks of run21; the commits after it change documents only. What is open is listed under Open items below and in
+`signoff/pending`.
 
 The RTL was frozen at commit dc15bae (see *Alphecca-TRC specification*,
 section "RTL freeze"). One change followed, at commit 6c63b45, from the
@@ -44,69 +39,62 @@ worst setup path of signoff_run20: L2 rows pass a port register, so that
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +5.0 ps (sign-off, extracted with the derived rules); +4.9 ps in the flow's own timing | signoff_run23, run20 |
-| Hold at SS and FF | slack not negative | +5.2 ps at FF, +26.4 ps at SS (sign-off) | signoff_run23 |
-| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run23 (bench `+test=workload`) |
-| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run23 (bench `+test=smoke`) |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +9.5 ps (sign-off, extracted with the derived rules); +7.6 ps in the flow's own timing | signoff_run25, run21 |
+| Hold at SS and FF | slack not negative | +11.3 ps at FF, +35.6 ps at SS (sign-off) | signoff_run25 |
+| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run25 (bench `+test=workload`) |
+| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run25 (bench `+test=smoke`) |
 | Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
-| SLVT share | at most 28% of instances | 14.5% | `make check-targets`, run20 |
-| Outline | rectangle, width 1.5 times height | 339.2 x 226.3 um, 1.499 | `make check-targets`, run20 |
-| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,754 um2, 0.6% over (pending) | signoff_run23 |
-| Starting utilization | 60% | 60.0% at the floorplan, 62.8% placed | `make check-floorplan`, run20 |
-| Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run20 |
-| Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run20 |
-| M7 straps | at most 30% of M7 tracks | 27.5% counting the wide-metal spacing | `make check-stack`, run20 |
-| M6 straps | at most 20% of M6 tracks | 18.0% counting the wide-metal spacing | `make check-stack`, run20 |
-| Static IR drop | 3% per rail | VDD 2.38%, VSS 2.21% (sign-off, at the writeback check macros) | signoff_run23 |
-| Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree | 26.7 ps, no useful skew; all 25 beside leaf buffers of registers; clk insertion 332 to 391 ps, skew 59.0 ps at the registers | `make check-clock`, run20 |
-| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run23, run20 |
-| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 154,419 after layout, hold buffers included | synthesis, signoff_run23, run20 |
-| SRAM macros | 25 | 25 | run20 |
-| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,238 of 78,315 compare points on 20,000 random cycles | signoff_run23 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run23 |
-| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run23 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run23 |
+| SLVT share | at most 28% of instances | 15.6% | `make check-targets`, run21 |
+| Outline | rectangle, width 1.5 times height | 338.3 x 225.5 um, 1.500 | `make check-targets`, run21 |
+| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,260 um2 | signoff_run25 (goals) |
+| Starting utilization | 60% | 60.4% at the floorplan (the die held at its goal), 63.2% placed | `make check-floorplan`, run21 |
+| Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run21 |
+| Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run21 |
+| M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run21 |
+| M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run21 |
+| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.22% (sign-off, at the writeback check macros) | signoff_run25 |
+| Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree | 22.0 ps, no useful skew; all 25 beside leaf buffers of registers; clk insertion 323 to 380 ps, skew 57.3 ps at the registers | `make check-clock`, run21 |
+| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run25, run21 |
+| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 154,739 after layout, hold buffers included | synthesis, signoff_run25, run21 |
+| SRAM macros | 25 | 25 | run21 |
+| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,206 of 78,315 compare points on 20,000 random cycles | signoff_run25 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run25 |
+| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run25 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run25 |
 
-Layout figures are from run20_port_buffers (`runs/run20_port_buffers.rst`),
-the flow at commit 15488d8, which is the hand-off layout that the flow of
-this commit builds, and from sign-off on it with every check but the timing
-audits (signoff_run23, `runs/signoff_run23.rst`).
+Layout figures are from run21_die_goal (`runs/run21_die_goal.rst`), the
+flow at commit f8191f3, which is the hand-off layout that the flow of this
+commit builds, and from the whole sign-off run on it
+(`runs/signoff_run25.rst`).
 
 ## Open items
 
 Open and known weak points, beyond the rows of `signoff/pending`:
 
-- The die is 0.6% over the die-area goal (76,754 against 76,300 um2). The
-  goal was recorded as the outline of the RTL at its freeze at 60% starting
-  utilization, and the L2 port register added about 1,450 cells. Keeping the
-  goal means either an outline fixed at the goal, at about 60.4% starting
-  utilization, or a port register of fewer bits; neither was tried.
-- The timing audits passed on run19's layout (signoff_run22); on run20's
-  layout they are judged by the whole run signoff_run24.
-- The layout is near the edge of timing. Setup closes at +5.0 ps in
-  sign-off, and run20's ECO needed all three of its rounds of electrical,
-  setup and hold repair on the routed extraction. The flow's timing reads at
-  most 0.9 ps kinder than sign-off's at any endpoint under 50 ps (run19).
-- Global routing of run19 left 287 gcell edges over the adjusted capacity
-  (all with free tracks), against 12 on run18; detailed routing ended
-  without a violation.
+- The die is held at its goal (76,260 against 76,300 um2) by a starting
+  utilization of 60.4%, since the L2 port register added about 1,450 cells
+  after the goal was recorded at the RTL freeze.
+- The layout closes with little room: setup +9.5 ps in sign-off, and the
+  result queue's clock gate enable from `eng_res_valid` has +9.9 ps. The
+  ECO of run20, on run19's larger outline, needed all three of its repair
+  rounds. The flow's timing of run19 read at most 0.9 ps kinder than
+  sign-off's at any endpoint under 50 ps.
 - `eng_res_valid` and `l2_spill_ready` drive clock gate enables through one
-  or two gates from their ports, with 36.0 and 41.6 ps at SS (the
-  specification's table).
-- `pclk`'s clock tree root sits 87.6 um from its pin. Every data input's
-  first cell lies within 16.2 um of its pin.
+  or two gates from their ports (the specification's table gives their
+  slack).
+- `pclk`'s clock tree root sits 67.3 um from its pin (run21). Every
+  data input's first cell is a buffer at its pin.
+- The SRAM clock pins arrive 4 to 111 ps after the registers' mean, where
+  the specification plans them about 40 ps early; hold at the SRAM inputs
+  is met, with the hold buffers that the later arrival needs.
 - The reset inputs `rst_n` and `presetn` are asynchronous and bounded by
   `set_max_delay` to their synchronizers. The timer's `check_setup` counts the
   two first stages as unconstrained endpoints, which the CI gate lists as open.
 - The synthesized netlist has 89,809 cells against the estimate of about
   80,000, and the clock tree, hold buffers and repairs take the layout to
-  154,419 cells. Since the port register, two
+  154,739 cells. Since the port register, two
   banks would come nearer 80,000 (72,438 cells), but the parameter was set
   by the first synthesis and two banks would take 32 cycles an operation.
-- The SRAM clock pins arrive 2 to 75 ps after the registers' mean, where the
-  specification plans them about 40 ps early; hold at the SRAM inputs is
-  met (+5.2 ps at FF, the block's worst), with the hold buffers that the
-  later arrival needs.
 - The port chains join the four banks' rows in one expression per bus, so
   synthesis builds one gate per bit and placement puts it where the banks
   meet, close to the central crossbar that the plan removed.
