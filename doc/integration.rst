@@ -9,14 +9,12 @@ so the block and the core tile around it have M1 to M7 only. The ports are
 specified in *Alphecca-TRC ports and registers*, and the design in
 *Alphecca-TRC specification*.
 
-The block is not signed off yet. The whole sign-off run signoff_run25 on
-run21's hand-off layout had passed 23 checks when these notes were written,
-among them setup, hold, static drop, DRC and LVS, and had failed none. The
-four timing audits (sdc, constrained, exceptions and clocks) were still
-running, and the goals check, which failed on run20's die area, follows
-them. The worst setup in its timing is +9.5 ps in mode
-``func`` at SS, and the worst hold +11.3 ps at FF. The README keeps the
-current state.
+The block is signed off. The whole sign-off run signoff_run25 on run21's
+hand-off layout gave SIGNOFF PASS: 28 checks passed, among them setup, hold,
+static drop, DRC, LVS, the four timing audits and the die-area goal. The
+worst setup in its timing is +9.5 ps in mode ``func`` at SS, and the worst
+hold +11.3 ps at FF. The release run has not been made yet. The README keeps
+the current state.
 
 Every figure below names the run that made it:
 
@@ -120,7 +118,7 @@ run21's hand-off database, and the GDS, DEF and netlist are that database's
 own. ``make view-timing`` compares the Liberty views with the block, and
 ``make view-timing-cases`` shows that comparison failing on a view that lacks
 a port or a file, or strays from the block. Both of its bad inputs failed as
-expected in views_run22, and it was not run on views_run24.
+expected, last at commit 59a49c8 on the build of views_run24.
 
 Outline and pins
 ================
@@ -873,8 +871,6 @@ What was not run or checked
   placed, routed or checked in one, so whether a top's router reaches the
   pins inside the full-outline obstructions, and whether the merged GDS
   passes the kit's rules there, is untried.
-* ``make view-timing-cases`` was not run on views_run24. Its bad inputs
-  failed as expected on views_run22, with the same comparison script.
 * The differences at the ``pclk`` ports, at ``l2_req_ready``, ``rsp_hit``
   and ``req_c_slot[3]`` were not traced to the arcs that make them.
 * The figures of the views were not compared with sign-off's own timing,
@@ -882,12 +878,8 @@ What was not run or checked
   reference registers were compared, at SS and FF.
 * No Liberty view was written at TT, and none for ``shift``. The TT SPEF is
   for sign-off's typical corner.
-* The four timing audits of signoff_run25 had not ended when these notes
-  were written, and nor had the goals check, which holds the die area to
-  its goal, so their results on run21's layout were not read. In
-  signoff_run22 the four audits passed every item on run19's layout with
-  the same constraints. signoff_run25 gives the frozen, rebuilt and antenna
-  checks as not applicable.
+* signoff_run25 gives the frozen, rebuilt, antenna, levels, faults and
+  record checks as not applicable.
 * Power and drop are static, at TT with the workload's activity. Dynamic drop
   and electromigration were not analysed, and the kit gives no current
   limits.

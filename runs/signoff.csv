@@ -1,12 +1,16 @@
 name,figure,value
 trc,bench_op_cycles,16
 trc,bench_read_latency,6
-trc,cell_area_um2,20575.4
-trc,core_area_um2,73867.1
-trc,die_area_um2,76284.2
-trc,hold_slack_ns,0.004946
+trc,cell_area_um2,20935.7
+trc,core_area_um2,73843.3
+trc,die_area_um2,76259.8
+trc,excepted_endpoints,628
+trc,exceptions,14
+trc,hold_slack_ns,0.011259
+trc,max_delays_ns,0.9
 trc,period_ns,0.9
-trc,power_mw,252.687
-trc,setup_slack_ns,0.014096
-trc,synth_cells,88327
-trc,wire_length_um,2.28995e+06
+trc,power_mw,252.431
+trc,setup_slack_ns,0.009546
+trc,synth_cells,89784
+trc,timed_endpoints,108018
+trc,wire_length_um,2.29132e+06

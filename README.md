@@ -19,15 +19,20 @@ The middle channel between the rows holds the bank pipelines and port
 chains, and its cells are drawn in orange. The tag and request logic and the
 writeback buffer sit in the west region, and the engine port in the east.
 
-**Status: not signed off.** No sign-off run has given SIGNOFF PASS yet. The
-hand-off layout is run21 (`runs/run21_die_goal.rst`), which the flow of
-commit f8191f3 builds from a clean checkout. The whole sign-off run on it,
-signoff_run25 at commit 18c5407, had passed 24 checks and failed none after an hour, setup, hold, static drop, DRC, LVS, equivalence, bench, coverage and mutants among them; its timing audits were still running when this was written. The whole run of run19's layout
-with the same constraints (signoff_run22, `runs/signoff_run22.rst`) was the
-first in which the timing audits (sdc, constrained, exceptions, clocks) ran
-to their end, in about two hours, and every item that they judge passed.
-CI passed at commit b1ce4e2 (23.0 minutes, empty HOME), which holds every change to the flow and checks of run21; the commits after it change documents only. What is open is listed under Open items below and in
-`signoff/pending`.
+**Status: signed off, not yet released.** The whole sign-off run
+signoff_run25 (`runs/signoff_run25.rst`) gave SIGNOFF PASS on the hand-off
+layout of run21 (`runs/run21_die_goal.rst`), which the flow of commit
+f8191f3 builds from a clean checkout: 28 checks passed in 2 hours 6
+minutes, the four timing audits (sdc, constrained, exceptions, clocks)
+among them, and the rest had nothing to judge. The run used the
+configuration and pending list of commit 18c5407 and wrote
+`runs/signoff.csv`. The release run (`signoff run signoff/trc.toml
+--release`) has not been made, so there is no release 1.0 yet. CI passed at
+commit b1ce4e2 (23.0 minutes, empty HOME), which holds every change to the
+flow and checks of run21; the commits after it change documents only. The
+two rows left in `signoff/pending` are the project's own (the reset inputs
+in the timer's `check_setup`), and other known weak points are listed under
+Open items below.
 
 The RTL was frozen at commit dc15bae (see *Alphecca-TRC specification*,
 section "RTL freeze"). One change followed, at commit 6c63b45, from the
