@@ -29,7 +29,8 @@ configuration and pending list of commit 18c5407 and wrote
 `runs/signoff.csv`. The release run (`signoff run signoff/trc.toml
 --release`) has not been made, so there is no release 1.0 yet. CI passed at
 commit b1ce4e2 (23.0 minutes, empty HOME), which holds every change to the
-flow and checks of run21; the commits after it change documents only. The
+flow and checks of run21; the commits after it change documents and run
+records only. The
 two rows left in `signoff/pending` are the project's own (the reset inputs
 in the timer's `check_setup`), and other known weak points are listed under
 Open items below.
@@ -146,7 +147,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make synth` | synthesis to `build/synth/trc.v` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; the sign-off run takes a few hours here, most of it in the timing audits (signoff_run22) |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; the sign-off run takes about two hours here, most of it in the timing audits (signoff_run25) |
 | `make view-timing` | port timing of the Liberty views against the block's own netlist and parasitics at SS and FF; `make view-timing-cases` shows it failing on bad views |
 | `make checks` | floorplan and scan, stack, unmeasured targets, clock tree, scan shift, known outputs after reset |
 | `make model` | the Murphi protocol models (outside CI) |
