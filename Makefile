@@ -25,6 +25,9 @@ signoff: views
 	signoff run signoff/trc.toml
 	$(MAKE) checks
 
+# The floorplan check reads the placed DEF, which the views leave out.
+check-floorplan: place
+
 signoff-early: place
 	signoff run signoff/trc.toml --early $(BUILD)/flow/placed.def
 
