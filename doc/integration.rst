@@ -9,12 +9,16 @@ so the block and the core tile around it have M1 to M7 only. The ports are
 specified in *Alphecca-TRC ports and registers*, and the design in
 *Alphecca-TRC specification*.
 
-The block is signed off. The whole sign-off run signoff_run25 on run21's
-hand-off layout gave SIGNOFF PASS: 28 checks passed, among them setup, hold,
-static drop, DRC, LVS, the four timing audits and the die-area goal. The
-worst setup in its timing is +9.5 ps in mode ``func`` at SS, and the worst
-hold +11.3 ps at FF. The release run has not been made yet. The README keeps
-the current state.
+The block is signed off and released as 1.0. The whole sign-off run
+signoff_run25 on run21's hand-off layout gave SIGNOFF PASS: 28 checks
+passed, among them setup, hold, static drop, DRC, LVS, the four timing
+audits and the die-area goal. The worst setup in its timing is +9.5 ps in
+mode ``func`` at SS, and the worst hold +11.3 ps at FF. ``make signoff`` from
+a clean checkout (signoff_run26) rebuilt the same layout and views and gave
+the same figures, and the release run signoff_run27 gave
+SIGNOFF PASS with them. *Alphecca-TRC
+release 1.0* lists what is delivered and the views' known limitations, and
+the README keeps the current state.
 
 Every figure below names the run that made it:
 

@@ -19,20 +19,19 @@ The middle channel between the rows holds the bank pipelines and port
 chains, and its cells are drawn in orange. The tag and request logic and the
 writeback buffer sit in the west region, and the engine port in the east.
 
-**Status: signed off, not yet released.** The whole sign-off run
-signoff_run25 (`runs/signoff_run25.rst`) gave SIGNOFF PASS on the hand-off
-layout of run21 (`runs/run21_die_goal.rst`), which the flow of commit
-f8191f3 builds from a clean checkout: 28 checks passed in 2 hours 6
-minutes, the four timing audits (sdc, constrained, exceptions, clocks)
-among them, and the rest had nothing to judge. The run used the
-configuration and pending list of commit 18c5407 and wrote
-`runs/signoff.csv`. The release run (`signoff run signoff/trc.toml
---release`) has not been made, so there is no release 1.0 yet. CI passed at
-commit b1ce4e2 (23.0 minutes, empty HOME), which holds every change to the
-flow and checks of run21; the commits after it change documents and run
-records only. The
-two rows left in `signoff/pending` are the project's own (the reset inputs
-in the timer's `check_setup`), and other known weak points are listed under
+**Status: signed off and released as 1.0** (`doc/release.rst`, tag
+`v1.0`). `make signoff` from a clean checkout of commit 74b61a9 rebuilt the
+hand-off layout of run21 (`runs/run21_die_goal.rst`) unchanged and gave
+SIGNOFF PASS, 29 checks in 1 hour 55 minutes (`runs/signoff_run26.rst`).
+Its own checks then could not start, because the floorplan check needed the
+placed DEF that the views leave out. Commit bfe95be builds that DEF first,
+and every project check then passed. The release run `signoff run
+signoff/trc.toml --release` on a clean checkout of bfe95be gave
+SIGNOFF PASS, 29 checks in 2 hours 4 minutes with the same figures
+(`runs/signoff_run27.rst`). CI passed at commit 74b61a9 (20.8 minutes, empty
+HOME), and the tag is set on the release commit once CI has passed on it. The two
+rows left in `signoff/pending` are the project's own (the reset inputs in
+the timer's `check_setup`), and other known weak points are listed under
 Open items below.
 
 The RTL was frozen at commit dc15bae (see *Alphecca-TRC specification*,
@@ -45,33 +44,36 @@ worst setup path of signoff_run20: L2 rows pass a port register, so that
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +9.5 ps (sign-off, extracted with the derived rules); +7.6 ps in the flow's own timing | signoff_run25, run21 |
-| Hold at SS and FF | slack not negative | +11.3 ps at FF, +35.6 ps at SS (sign-off) | signoff_run25 |
-| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run25 (bench `+test=workload`) |
-| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run25 (bench `+test=smoke`) |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +9.5 ps (sign-off, extracted with the derived rules); +7.6 ps in the flow's own timing | signoff_run27, run21 |
+| Hold at SS and FF | slack not negative | +11.3 ps at FF, +35.6 ps at SS (sign-off) | signoff_run27 |
+| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run27 (bench `+test=workload`) |
+| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run27 (bench `+test=smoke`) |
 | Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
 | SLVT share | at most 28% of instances | 15.6% | `make check-targets`, run21 |
 | Outline | rectangle, width 1.5 times height | 338.3 x 225.5 um, 1.500 | `make check-targets`, run21 |
-| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,260 um2 | signoff_run25 (goals) |
+| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,260 um2 | signoff_run27 (goals) |
 | Starting utilization | 60% | 60.4% at the floorplan (the die held at its goal), 63.2% placed | `make check-floorplan`, run21 |
 | Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run21 |
 | Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run21 |
 | M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run21 |
 | M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run21 |
-| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.22% (sign-off, at the writeback check macros) | signoff_run25 |
+| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.22% (sign-off, at the writeback check macros) | signoff_run27 |
 | Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree | 22.0 ps, no useful skew; all 25 beside leaf buffers of registers; clk insertion 323 to 380 ps, skew 57.3 ps at the registers | `make check-clock`, run21 |
-| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run25, run21 |
-| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 154,739 after layout, hold buffers included | synthesis, signoff_run25, run21 |
+| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run27, run21 |
+| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 154,739 after layout, hold buffers included | synthesis, signoff_run27, run21 |
 | SRAM macros | 25 | 25 | run21 |
-| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,206 of 78,315 compare points on 20,000 random cycles | signoff_run25 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run25 |
-| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run25 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run25 |
+| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,206 of 78,315 compare points on 20,000 random cycles | signoff_run27 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run27 |
+| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run27 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run27 |
 
 Layout figures are from run21_die_goal (`runs/run21_die_goal.rst`), the
 flow at commit f8191f3, which is the hand-off layout that the flow of this
-commit builds, and from the whole sign-off run on it
-(`runs/signoff_run25.rst`).
+commit builds, and sign-off figures from the release run on it
+(`runs/signoff_run27.rst`). The whole runs signoff_run25 and signoff_run26
+gave the same figures, apart from the share of the rtl check's compare
+points left to random cycles, which varies from run to run (1,206 in
+signoff_run25, 3,586 in signoff_run26).
 
 ## Open items
 
@@ -147,7 +149,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make synth` | synthesis to `build/synth/trc.v` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; the sign-off run takes about two hours here, most of it in the timing audits (signoff_run25) |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; in signoff_run26 the build took 14 minutes and the sign-off run 1 hour 55 minutes, most of it in the timing audits |
 | `make view-timing` | port timing of the Liberty views against the block's own netlist and parasitics at SS and FF; `make view-timing-cases` shows it failing on bad views |
 | `make checks` | floorplan and scan, stack, unmeasured targets, clock tree, scan shift, known outputs after reset |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -162,7 +164,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `tb/` | the self-checking testbench, its reference model and our SRAM models |
 | `formal/` | k-induction proofs of the state invariants behind the surviving mutants, with their assumptions |
 | `model/` | the Murphi models of the slot and transfer protocol and of the dispatch pipeline |
-| `doc/` | the specification, the port and register description, the design review, the protocol models and the integration notes |
+| `doc/` | the specification, the port and register description, the design review, the protocol models, the integration notes and the release notes |
 | `flow/` | constraints by mode, the technology derivation, and the floorplan, grid, placement, clock, routing, ECO and view scripts |
 | `tools/` | everything that names the team's tools: make includes, the synthesis script, equivalence jobs |
 | `signoff/` | the locked limits, the sign-off configuration, the generated feed points and the pending list |
