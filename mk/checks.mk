@@ -30,6 +30,19 @@ check-stack:
 check-targets:
 	python3 scripts/check_targets.py --def $(CHECK_FINAL_DEF) --platform $(CHECK_PLATFORM)
 
+# Census of the hand-off database: cells and area by role, the hold repair by
+# the endpoints it serves and the corner that binds them, the SLVT share, and
+# with CENSUS_POWER (sign-off's power/instances.tsv) power by role.
+CENSUS_OUT = $(CHECK_OUT)/census
+CENSUS_POWER ?=
+.PHONY: layout-census
+layout-census:
+	rm -rf $(CENSUS_OUT)
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_census.tcl) RUN_LOG_NAME_STEM=$(GATE_STAGE)_census \
+	  TRC_CENSUS_STAGE=$(GATE_STAGE) TRC_CENSUS_DIR=$(abspath $(CENSUS_OUT)) > /dev/null
+	python3 scripts/layout_census.py --census $(CENSUS_OUT)/instances.tsv --hold $(CENSUS_OUT)/hold_endpoints.tsv \
+	  $(if $(CENSUS_POWER),--power $(CENSUS_POWER)) | tee $(CENSUS_OUT)/summary.txt
+
 # Clock arrival at every register, SRAM clock pin and clock gate of the
 # hand-off database, read in a session of the flow, then the check on it.
 check-clock:
