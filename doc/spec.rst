@@ -1158,14 +1158,66 @@ um first estimated, and it still fits.
 Hold into the SRAMs
 -------------------
 
-Every SRAM input needs 50 ps of hold, 55 ps with the derate, at every corner.
-The macros have about 3,100 input pins on about 2,900 nets (address, enables
-and write data). If buffers did all of it, each net would need about 50 ps of
-delay at FF, which is 10,000 to 15,000 delay cells. We therefore take the
-SRAM clock pins off the separate macro tree that the tree builder would make,
-balance them with the register tree, and let them run about 40 ps early. That
-costs the E1 to E2 paths 40 ps, which they have, and leaves hold repair only a
-small remainder.
+Every SRAM input needs 50 ps of hold at every corner (the 10% derate on the
+typical-only views applies to the macros' delays, not to this check). The
+macros have about 3,100 input pins on about 2,900 nets (address, enables and
+write data). Most of these nets start at a register, whose inverted output
+comes at least 29 ps after its clock at FF. With the SRAM clock on time, such
+an input misses hold by about 29 ps before the 6 ps margin and the 5% clock
+derate, so buffers would have to add 35 to 50 ps to each net at FF, which is
+10,000 to 15,000 delay cells. We therefore take the SRAM clock pins off the
+separate macro tree that the tree builder would make and feed them from the
+register tree, so that they lead the registers' mean arrival.
+
+The lead has a window at each corner. Hold is bound at FF and setup at SS.
+
+* At FF the lead must not be negative. An SRAM clock that comes after the
+  registers needs delay cells at its inputs again, as in release 1.0, whose
+  SRAM clocks came 6 to 51 ps late at FF and took 15,000 hold cells at the
+  SRAM inputs and the logic ahead of them (run22_layout_census). The lead
+  at FF is only about a third of the lead at SS, because the feeds' wires
+  keep their delay while the tree's cells speed up (0.3 to 0.44 in run23).
+* At SS the lead comes off the paths into the SRAMs. The table above gives
+  the command and write-data paths 450 to 510 ps of room before layout, but
+  after layout the write data of the check macros and of the east banks
+  binds. In release 1.0 those paths kept 15 to 47 ps with the clocks 40 to
+  91 ps late, so a lead of 40 ps asks setup repair for up to about 115 ps
+  on them. In run23 repair found it, and ten of the 25 macros then kept
+  5 to 9 ps at their inputs with leads of 20 to 59 ps. We allow at most
+  60 ps. The paths out of the SRAMs gain the lead for setup, and their hold
+  at FF (more than 140 ps in run23) is not at risk.
+* At SS the lead should be at least 20 ps, so that the FF lead, about a
+  third of it, stays clear of zero on the estimate's error of about 10 ps.
+
+The target is 40 ps at SS. ``make check-clock`` holds every SRAM clock pin of
+the hand-off database within 20 to 60 ps ahead of the registers' mean at SS
+(late arrivals) and within 0 to 60 ps at FF (early arrivals). The lead that a
+hold path at FF sees is smaller by the derate on the part of the two clock
+paths that they do not share, which is 6 to 19 ps here because a feed leaves
+the tree near its root, so an SRAM at the bottom of the FF window still needs
+a delay cell at some inputs. Sign-off's hold check judges those paths.
+
+Each SRAM is fed through a chain of one to three buffers of its own, taken
+from the register tree at the level above its nearest leaf that lands the
+pin nearest the 40 ps lead on the placement's estimate, while keeping at
+least 10 ps of lead at FF on that estimate. The first buffer
+stands beside the tree cell that it taps, so the tree's nets gain no long
+wire. In a chain of two or three the last stands at the SRAM's clock pin and
+any other midway, while a single buffer drives the whole wire from the tap.
+Legalization then moves them to free sites nearby. In run9 a feed
+tapped at the pin hung a long wire on a leaf's input, and that leaf's
+registers came 70 ps late.
+
+Hold margin
+-----------
+
+Hold repair keeps 6 ps at every endpoint. On release 1.0 the flow's hold at
+FF equalled sign-off's to 0.05 ps (11.27 against 11.26 ps), and the timing
+views were at most 0.26 ps kinder than the block. The remaining 5 ps are
+left for the top, where flat timing with the neighbours' parasitics can read
+hold inside a block a few picoseconds worse than the block alone. Release
+1.0 kept 10 ps, and the padding after the clock tree, made on estimated
+wires, left most endpoints 10 to 35 ps above it once routed.
 
 Clock tree
 ----------
@@ -1173,7 +1225,11 @@ Clock tree
 The clock enters mid-south and is distributed as one register tree, the SRAM
 clock pins included. Skew at the port registers must stay within 30 ps (5% of
 900 ps is 45 ps, and the lower 30 ps binds). The tree's wires use M5 and M6
-with a non-default rule of double width and spacing.
+with a non-default rule of double width and spacing. Before routing, clock
+wires are estimated with M5's resistance and capacitance. The platform's
+default of 51 ohm/um for clock wires, against 12 to 20 ohm/um on M4 to M6,
+made long clock nets look 20 to 35 ps late after the tree was built, and
+hold repair then padded for skew that the routed tree does not have.
 
 The placer puts a clock gate next to its enable logic, which can be 100 um
 or more from its registers, and the tree below such a gate then starts with
@@ -1181,7 +1237,15 @@ a long wire. Before the tree is built, every gate more than 20 um from the
 centre of its registers is moved to that centre, and the enable path is
 repaired with the built tree. The clock tree check (``make check-clock``)
 measures the arrival at every register and SRAM clock pin of the hand-off
-database.
+database at SS and FF.
+
+Threshold voltage after routing
+-------------------------------
+
+After the ECO, every SLVT cell outside the clock network goes back to LVT
+where the worst setup slack through it stays at least 5 ps, the ECO's last
+setup margin, at both corners, and hold, slew and load limits are no worse.
+The cells share their footprints, so the wires stay as they are.
 
 Sizing
 ======
@@ -1230,6 +1294,38 @@ Going to two banks would save 17,371 cells, about 19%, where the
 requirements expected about a third. The 89,809 cells lie within the roughly 110,000 synthesized cells that
 sign-off fits in one level on ASAP7, and within the specification's ceiling
 of 160,000.
+
+Layout cells and power
+======================
+
+Release 1.0's layout added 64,955 standard cells to the 89,784 of synthesis
+(154,739 after layout). Hold repair made 38,720 of them and setup repair
+22,226, and the cells and wires drew 51.87 mW of the 252.43 mW at the
+workload (run22_layout_census). Release 1.1 keeps the RTL, outline, pins and
+grid of 1.0 and has these targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Target of release 1.1
+   * - SRAM clock lead over the registers' mean
+     - -111 to -4 ps at SS, -51 to -6 ps at FF
+     - 20 to 60 ps at SS, 0 to 60 ps at FF
+   * - Hold repair cells
+     - 38,720
+     - at most 19,360 (half)
+   * - Standard cells after layout
+     - 154,739 (64,955 added)
+     - at most 138,500 (a quarter fewer added)
+   * - Power of cells and wires at the workload
+     - 51.87 mW
+     - lower
+   * - Setup and hold, static drop
+     - not negative, 2.39% and 2.22%
+     - not negative, at most 3% per rail
 
 Protocol models
 ===============

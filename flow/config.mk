@@ -54,10 +54,12 @@ export POST_GLOBAL_PLACE_TCL = $(TRC_SCRIPTS)/post_place.tcl
 # clock tree
 # The tree is built on the registers alone and the SRAM clock pins join its
 # leaves, so repair waits for the constraints with the built tree.
+export LAYER_PARASITICS_FILE = $(TRC_SCRIPTS)/layer_rc.tcl
 export PRE_CTS_TCL = $(TRC_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(TRC_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+export TRC_SRAM_CLOCK_LEAD = 40
+export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # routing

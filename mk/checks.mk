@@ -12,7 +12,7 @@ CHECK_FINAL_DEF = $(PNR_DIR)/trc.def
 CHECK_GDS = $(PNR_DIR)/trc.gds
 CHECK_NETLIST = $(PNR_DIR)/trc.v
 CHECK_CHAINS = $(PNR_REPORTS)/scan_chains.txt
-CHECK_DRC = $(PNR_REPORTS)/$(GATE_STAGE)_drc.rpt
+CHECK_DRC = $(PNR_REPORTS)/$(patsubst 7_vt,7_eco,$(GATE_STAGE))_drc.rpt
 
 .PHONY: checks check-floorplan check-stack check-targets check-clock scan-shift feed-points flow-gate \
   check-cases check-cases-floorplan check-cases-stack check-cases-targets check-cases-scan \
@@ -62,12 +62,12 @@ feed-points:
 # Reports of the routed database in a session of the flow, then the gate on
 # them. The gate judges the ECO's database, which mends the last hold misses
 # of routing; while routing fails, GATE_STAGE names the last stage reached.
-GATE_STAGE ?= 7_eco
+GATE_STAGE ?= 7_vt
 flow-gate:
 	rm -rf $(CHECK_OUT)/gate
 	$(PNR_FLOW) run RUN_SCRIPT=$(abspath scripts/flow_reports.tcl) RUN_LOG_NAME_STEM=$(GATE_STAGE)_gate \
 	  TRC_GATE_DIR=$(abspath $(CHECK_OUT)/gate) TRC_GATE_STAGE=$(GATE_STAGE)
-	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate $(if $(filter 5_route 7_eco,$(GATE_STAGE)),--drc $(CHECK_DRC))
+	python3 scripts/ci_gate.py --reports $(CHECK_OUT)/gate $(if $(filter 5_route 7_eco 7_vt,$(GATE_STAGE)),--drc $(CHECK_DRC))
 
 # Each bad input must fail, and name the fault it holds.
 # expect_failure CASE, COMMAND, KEYS
@@ -121,7 +121,8 @@ check-cases-gate:
 
 check-cases-clock:
 	$(call expect_failure,clock,python3 scripts/check_clock.py --sinks tests/cases/clock/sinks.tsv --pending /dev/null, \
-	  clock/registers/clocked clock/clk/port_registers clock/macros/count clock/macros/register_tree)
+	  clock/registers/clocked clock/clk/port_registers clock/macros/count clock/macros/register_tree \
+	  clock/macros/lead_slow clock/macros/lead_fast)
 
 # The generator has no report: it must stop on a block without M7 straps.
 check-cases-feeds:

@@ -18,7 +18,10 @@ from check_report import Report, run  # noqa: E402
 import layout_files as lf  # noqa: E402
 
 PORT_SKEW_PS = 30.0
-COLUMNS = ["pin", "kind", "port_register", "root", "register_level", "levels", "arrival_ps"]
+# SRAM clock lead over the registers' mean arrival, (least, most) in ps
+SRAM_LEAD_SLOW_PS = (20.0, 60.0)
+SRAM_LEAD_FAST_PS = (0.0, 60.0)
+COLUMNS = ["pin", "kind", "port_register", "root", "register_level", "levels", "arrival_ps", "arrival_fast_ps"]
 
 
 def parse_arguments():
@@ -41,9 +44,9 @@ def read_sinks(path):
     return rows
 
 
-def arrival(row):
+def arrival(row, column="arrival_ps"):
     try:
-        return float(row["arrival_ps"])
+        return float(row[column])
     except ValueError:
         return None
 
@@ -82,16 +85,28 @@ def check(report, arguments):
     report.item("macros/count", len(macros) == arguments.macros,
                 f"{len(macros)} SRAM clock pins (the design has {arguments.macros} macros)")
     off_tree = [r["pin"] for r in macros
-                if r["root"] != "clk" or r["register_level"] not in ("0", "1") or arrival(r) is None]
+                if r["root"] != "clk" or arrival(r) is None or arrival(r, "arrival_fast_ps") is None]
     report.item("macros/register_tree", bool(macros) and not off_tree,
-                "every SRAM clock pin hangs on the register tree of clk, beside a leaf buffer of registers"
+                "every SRAM clock pin hangs on the register tree of clk"
                 if macros and not off_tree else
                 f"off the register tree or untimed: {', '.join(off_tree[:5]) or 'no SRAM clock pin'}")
-    times = [arrival(r) for r in macros if arrival(r) is not None]
-    if times and "clk" in means:
-        report.note(f"clk: SRAM clock pins {min(times) - means['clk']:+.1f} to {max(times) - means['clk']:+.1f} ps "
-                    f"from the registers' mean arrival, insertion delay {min(times):.1f} to {max(times):.1f} ps")
 
+    for corner, column, (least, most) in (("slow", "arrival_ps", SRAM_LEAD_SLOW_PS),
+                                          ("fast", "arrival_fast_ps", SRAM_LEAD_FAST_PS)):
+        times = [arrival(r, column) for r in registers if r["root"] == "clk"]
+        times = [t for t in times if t is not None]
+        timed = [r for r in macros if arrival(r, column) is not None]
+        if not times or not timed:
+            report.item(f"macros/lead_{corner}", False, f"no timed registers or SRAM clock pins at the {corner} corner")
+            continue
+        mean = statistics.fmean(times)
+        leads = {r["pin"]: mean - arrival(r, column) for r in timed}
+        outside = sorted(pin for pin, lead in leads.items() if not least <= lead <= most)
+        report.item(f"macros/lead_{corner}", not outside and len(timed) == len(macros),
+                    f"{len(timed)} SRAM clock pins lead the registers' mean ({mean:.1f} ps) by "
+                    f"{min(leads.values()):.1f} to {max(leads.values()):.1f} ps at the {corner} corner "
+                    f"(window {least:.0f} to {most:.0f} ps)"
+                    + (f"; outside: {', '.join(f'{pin} {leads[pin]:+.1f}' for pin in outside[:5])}" if outside else ""))
 
 def main():
     arguments = parse_arguments()

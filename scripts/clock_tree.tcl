@@ -1,6 +1,7 @@
 # Clock arrival at every clock sink of the hand-off database, for the clock
 # tree check (scripts/check_clock.py): registers, SRAM clock pins and clock
-# gates, at the slow corner, on the routed extraction.
+# gates, on the routed extraction: the late arrival, which the slow corner
+# sets, and the early one, which the fast corner sets.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(TRC_CLOCK_STAGE)
 load_design $stage.odb 6_final.sdc
@@ -111,7 +112,7 @@ proc trace_up {iterm} {
 }
 
 set channel [open $out w]
-puts $channel "pin\tkind\tport_register\troot\tregister_level\tlevels\tarrival_ps"
+puts $channel "pin\tkind\tport_register\troot\tregister_level\tlevels\tarrival_ps\tarrival_fast_ps"
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -127,20 +128,19 @@ foreach inst [$block getInsts] {
   set clock_name [expr {$kind eq "macro" ? "clk" : "CLK"}]
   set iterm [$inst findITerm $clock_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts $channel "[string map {\\ {}} [$inst getName]]/$clock_name\t$kind\t0\t\t-1\t0\tunclocked"
+    puts $channel "[string map {\\ {}} [$inst getName]]/$clock_name\t$kind\t0\t\t-1\t0\tunclocked\tunclocked"
     continue
   }
   set name [$inst getName]
   set port [expr {[dict exists $port_cells [string map {\\ {}} $name]] ? 1 : 0}]
   lassign [trace_up $iterm] root register_level levels
   set pin [get_pins [string map {\\ {}} $name]/$clock_name]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-    set arrival untimed
-  } else {
-    set arrival [format %.2f $arrival]
+  set arrivals {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set arrival [get_property $pin $property]
+    lappend arrivals [expr {[string is double -strict $arrival] ? [format %.2f $arrival] : "untimed"}]
   }
-  puts $channel "[string map {\\ {}} $name]/$clock_name\t$kind\t$port\t$root\t$register_level\t$levels\t$arrival"
+  puts $channel "[string map {\\ {}} $name]/$clock_name\t$kind\t$port\t$root\t$register_level\t$levels\t[join $arrivals \t]"
   dict incr counts $kind
 }
 close $channel
