@@ -60,7 +60,7 @@ endef
 PNR_FLOORPLAN_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,floorplan.tcl plan.tcl pins.tcl post_floorplan.tcl \
   macros.tcl pdn.tcl post_pdn.tcl) $(wildcard $(PNR_SCRIPTS)/scan_swap.tcl)
 PNR_PLACE_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,first_place.tcl post_place.tcl plan.tcl) $(wildcard $(PNR_SCRIPTS)/scan_stitch.tcl)
-PNR_CTS_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,pre_cts.tcl post_cts.tcl)
+PNR_CTS_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,pre_cts.tcl post_cts.tcl layer_rc.tcl)
 PNR_GRT_SCRIPTS := $(PNR_SCRIPTS)/pre_global_route.tcl
 
 $(eval $(call pnr_stamp,platform,flow/tech/derive_platform.py,))
@@ -72,6 +72,7 @@ $(eval $(call pnr_stamp,grt,$(PNR_RESULTS)/4_cts.odb $(PNR_GRT_SCRIPTS),routing)
 $(eval $(call pnr_stamp,route,$(PNR_RESULTS)/5_1_grt.odb,routing))
 $(eval $(call pnr_stamp,final,$(PNR_RESULTS)/5_route.odb,finishing))
 $(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/extract.tcl,))
+$(eval $(call pnr_stamp,vt,$(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_eco.spef $(PNR_SDC) $(PNR_SCRIPTS)/vt_recover.tcl,))
 $(eval $(call pnr_stamp,gds,$(PNR_DIR)/trc.def,))
 $(eval $(call pnr_stamp,spef,$(PNR_DIR)/trc.odb $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_SCRIPTS)/spef.tcl,))
 $(eval $(call pnr_stamp,views,$(PNR_DIR)/trc.odb $(PNR_CORNER_SPEFS) $(PNR_SDC) $(PNR_SCRIPTS)/views.tcl,))
@@ -123,13 +124,19 @@ final: $(PNR_RESULTS)/6_final.odb
 $(PNR_RESULTS)/6_final.odb: $(PNR_STAMPS)/final.sha256
 	$(PNR_FLOW) do-finish
 
-# ECO on the routed database
-eco: $(PNR_RESULTS)/7_eco.odb
-$(PNR_RESULTS)/7_eco.odb: $(PNR_STAMPS)/eco.sha256
+# ECO on the routed database, then SLVT cells back to LVT where the ECO's
+# last setup margin holds. The swap leaves the wires as they are, so the
+# ECO's extraction serves the swapped database too.
+eco: $(PNR_RESULTS)/7_vt.odb
+$(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_eco.spef &: $(PNR_STAMPS)/eco.sha256
 	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/eco.tcl) RUN_LOG_NAME_STEM=7_eco
 
-# hand-off layout: the ECO's database where one was made, else the final one
-PNR_LAST_ODB = $(if $(wildcard $(PNR_RESULTS)/7_eco.odb),7_eco.odb,6_final.odb)
+$(PNR_RESULTS)/7_vt.odb: $(PNR_STAMPS)/vt.sha256
+	$(PNR_RUN) RUN_SCRIPT=$(abspath $(PNR_SCRIPTS)/vt_recover.tcl) RUN_LOG_NAME_STEM=7_vt SETUP_SLACK_MARGIN=5
+	cp $(PNR_RESULTS)/7_eco.spef $(PNR_RESULTS)/7_vt.spef
+
+# hand-off layout: the last routed stage that was made
+PNR_LAST_ODB = $(notdir $(firstword $(wildcard $(addprefix $(PNR_RESULTS)/,7_vt.odb 7_eco.odb)) $(PNR_RESULTS)/6_final.odb))
 $(eval $(call pnr_stamp,hand_off,$(PNR_RESULTS)/$(PNR_LAST_ODB),))
 
 def: $(PNR_DIR)/trc.def
