@@ -121,7 +121,10 @@ which must fail.
      - None
      - The SRAM clock pins are balanced with the register tree and run
        about 40 ps early.
-     - Signed-off hold at SS and FF, and the placed cell count
+     - Signed-off hold at SS and FF, and the placed cell count. In release
+       1.0 the SRAM clocks came 4 to 111 ps late and took 15,000 hold cells
+       (run22_layout_census). From release 1.1 ``make check-clock`` holds
+       the lead, and run24 has 1,103 hold cells ahead of the SRAM inputs.
    * - Note
      - An APB access under way when the core enters reset might both report
        an error and take effect.
@@ -265,3 +268,92 @@ the plan had not. Each was fixed at its cause and taken through the flow.
      - The ECO's electrical repair runs again on each routed extraction,
        with setup and hold after it, until nothing misses.
      - run19, signoff_run22 (electrical)
+
+Review of the clock plan for release 1.1
+========================================
+
+The SRAM feeds, the clock wire estimate, the hold margin, the threshold
+voltage recovery and the clock check of release 1.1 were read once more
+before the release layout, by working cases through them on release 1.0's
+routed database. Findings C1 and C2 changed the plan or its text. C3 to C5
+are open and listed in the README, with the checks that would catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - C1
+     - The lead at FF is taken from early clock arrivals, while hold at an
+       SRAM input sees the SRAM's late arrival against the register's early
+       one. The pessimism removal gives back only 5.6 to 18.7 ps, because
+       a feed leaves the tree near its root, so the lead that hold sees is 9
+       to 25 ps smaller. The plan also counted 55 ps of SRAM hold, where the
+       derate acts on the macros' delays and the check is 50 ps.
+     - High
+     - The specification gives 50 ps, says which arrivals the window
+       holds, and notes that an SRAM at the bottom of the FF window still
+       needs a delay cell at some inputs, which sign-off's hold check
+       judges. The check still reads early arrivals at FF.
+     - ``make check-clock`` on run24, the census of hold cells ahead of the
+       SRAM inputs (509, and 594 ahead of logic), signed-off hold at FF
+   * - C2
+     - The feed was chosen on the placement's estimate at SS alone. On
+       release 1.0 the estimate put the SRAM pins 3 ps earlier to 56 ps
+       later than the routed extraction at SS, and up to 50 ps off at FF,
+       and the lead at FF is not a fixed share of the lead at SS.
+     - High
+     - Feeds are chosen at both corners, with a lead under 10 ps at FF on
+       the estimate counted twice against a feed. Run23, chosen at SS
+       alone, failed the window (19.9 ps at SS, 1.5 ps at FF), and run24
+       passed it (26.1 to 55.6 ps and 7.2 to 20.8 ps). A second look after
+       global routing was not added.
+     - run23_sram_lead, run24_fast_lead, ``make check-clock`` on the
+       release layout
+   * - C3
+     - Feeds tap thin nets that registers share. For the eight SRAMs of
+       banks 2 and 3 the nearest leaf is fed by a chain of small buffers
+       that also clocks ``u_scheduler.bank_cmd``, and up to eight feeds
+       hang on one net. The trials time all SRAMs at one level together,
+       so the final mix of loads was not timed as a trial.
+     - Medium
+     - Open. The final set is timed in the repair after the tree and in
+       sign-off. Tapping the launching registers' own branch and limiting
+       feeds per net were not tried.
+     - ``make check-clock`` (port registers within 30 ps), signed-off setup
+       and hold in the release run
+   * - C4
+     - Feed buffers are timed at the tap cell's origin and at the SRAM pin
+       before legalization moves them, and a single-buffer feed drives the
+       whole wire to the pin from the tap.
+     - Medium
+     - The specification says where each buffer stands. Legalizing each
+       feed before it is timed was not added, so the routed check is what
+       counts.
+     - ``make check-clock`` on the routed database, sign-off's electrical
+       check (slew at the SRAM clock pins)
+   * - C5
+     - The clock check would pass an SRAM fed below a clock gate, since
+       the trace runs through gates. The flow's target mean also counts the
+       ``pclk`` registers and the SRAM pins (341.9 ps against the check's
+       343.1 ps on release 1.0).
+     - Low
+     - Open. The feed builder taps buffers of the ungated tree only, so it
+       cannot feed below a gate, and the 1.2 ps difference is inside the
+       window.
+     - ``make check-cases-clock``, reading of the feed builder
+   * - C6
+     - The specification cited run23 before it was recorded.
+     - Low
+     - Run23, run23b and run24 are recorded with per-stage figures.
+     - run23_sram_lead, run23b_scan_by_gate, run24_fast_lead
+
+The same reading found these sound: the 6 ps hold margin (the hand-off and
+ECO extractions of release 1.0 differ by -0.16 to +1.29 ps at the 1,500
+tightest hold endpoints at FF), hold on the paths out of the SRAMs (at
+least 140 ps at FF in run23), the shift mode and ``pclk`` (no ``pclk`` path
+reaches an SRAM), and the polarity of the feeds (buffers only).
