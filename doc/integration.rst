@@ -9,16 +9,22 @@ so the block and the core tile around it have M1 to M7 only. The ports are
 specified in *Alphecca-TRC ports and registers*, and the design in
 *Alphecca-TRC specification*.
 
-The block is signed off and released as 1.0. The whole sign-off run
-signoff_run25 on run21's hand-off layout gave SIGNOFF PASS: 28 checks
-passed, among them setup, hold, static drop, DRC, LVS, the four timing
-audits and the die-area goal. The worst setup in its timing is +9.5 ps in
-mode ``func`` at SS, and the worst hold +11.3 ps at FF. ``make signoff`` from
-a clean checkout (signoff_run26) rebuilt the same layout and views and gave
-the same figures, and the release run signoff_run27 gave
-SIGNOFF PASS with them. *Alphecca-TRC
-release 1.0* lists what is delivered and the views' known limitations, and
-the README keeps the current state.
+Release 1.1 keeps the RTL, outline, pins and power grid of release 1.0 and
+changes the layout. The SRAM clock pins are now fed from the register tree
+ahead of the registers, hold repair keeps 6 ps, and the SLVT cells that
+setup does not need go back to LVT after routing, as *Alphecca-TRC
+specification* describes under "Hold into the SRAMs", "Hold margin", "Clock
+tree" and "Threshold voltage after routing". The layout of release 1.1 is
+run24, which ``make views`` rebuilt unchanged from a clean checkout of commit
+1b8cb84. The whole sign-off run signoff_run29 on that layout gave
+SIGNOFF PASS, 27 checks passed. The worst setup in its timing is +4.1 ps in mode ``func`` at
+SS, and the worst hold +10.5 ps at FF. The release run of 1.1 is still to
+be made.
+
+Release 1.0 is commit a5a1333, on run21's layout, and its release run
+signoff_run27 gave SIGNOFF PASS. *Alphecca-TRC releases* lists what each
+release delivers and the views' known limitations, and the README keeps the
+current state.
 
 Every figure below names the run that made it:
 
@@ -28,35 +34,41 @@ Every figure below names the run that made it:
 
    * - Run
      - What it is
-   * - run21
-     - The flow at commit f8191f3, rebuilt from the floorplan with the
-       outline held at the die-area goal, and its ECO, which puts a buffer
-       back at the pin of every input whose loads are not one buffer within
-       10 um of it (438 ports). The last ECO round is the hand-off layout,
-       at +7.56 ps of setup and +11.27 ps of hold in the flow's own timing
-       with no slew or capacitance miss. ``make checks`` on that database
-       gives the clock tree and strap figures named after it.
-   * - views_run24
-     - The LEF abstract, Liberty, SPEF and SDC that ``make views`` wrote
-       from run21's hand-off database at commit f8191f3, and
+   * - run24
+     - The layout of release 1.1. It is release 1.0's flow with each SRAM
+       clock pin fed from the register tree through its own buffer chain,
+       chosen on the placement at both corners, clock wires estimated with
+       M5's resistance before routing, a hold margin of 6 ps, and the
+       threshold voltage step after the ECO, whose database is handed off.
+       The ECO puts a buffer back at the pin of 440 inputs, and the hand-off
+       database has +5.00 ps of setup and +10.45 ps of hold in the flow's own
+       timing with no slew or capacitance miss. ``make check-clock`` on it
+       gives the clock tree figures named after it.
+   * - views_run29
+     - The LEF abstract, Liberty, SPEF and SDC that ``make views`` wrote from
+       run24's hand-off database in the rebuild at commit 1b8cb84, and
        ``make view-timing`` on them.
-   * - signoff_run25
-     - The whole sign-off run on run21's layout at commit 18c5407, with the
-       derived technology's extraction rules at every corner.
-   * - run20
-     - The ECO at commit 15488d8 on run19's routed database, which first put
-       the port buffers back, on the earlier outline of 339.228 by 226.260 um
-       (76,754 um2).
-   * - views_run22, signoff_run22
-     - The views and the whole sign-off run on run19's layout at commit
-       87d847b, before the port buffers, with ``make view-timing-cases`` in
-       views_run22.
+   * - signoff_run29
+     - The whole sign-off run on run24's layout from the same checkout, with
+       the derived technology's extraction rules at every corner.
+   * - run21
+     - The layout of release 1.0. Release 1.1 keeps its grid, so the strap
+       figures that ``make checks`` gives on it still hold, and its clock
+       arrivals are those that release 1.1 is compared with.
+   * - views_run24
+     - Release 1.0's views from run21's hand-off database. Release 1.1's
+       Liberty figures are compared with them, and ``make view-timing-cases``
+       last ran on their build.
+   * - views_run22
+     - The views of run19's layout at commit 87d847b, before the ECO put the
+       port buffers back.
 
 For a new layout the figures are read again from the same places: pins and
-outline from ``build/flow/trc.lef``, port timing and clock arrival from the
-tables that ``make view-timing`` leaves in ``build/flow/view_timing``, skew at
-the port registers from ``make check-clock``, and drop and power from the
-``ir`` and ``power`` reports of a whole sign-off run.
+outline from ``build/flow/trc.lef``, reference registers from the written
+SDC, port timing and clock arrival from the tables that ``make view-timing``
+leaves in ``build/flow/view_timing``, the arrival at every register and SRAM
+clock pin from ``make check-clock``, and drop and power from the ``ir`` and
+``power`` reports of a whole sign-off run.
 
 Hand-off views
 ==============
@@ -117,29 +129,30 @@ tools, into ``build/flow/``. Each view also has a target of its own.
      -
      - Described under `Power`_
 
-In views_run24 the LEF abstract, Liberty, SPEF and SDC were written from
-run21's hand-off database, and the GDS, DEF and netlist are that database's
-own. ``make view-timing`` compares the Liberty views with the block, and
+In views_run29 the LEF abstract, Liberty, SPEF and SDC were written from
+run24's hand-off database, and the GDS, DEF and netlist are that database's
+own. The LEF abstract is the same file, byte for byte, as release 1.0's.
+``make view-timing`` compares the Liberty views with the block, and
 ``make view-timing-cases`` shows that comparison failing on a view that lacks
 a port or a file, or strays from the block. Both of its bad inputs failed as
-expected, last at commit 59a49c8 on the build of views_run24.
+expected, last at commit 59a49c8 on the build of views_run24. It was not run
+again on views_run29.
 
 Outline and pins
 ================
 
-The block is a rectangle of 338.256 by 225.450 um (76,260 um2) in run21,
-with the core (333.936 by 221.130 um) 2.16 um inside the outline on every
-side. The outline is held at the die-area goal of the RTL freeze
-(76,300 um2), and since the netlist has grown after the freeze, the
+The block is a rectangle of 338.256 by 225.450 um (76,260 um2) in run24, as
+in release 1.0, with the core (333.936 by 221.130 um) 2.16 um inside the
+outline on every side. The outline is held at the die-area goal of the RTL
+freeze (76,300 um2), and since the netlist has grown after the freeze, the
 starting utilization is 60.4%. The block has 3,416 signal pins, all on the
 west, east and south edges, and none on the north edge. Along the west and
 east edges the bits of a bus alternate between M4 and M6. Each pin is a
 shape on the die edge and on a track of its layer, 84 by 24 nm on M4, 70 by
 32 nm on M6 and 24 by 84 nm on M5. The table gives the groups in order along
 each edge, with the span of their pin centres from the block's south-west
-corner, as read from the LEF of views_run24. The pins are spread along the
-edges, so on the shorter west and east edges of run21 they lie up to 0.8 um
-further south than on run20's outline, and the south groups have not moved.
+corner, as read from the LEF of views_run29. Release 1.1 has not moved any
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +242,7 @@ further south than on run20's outline, and the south groups have not moved.
      - x 180.5 to 183.6
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, 62 of each,
-0.576 um wide and running from y 2.151 to 223.299 um in views_run24. The
+0.576 um wide and running from y 2.151 to 223.299 um in views_run29. The
 obstructions cover the whole outline on M1 to M7 (and on the
 threshold-voltage implant layers), because the block's grid and buses use
 those layers everywhere. The chip cannot route over the block, and its
@@ -287,9 +300,11 @@ cycle after the request registers.
 
 The written SDC of each mode sets every port delay against
 ``-reference_pin`` of one register for each clock, chosen with both corners
-loaded as the register nearest the mean at SS and at FF. In views_run24 both
-modes name the same two, whose clock pins arrive as follows (ps from the
-clock pin, the registers' mean in parentheses):
+loaded as the register nearest the mean at SS and at FF. In views_run29 both
+modes name the same two. Their clock pins arrive as follows in the table of
+``make check-clock`` on run24, which takes the late arrival at SS and the
+early arrival at FF (ps from the clock pin, the registers' mean in
+parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -300,21 +315,24 @@ clock pin, the registers' mean in parentheses):
      - SS
      - FF
    * - ``clk``
-     - ``g_bank[1].u_bank.row_data[155]``
-     - 317.3 (317.2)
-     - 189.5 (189.4)
+     - ``u_engine_port.g_entry[2].data_q[23]``
+     - 342.8 (343.6)
+     - 178.8 (179.4)
    * - ``pclk``
-     - ``u_apb.read_data[25]``
-     - 93.2 (93.3)
-     - 54.8 (54.7)
+     - ``u_apb.apb_prdata[22]``
+     - 104.4 (104.4)
+     - 52.8 (52.9)
 
-Sign-off chooses its own reference register in each corner's session. In
-signoff_run25 it took, in both modes, ``u_port_chain.spill_out_data[129]``
-(319.0 ps) at SS and ``u_regs.corrected_count[5]`` (188.8 ps) at FF for
-``clk``, and ``u_apb.apb_req_addr[0]`` (93.3 ps) at SS and
-``u_apb.apb_req_addr[1]`` (54.7 ps) at FF for ``pclk``, with the arrivals
-read in the same session as the table. The budgets of the written SDC
-therefore lie within 1.7 ps of sign-off's.
+Sign-off chooses its own reference register in each corner's session. The
+registers that signoff_run29 took in each mode and corner, their arrivals,
+and how far the budgets of the written SDC lie from sign-off's are:
+
+In both modes it took ``u_writeback.out_data[186]`` at SS and
+``g_bank[3].u_bank.row_data[426]`` at FF for ``clk``, and
+``u_apb.apb_prdata[22]`` at both corners for ``pclk``. On the clock check's
+arrivals these lie 1.3 ps (344.1 ps at SS) and 0.5 ps (179.3 ps at FF) from
+the written SDC's ``clk`` register, and the ``pclk`` register is the same, so
+the budgets of the written SDC lie within 1.3 ps of sign-off's.
 
 Timing models
 =============
@@ -328,11 +346,11 @@ into every arc, and with ``scan_en`` left free, so that the views also carry
 the arcs of ``scan_en`` and the scan ports. The top holds ``scan_en`` by case
 analysis in each mode, as the block's own constraints do.
 
-In views_run24 the session of each view read only its own corner's
+In views_run29 the session of each view read only its own corner's
 libraries, and the constraints that it read had no ``set_driving_cell``. The
 fast view's clock-to-output is the fast corner's. At ``eng_a_data[0]``, for
 20 ps of clock slew at the pin and 5.76 fF of load, the latest rising output
-comes 462.3 ps after the clock edge in ``trc_ss.lib`` and 266.4 ps after it
+comes 458.1 ps after the clock edge in ``trc_ss.lib`` and 264.1 ps after it
 in ``trc_ff.lib``.
 
 The views hold the block's setup and hold at its inputs with the block's
@@ -341,7 +359,7 @@ its clock-to-output arcs without derate. The top must therefore derate the
 block's cell delays by 5% early and late as it does every other cell, and
 must not derate its checks (``-cell_check``). A top that left the block out
 of its cell derate would see every output about 5% too early for setup and
-too late for hold, by 11 to 38 ps at SS in views_run24.
+too late for hold, by 10 to 39 ps at SS in views_run29.
 
 ``make view-timing`` times every port of the block both ways at SS and FF in
 openroad: the block from its own netlist, SPEF and committed functional
@@ -352,15 +370,15 @@ uncertainty, and the reset inputs are left out because no clock reaches
 them. It fails where the view is kinder to the top than the block by more
 than 5 ps, or lacks a port or a file, and notes where the view is harsher.
 
-In views_run24 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
+In views_run29 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
 passed at both corners. Of these ports, 3,321 agree within 1 ps at both
-corners, and no input asks more than 0.26 ps less hold in the view than in
-the block at SS, or 0.13 ps at FF. The setup that the view asks at an input
-lies between 1.44 ps less and 9.37 ps more than the block's at SS, and
-between 1.57 ps less and 2.31 ps more at FF. The table gives one or two
+corners, and no input asks more than 0.21 ps less hold in the view than in
+the block at SS, or 0.14 ps at FF. The setup that the view asks at an input
+lies between 1.67 ps less and 12.23 ps more than the block's at SS, and
+between 1.82 ps less and 5.04 ps more at FF. The table gives one or two
 ports of each interface (ps, block against view). A negative setup, as at
 ``req_a_name[0]``, means that the data may reach the pin after the edge
-reaches the ``clk`` pin, since the registers see that edge about 317 ps
+reaches the ``clk`` pin, since the registers see that edge about 318 ps
 later at SS.
 
 .. list-table::
@@ -375,148 +393,148 @@ later at SS.
      - FF view
    * - ``req_valid``
      - setup
-     - 92.8
-     - 92.9
-     - 33.3
-     - 33.3
+     - 74.5
+     - 74.6
+     - 17.2
+     - 17.2
    * -
      - hold
-     - 192.9
-     - 193.0
-     - 130.0
-     - 130.2
+     - 208.7
+     - 208.8
+     - 138.5
+     - 138.7
    * - ``req_a_name[0]``
      - setup
-     - -100.4
-     - -100.5
-     - -79.0
-     - -79.1
+     - -113.2
+     - -113.3
+     - -86.5
+     - -86.6
    * -
      - hold
-     - 196.5
-     - 196.6
-     - 131.3
-     - 131.5
+     - 213.1
+     - 213.2
+     - 139.6
+     - 139.7
    * - ``rsp_hit``
      - latest out
-     - 734.8
-     - 735.1
-     - 416.2
-     - 416.5
+     - 784.7
+     - 784.9
+     - 443.3
+     - 443.6
    * -
      - earliest out
-     - 532.3
-     - 525.3
-     - 310.2
-     - 305.2
+     - 585.2
+     - 577.4
+     - 331.0
+     - 325.7
    * - ``dsp_ready``
      - latest out
-     - 714.8
-     - 714.8
-     - 421.6
-     - 421.9
+     - 742.7
+     - 742.7
+     - 413.8
+     - 413.9
    * -
      - earliest out
-     - 477.3
-     - 477.0
-     - 278.9
-     - 279.0
+     - 475.7
+     - 475.6
+     - 276.9
+     - 276.9
    * - ``l2_fill_valid``
      - setup
-     - 33.0
-     - 32.9
-     - -0.5
-     - -0.7
+     - 58.8
+     - 58.6
+     - 11.9
+     - 11.8
    * -
      - hold
-     - 191.9
-     - 192.1
-     - 122.9
-     - 123.1
+     - 171.3
+     - 171.7
+     - 113.5
+     - 113.7
    * - ``l2_fill_data[0]``
      - setup
-     - -74.2
-     - -74.3
-     - -69.7
-     - -69.8
+     - -107.0
+     - -107.0
+     - -85.0
+     - -85.2
    * -
      - hold
-     - 184.5
-     - 184.6
-     - 124.4
-     - 124.6
+     - 205.7
+     - 205.8
+     - 138.2
+     - 138.4
    * - ``l2_fill_data[460]``
      - setup
-     - -65.9
-     - -65.7
-     - -47.4
-     - -47.5
+     - -91.8
+     - -91.6
+     - -65.0
+     - -65.0
    * -
      - hold
-     - 162.4
-     - 162.3
-     - 101.9
-     - 102.0
+     - 187.7
+     - 187.6
+     - 118.1
+     - 118.2
    * - ``l2_spill_data[511]``
      - latest out
-     - 489.8
-     - 490.4
-     - 283.4
-     - 283.9
+     - 488.7
+     - 489.3
+     - 282.9
+     - 283.3
    * -
      - earliest out
-     - 418.4
-     - 418.2
-     - 245.3
-     - 245.3
+     - 417.2
+     - 417.0
+     - 244.8
+     - 244.8
    * - ``eng_a_data[0]``
      - latest out
-     - 487.5
-     - 488.3
-     - 279.8
-     - 280.1
+     - 483.1
+     - 483.9
+     - 277.5
+     - 277.8
    * -
      - earliest out
-     - 413.0
-     - 412.8
-     - 241.4
-     - 241.6
+     - 409.1
+     - 408.9
+     - 239.3
+     - 239.4
    * - ``eng_res_data[511]``
      - setup
-     - -100.2
-     - -100.3
-     - -74.7
-     - -74.8
+     - -97.9
+     - -98.0
+     - -73.5
+     - -73.5
    * -
      - hold
-     - 207.2
-     - 207.5
-     - 134.3
-     - 134.5
+     - 223.8
+     - 224.0
+     - 142.3
+     - 142.4
    * - ``apb_psel``
      - setup
-     - 343.8
-     - 343.0
-     - 183.1
-     - 181.8
+     - 339.7
+     - 338.7
+     - 180.2
+     - 178.6
    * -
      - hold
-     - -59.4
-     - -53.0
-     - -27.7
-     - -23.6
+     - -55.1
+     - -48.6
+     - -24.6
+     - -20.2
    * - ``apb_prdata[31]``
      - latest out
-     - 339.7
-     - 341.7
-     - 179.5
-     - 181.4
+     - 333.7
+     - 335.9
+     - 176.7
+     - 179.1
    * -
      - earliest out
-     - 295.9
-     - 297.4
-     - 157.1
-     - 158.7
+     - 289.4
+     - 291.1
+     - 154.6
+     - 156.4
 
 On run19's layout the same comparison (views_run22) failed at 41 inputs, where
 the view asked 5.0 to 12.2 ps less hold than the block at SS and up to 7.0 ps
@@ -525,38 +543,38 @@ legalization then moved up to 100 um inside the crowded edges, so each of
 these pins carried a long wire to its first cell. The view lumps such a wire
 into the pin's capacitance (13.0 to 29.2 fF there), and that split of the
 wire's delay between the outside driver and the block is the kinder one for
-hold. Since run20 the ECO removes the cause in the layout. Every input whose
+hold. The ECO has since removed the cause in the layout. Every input whose
 loads are not one buffer within 10 um of its pin gets a buffer at the pin
-again, and the later repairs leave it alone (438 inputs in run21). In run21
-the loads of every input lie within 15.2 um of its pin (the x and y
+again, and the later repairs leave it in place (440 inputs in run24). In
+run24 the loads of every input lie within 16.2 um of its pin (the x and y
 distances added), apart from ``pclk``'s clock tree root, and no data input
-of ``trc_ss.lib`` has more than 5.4 fF of pin capacitance
-(``apb_paddr[11]``). The top can therefore time hold at every input with the
-views as they are.
+of ``trc_ss.lib`` has more than 4.8 fF of pin capacitance
+(``apb_pwdata[13]``). The top can therefore time hold at every input with
+the views as they are.
 
-In the block itself hold is far from binding at any input. In views_run24
-the largest hold of a ``clk`` input is 248.6 ps at SS (``eng_res_data[190]``)
-and 139.2 ps at FF (``l2_spill_ready``), and a neighbour that keeps its
-budget of 0 ps for hold changes its data no earlier than the registers' mean
-arrival, 69 ps and 50 ps later.
+In the block itself hold is far from binding at any input. In views_run29
+the largest hold of a ``clk`` input is 249.9 ps at SS and 143.3 ps at FF,
+both at ``eng_res_data[139]``, and a neighbour that keeps its budget of 0 ps
+for hold changes its data no earlier than the registers' mean arrival, 68 ps
+and 47 ps later.
 
-The ``pclk`` ports (APB and scan chain 16) differ by up to 6.3 ps in
-views_run24. Every ``pclk`` output leaves 1.0 to 2.2 ps later in the view at
-SS (1.5 to 2.3 ps at FF), which is harsher for the latest output and kinder
-by up to 1.7 ps for the earliest (also 1.7 ps at FF). The ``pclk`` inputs
-ask 0.6 to 1.4 ps less setup (0.9 to 1.6 ps at FF) and 1.3 to 6.3 ps more
-hold (``apb_psel``) in the view at SS (1.4 to 4.0 ps at FF). The ``pclk`` pin
-loads 12.5 fF at SS, mostly the wire to its root buffer 67.3 um from the pin,
+The ``pclk`` ports (APB and scan chain 16) differ by up to 6.6 ps in
+views_run29. Every ``pclk`` output leaves 1.4 to 2.6 ps later in the view at
+SS (1.8 to 2.5 ps at FF), which is harsher for the latest output and kinder
+by up to 2.0 ps for the earliest (also 2.0 ps at FF). The ``pclk`` inputs
+ask 1.0 to 1.7 ps less setup (1.5 to 1.8 ps at FF) and 1.7 to 6.6 ps more
+hold (``apb_psel``) in the view at SS (1.9 to 4.4 ps at FF). The ``pclk`` pin
+loads 14.3 fF at SS, mostly the wire to its root buffer 67.3 um from the pin,
 and we take these to be the same effect at the clock pin, but they were not
 traced.
 
-Three more differences are harsher in the view. ``l2_req_ready`` asks 9.4 ps
-more setup in the view at SS (2.3 ps at FF) with its hold within 0.3 ps, the
-earliest ``rsp_hit`` leaves 7.1 ps earlier in the view at SS (4.9 ps at FF),
-and ``req_c_slot[3]`` asks 5.5 ps more hold in the view at SS (0.4 ps at
-FF). None was traced to the arc that makes the difference. Five more
-``clk`` outputs (``scan_out[11]``, ``scan_out[13]`` and three bits of
-``eng_c_data``) leave up to 1.2 ps later in the view at SS.
+Two more differences are harsher in the view. ``l2_req_ready`` asks 12.2 ps
+more setup in the view at SS (5.0 ps at FF) with its hold within 0.3 ps, and
+the earliest ``rsp_hit`` leaves 7.8 ps earlier in the view at SS (5.4 ps at
+FF). Neither was traced to the arc that makes the difference. Six more
+``clk`` outputs (``scan_out[11]``, ``scan_out[13]``, three bits of
+``eng_a_data`` and one of ``eng_c_data``) leave up to 1.2 ps later in the
+view at SS.
 
 Clocks
 ======
@@ -564,10 +582,11 @@ Clocks
 ``clk`` is the core clock at 900 ps and ``pclk`` the APB clock at 10 ns. They
 are asynchronous to each other, and the block crosses between them itself.
 Both pins are at mid-south. Each clock has a tree of its own, and the SRAM
-clock pins hang on the leaves of the register tree. The table gives the
-clock arrival from the clock pin, midway between early and late as the port
-budgets take it, in views_run24, read in the session that
-``make view-timing`` sets up for the block.
+clock pins are fed from the register tree of ``clk``, each through a short
+buffer chain that makes it lead the registers. The table gives the clock
+arrival from the clock pin, midway between early and late as the port
+budgets take it, in views_run29, from the ``latency`` rows that
+``make view-timing`` writes for the block.
 
 .. list-table::
    :header-rows: 1
@@ -579,44 +598,55 @@ budgets take it, in views_run24, read in the session that
      - SS least, mean, most (ps)
      - FF least, mean, most (ps)
    * - ``clk``
-     - Registers
-     - 24,191
-     - 297.9, 317.2, 355.5
-     - 174.3, 189.4, 204.8
+     - Registers and SRAM clock pins
+     - 24,216
+     - 266.2, 317.7, 356.6
+     - 165.2, 189.8, 208.4
    * - ``clk``
      - SRAM clock pins
      - 25
-     - 320.0, 362.4, 424.2
-     - 192.7, 213.6, 241.0
+     - 266.2, 280.5, 294.9
+     - 165.2, 172.6, 181.1
    * - ``pclk``
      - Registers
      - 124
-     - 92.3, 93.3, 94.3
-     - 53.6, 54.7, 55.9
+     - 96.8, 97.7, 99.8
+     - 55.9, 57.2, 59.7
 
-The ``latency`` rows that ``make view-timing`` writes count the SRAM clock
-pins among the registers as well (24,216 sinks of ``clk``), so their most is
-an SRAM's. The registers alone, as in the table, were read in a session set
-up the same way.
+The first row counts the SRAM clock pins among the registers, so its least
+is an SRAM's. Without them the mean moves by less than 0.1 ps. The registers
+alone were not read in this session for views_run29, and ``make check-clock``
+gives them below.
 
-The skew at the ``clk`` registers is 57.7 ps at SS and 30.5 ps at FF in
-views_run24. ``make check-clock`` on run21 takes the late arrival at SS and
-gives 323.0 to 380.3 ps at the ``clk`` registers, a mean of 343.1 ps and a
-skew of 57.3 ps, and 98.6 to 100.9 ps (mean 99.7 ps, skew 2.3 ps) at the
-``pclk`` registers. Only the registers on port paths are held to the mean,
-within the specification's 30 ps. The 5,776 of them on ``clk`` lie within
-22.0 ps of it and the 87 on ``pclk`` within 1.1 ps. The SRAM clock pins
-arrive 3.7 to 111.0 ps after the registers' mean at SS (346.8 to 454.1 ps
-from the clock pin).
+``make check-clock`` on run24 takes the late arrival at SS and the early
+arrival at FF. It gives 322.3 to 381.4 ps at the ``clk`` registers at SS, a
+mean of 343.6 ps and a skew of 59.1 ps, and 163.7 to 199.6 ps at FF (mean
+179.4 ps, skew 35.9 ps). At the ``pclk`` registers it gives 103.3 to
+106.7 ps at SS (mean 104.4 ps, skew 3.4 ps) and 51.7 to 55.6 ps at FF. Only
+the registers on port paths are held to the mean, within the specification's
+30 ps. The 5,776 of them on ``clk`` lie within 24.5 ps of it and the 87 on
+``pclk`` within 2.3 ps.
+
+For the top, release 1.1 changes the SRAM clocks. They now lead the
+registers' mean by 26.1 to 55.6 ps at SS (288.1 to 317.6 ps from the clock
+pin) and by 7.2 to 20.8 ps at FF in ``make check-clock`` on run24, where in
+release 1.0 they came 3.7 to 111.0 ps after it at SS (run21). The block's
+clock latency at its registers is much as it was. At SS the ``clk``
+insertion at the registers is 322.3 to 381.4 ps with a mean of 343.6 ps in
+run24, against 323.0 to 380.3 ps and 343.1 ps in run21. The latest
+insertion delay in the Liberty views is now a register's and fell from 426
+to 359 ps at SS, and the earliest is now an SRAM's and fell from 287 to
+256 ps. On ``pclk`` the registers' mean rose from 99.7 to 104.4 ps at SS and
+the pin load from 12.5 to 14.3 fF.
 
 The top must balance its tree to the mean at the registers: the neighbours'
 registers must see the edge when the block's registers do on average, which
-is 317 ps after the edge at the block's ``clk`` pin at SS and 189 ps at FF
-in views_run24. The Liberty views carry the earliest and latest insertion
-delay as clock-tree arcs (287 and 426 ps at SS, 170 and 242 ps at FF, for
-15 ps of clock slew at the pin). A top whose edge at the block's pin is
-early or late by some amount shifts every budget above by that amount. The
-``clk`` pin loads 2.8 fF at SS and the ``pclk`` pin 12.5 fF.
+is about 318 ps after the edge at the block's ``clk`` pin at SS and 190 ps
+at FF in views_run29. The Liberty views carry the earliest and latest
+insertion delay as clock-tree arcs (256 and 359 ps at SS, 161 and 210 ps at
+FF, for 15 ps of clock slew at the pin). A top whose edge at the block's pin
+is early or late by some amount shifts every budget above by that amount.
+The ``clk`` pin loads 2.9 fF at SS and the ``pclk`` pin 14.3 fF.
 
 Scan and modes
 ==============
@@ -630,7 +660,7 @@ Scan and modes
    * - ``scan_en``
      - 1 in ``shift``, 0 in ``func``. It also opens every clock gate.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - Chains 0 to 15 on ``clk``, 1,511 or 1,512 flops each in run21
+     - Chains 0 to 15 on ``clk``, 1,511 or 1,512 flops each in run24
    * - ``scan_in[16]``, ``scan_out[16]``
      - Chain 16 on ``pclk``, 124 flops
 
@@ -681,9 +711,10 @@ The product has no M8 or M9, so the chip's supply reaches the block only
 through the package redistribution layer, landing on the block's M7 straps.
 The block's analysis assumes feed points on those straps in a 30 um array
 for each rail, as ``signoff/trc.feeds.toml`` lists them. The chip's feed must
-land on these points or be at least as dense. ``make feed-points`` on run21
-gives the same points as before, and every point lies on a strap of its own
-rail in the LEF of views_run24.
+land on these points or be at least as dense. Release 1.1 keeps the grid
+(the supply nets in run24's DEF are the same as in run21's), so the points
+are those that ``make feed-points`` gave on run21, and every point lies on a
+strap of its own rail in the LEF of views_run29.
 
 .. list-table::
    :header-rows: 1
@@ -724,23 +755,25 @@ block's own.
    * - M1, M2
      - Cell rails on every row
 
-In run21 the straps take 27.6% of the M7 tracks over the core and 18.1% of
-the M6 tracks, against the specification's 30% and 20%.
+The straps take 27.6% of the M7 tracks over the core and 18.1% of the M6
+tracks in run21, whose grid run24 keeps, against the specification's 30% and
+20%.
 
-The static drop of signoff_run25, measured from those feed points to the
-cells and macros, is 2.39% on ``VDD`` (16.7 mV of 0.7 V) and 2.22% on
-``VSS`` (15.6 mV), against the specification's 3% per rail, with 252 mW in
-all. It is an estimate, because the macros' power rests on their abstract
-views. The worst points of both rails lie at the writeback buffer's three
-stacked check macros. The block spends its drop from the feed points down,
-and the drop of the package and anything above the feed points adds to it.
-If the chip holds 3% from its bumps, the block leaves it 0.61% on ``VDD`` and
-0.78% on ``VSS``.
+The static drop of signoff_run29, measured from those feed points to the
+cells and macros, is 2.39% on ``VDD`` (16.7 mV of 0.7 V) and 2.23% on
+``VSS`` (15.6 mV), against the specification's 3% per rail, with 251 mW in
+all. It is an
+estimate, because the macros' power rests on their abstract views. The worst
+points of both rails lie at the writeback buffer's stacked check macros
+(``u_writeback.g_check_ram[1]``). The block spends its drop from the
+feed points down, and the drop of the package and anything above the feed
+points adds to it. If the chip holds 3% from its bumps, the block leaves it
+0.61% on ``VDD`` and 0.77% on ``VSS``.
 
 Sign-off's analysis took each SRAM's Liberty power at the sustained workload
 (TT, 0.7 V) and added the estimate that the limits give for it with every
 macro active. The macros' Liberty is typical-only and abstract, so every
-figure in the table is an estimate. The figures are those of signoff_run25.
+figure in the table is an estimate. The figures are those of signoff_run29.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +786,7 @@ figure in the table is an estimate. The figures are those of signoff_run25.
      - In the drop analysis, mW each (estimate)
    * - ``fakeram_256x128``
      - 16
-     - 3.32 (3.15 to 3.54)
+     - 3.32 (3.15 to 3.53)
      - 6
      - 9.32
    * - ``fakeram_256x64``
@@ -779,7 +812,7 @@ figure in the table is an estimate. The figures are those of signoff_run25.
 
 Most of each macro's Liberty power is about 3.0 mW of internal power at its
 clock pin, the same for every size, and 0.13 mW of leakage. The cells and
-wires add 51.9 mW at the workload.
+wires add 50.4 mW at the workload, 51.9 mW in release 1.0.
 
 Derived technology
 ==================
@@ -875,15 +908,19 @@ What was not run or checked
   placed, routed or checked in one, so whether a top's router reaches the
   pins inside the full-outline obstructions, and whether the merged GDS
   passes the kit's rules there, is untried.
-* The differences at the ``pclk`` ports, at ``l2_req_ready``, ``rsp_hit``
-  and ``req_c_slot[3]`` were not traced to the arcs that make them.
+* The differences at the ``pclk`` ports, at ``l2_req_ready`` and at
+  ``rsp_hit`` were not traced to the arcs that make them.
 * The figures of the views were not compared with sign-off's own timing,
   which extracts and reads the constraints in its own sessions. Only the
-  reference registers were compared, at SS and FF.
+  reference registers are compared, at SS and FF, and for views_run29 that
+  comparison waits for signoff_run29.
+* ``make view-timing-cases`` was not run on views_run29.
 * No Liberty view was written at TT, and none for ``shift``. The TT SPEF is
   for sign-off's typical corner.
-* signoff_run25 gives the frozen, rebuilt, antenna, levels, faults and
-  record checks as not applicable.
+* signoff_run29 gives the lock, frozen, rebuilt, antenna, levels, faults
+  and record checks as not applicable. The lock check found no locked files
+  beside its clean checkout, and ``signoff lock`` in the project's checkout
+  passed.
 * Power and drop are static, at TT with the workload's activity. Dynamic drop
   and electromigration were not analysed, and the kit gives no current
   limits.

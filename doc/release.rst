@@ -1,15 +1,95 @@
-==========================
-Alphecca-TRC release 1.0
-==========================
+=======================
+Alphecca-TRC releases
+=======================
+
+Release 1.1
+===========
+
+Release 1.1 keeps the RTL, outline, pins and power grid of release 1.0 and
+recovers layout cells and power. The SRAM clock pins now lead the
+registers' mean arrival as the specification plans, clock wires are
+estimated as they are routed, hold repair keeps a 6 ps margin taken from
+the correlation figures, and SLVT cells that the slack does not need go back
+to LVT after routing. The layout is run24 (``runs/run24_fast_lead.rst``),
+which ``make views`` rebuilt unchanged from a clean checkout of commit
+1b8cb84.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Standard cells after layout (89,784 from synthesis)
+     - 154,739
+     - 136,643
+   * - Hold repair cells
+     - 38,720
+     - 20,660
+   * - SRAM clock lead at SS, at FF
+     - -111.0 to -3.7 ps, -51.2 to -6.1 ps
+     - 26.1 to 55.6 ps, 7.2 to 20.8 ps
+   * - SLVT share of standard cells
+     - 15.6%
+     - 2.0%
+   * - Power at the workload, of it cells and wires
+     - 252.43 mW, 51.87 mW
+     - 251.03 mW, 50.45 mW
+   * - Setup at SS, hold at FF (sign-off)
+     - +9.5 ps, +11.3 ps
+     - +4.1 ps, +10.5 ps
+   * - Static drop, VDD and VSS
+     - 2.39%, 2.22%
+     - 2.39%, 2.23%
+
+Release 1.0's figures are from run21, signoff_run27 and signoff_run28, and
+release 1.1's from run24 and signoff_run29. The views are the same kinds as
+release 1.0's below, from run24's layout, and ``make view-timing`` passed on
+them at SS and FF: hold in the views is at most 0.21 ps kinder than the
+block at SS (0.14 ps at FF), and setup at most 1.67 ps kinder and up to
+12.23 ps harsher (``l2_req_ready`` at SS).
+
+Sign-off of release 1.1
+-----------------------
+
+``make views`` in a clean checkout of commit 1b8cb84 rebuilt run24's layout
+with the same figures at every stage, and ``signoff run signoff/trc.toml
+--record`` on it (signoff_run29) gave SIGNOFF PASS: 27 checks passed in 1
+hour 45 minutes, and lock, frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge. The record check wrote release 1.1's figures
+to ``runs/signoff.csv`` in place of release 1.0's, and the lock check found
+no locked files beside that checkout (``signoff lock`` in the project's
+checkout passed). ``make checks`` and ``make view-timing`` then passed in the
+same checkout. The release run, ``signoff run signoff/trc.toml --release``,
+has not been made on release 1.1 yet, so release 1.1 is not released.
+
+Open items of release 1.1
+-------------------------
+
+* The hold cells fell by 46.6%, short of the aim of half, after three
+  attempts. The shift paths between the trees of different clock gates
+  still hold 14,911 of them.
+* The Vt recovery leaves many paths near the ECO's 5 ps setup margin (282
+  endpoints under 10 ps at SS in the flow, against 7 in release 1.0).
+* The SRAM feeds are chosen on the placement's estimate, tap tree nets that
+  registers share, and their lead at FF is read from early arrivals
+  (*Alphecca-TRC design review*, C1 to C5).
+* The open items of release 1.0 below still stand, apart from the SRAM
+  clocks, which now lead the registers.
+
+Release 1.0
+===========
 
 Release 1.0 hands the tile register cache to chip integration as one hard
 block, ``trc``, on ASAP7 with M8 and M9 removed, closed at 900 ps at SS. The
-release is the repository at the commit tagged ``v1.0``. The layout is run21's
+release is the repository at commit a5a1333 (its tag did not reach the
+repository). The layout is run21's
 hand-off layout, which the committed flow rebuilds from a clean checkout and
 the installed tools. The views are built, not committed.
 
 Sign-off
-========
+--------
 
 The release run, ``signoff run signoff/trc.toml --release`` (signoff_run27),
 gave SIGNOFF PASS: 29 checks passed in 2 hours 4 minutes, and frozen,
@@ -51,7 +131,7 @@ The README's table gives every target, those that the project's own checks
 measure included.
 
 What is delivered
-=================
+-----------------
 
 ``make views`` in a clean checkout builds every view into ``build/flow/``.
 *Alphecca-TRC integration notes* describes each of them and how the top
@@ -105,7 +185,7 @@ and must then be signed off again. The README lists the tools that the build nee
 ``tools/README.rst`` their versions.
 
 Open items
-==========
+----------
 
 The README lists the open items and known weak points, and
 ``signoff/pending`` the project's own rows. In short:
@@ -124,7 +204,7 @@ The README lists the open items and known weak points, and
   invariants behind them under stated assumptions.
 
 Known limitations of the views
-==============================
+------------------------------
 
 * No top has read them yet. Whether a top's router reaches every pin
   inside the full-outline obstructions, and whether the merged GDS passes

@@ -10,29 +10,49 @@ built from SystemVerilog RTL to GDS on ASAP7 with M8 and M9 removed, for a
 900 ps core clock at the slow corner. Since the block is the only level, its
 timing is already flat.
 
-![Placed and routed block of run21](doc/layout.png)
+![Placed and routed block of run24](doc/layout.png)
 
-The picture shows the hand-off layout of run21_die_goal without its signal
+The picture shows the hand-off layout of run24_fast_lead without its signal
 wires, as `make pnr-picture` draws it. Banks 0 and 1 stand in the north row
 and banks 2 and 3 in the south row, with the SRAM macros colored by type.
 The middle channel between the rows holds the bank pipelines and port
 chains, and its cells are drawn in orange. The tag and request logic and the
 writeback buffer sit in the west region, and the engine port in the east.
 
-**Status: signed off and released as 1.0** (`doc/release.rst`, tag
-`v1.0`). `make signoff` from a clean checkout of commit 74b61a9 rebuilt the
-hand-off layout of run21 (`runs/run21_die_goal.rst`) unchanged and gave
-SIGNOFF PASS, 29 checks in 1 hour 55 minutes (`runs/signoff_run26.rst`).
-Its own checks then could not start, because the floorplan check needed the
-placed DEF that the views leave out. Commit bfe95be builds that DEF first,
-and every project check then passed. The release run `signoff run
-signoff/trc.toml --release` on a clean checkout of bfe95be gave
-SIGNOFF PASS, 29 checks in 2 hours 4 minutes with the same figures
-(`runs/signoff_run27.rst`). CI passed at commit 74b61a9 (20.8 minutes, empty
-HOME), and the tag is set on the release commit once CI has passed on it. The two
-rows left in `signoff/pending` are the project's own (the reset inputs in
-the timer's `check_setup`), and other known weak points are listed under
-Open items below.
+**Status: release 1.1 built and signed off in a whole run, release run not
+yet made.** Release 1.1 keeps the RTL, outline, pins and grid of release 1.0
+and recovers layout cells and power. `make views` from a clean checkout of
+commit 1b8cb84 rebuilt run24's layout (`runs/run24_fast_lead.rst`)
+unchanged, and `signoff run signoff/trc.toml --record` on it gave
+SIGNOFF PASS, 27 checks in 1 hour 45 minutes (`runs/signoff_run29.rst`). `make view-timing` passed at SS and
+FF there. The `--release` run on release 1.1 is still to be made.
+
+Release 1.0 is commit a5a1333 (its tag did not reach the repository). To
+build it, check out a5a1333 and run `make signoff`; its figures are in
+`runs/signoff_run27.rst` and `doc/release.rst`.
+
+### Recovery from release 1.0 to release 1.1
+
+| Figure | Release 1.0 (run21, signoff_run27, signoff_run28) | Release 1.1 (run24, signoff_run29) |
+|---|---|---|
+| Standard cells after layout (89,784 from synthesis) | 154,739 (64,955 added) | 136,643 (46,859 added, 27.9% fewer) |
+| Hold repair cells | 38,720 | 20,660 (46.6% fewer; the aim of half is missed, see Open items) |
+| Buffers (BUF) / delay cells (HB1, HB2) | 35,288 / 15,355 | 23,477 / 9,404 |
+| SRAM clock lead over the registers' mean, SS / FF | -111.0 to -3.7 ps / -51.2 to -6.1 ps | 26.1 to 55.6 ps / 7.2 to 20.8 ps |
+| SLVT share of standard cells | 15.6% | 2.0% |
+| Power at the workload (sign-off, TT) | 252.43 mW | 251.03 mW |
+| of which cells and wires | 51.87 mW | 50.45 mW |
+| of which leakage of the standard cells | 0.44 mW | 0.21 mW |
+| Setup at SS, hold at FF (sign-off) | +9.5 ps, +11.3 ps | +4.1 ps, +10.5 ps |
+| Static drop VDD / VSS | 2.39% / 2.22% | 2.39% / 2.23% |
+
+The census (`make layout-census`, `runs/run22_layout_census.rst`) sorts the
+cells by the step that made them. The SRAM clocks now lead the registers
+as the specification plans, the clock wires are estimated as they are
+routed, hold repair keeps a 6 ps margin taken from the correlation figures,
+and SLVT cells that the slack does not need go back to LVT after routing.
+The hold cells ahead of the SRAM inputs and their logic fell from 15,014 to
+1,103, and the power of the hold cells from 2.81 to 1.60 mW.
 
 The RTL was frozen at commit dc15bae (see *Alphecca-TRC specification*,
 section "RTL freeze"). One change followed, at commit 6c63b45, from the
@@ -44,36 +64,34 @@ worst setup path of signoff_run20: L2 rows pass a port register, so that
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +9.5 ps (sign-off, extracted with the derived rules); +7.6 ps in the flow's own timing | signoff_run27, run21 |
-| Hold at SS and FF | slack not negative | +11.3 ps at FF, +35.6 ps at SS (sign-off) | signoff_run27 |
-| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run27 (bench `+test=workload`) |
-| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run27 (bench `+test=smoke`) |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +4.1 ps (sign-off, extracted with the derived rules); +5.0 ps in the flow's own timing | signoff_run29, run24 |
+| Hold at SS and FF | slack not negative | +10.5 ps at FF, +26.3 ps at SS (sign-off) | signoff_run29 |
+| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run29 (bench `+test=workload`) |
+| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run29 (bench `+test=smoke`) |
 | Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
-| SLVT share | at most 28% of instances | 15.6% | `make check-targets`, run21 |
-| Outline | rectangle, width 1.5 times height | 338.3 x 225.5 um, 1.500 | `make check-targets`, run21 |
-| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,260 um2 | signoff_run27 (goals) |
-| Starting utilization | 60% | 60.4% at the floorplan (the die held at its goal), 63.2% placed | `make check-floorplan`, run21 |
-| Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run21 |
-| Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run21 |
-| M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run21 |
-| M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run21 |
-| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.22% (sign-off, at the writeback check macros) | signoff_run27 |
-| Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree | 22.0 ps, no useful skew; all 25 beside leaf buffers of registers; clk insertion 323 to 380 ps, skew 57.3 ps at the registers | `make check-clock`, run21 |
-| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run27, run21 |
-| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 154,739 after layout, hold buffers included | synthesis, signoff_run27, run21 |
-| SRAM macros | 25 | 25 | run21 |
-| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,206 of 78,315 compare points on 20,000 random cycles | signoff_run27 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run27 |
-| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run27 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run27 |
+| SLVT share | at most 28% of instances | 2.0% | `make check-targets`, run24 |
+| Outline | rectangle, width 1.5 times height | 338.3 x 225.5 um, 1.500 | `make check-targets`, run24 |
+| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,260 um2 | signoff_run29 (goals) |
+| Starting utilization | 60% | 60.4% at the floorplan (the die held at its goal), 63.2% placed | `make check-floorplan`, run24 |
+| Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run24 |
+| Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run24 |
+| M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run24 |
+| M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run24 |
+| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.23% (sign-off, at the writeback check macros) | signoff_run29 |
+| Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree, 20 to 60 ps ahead of the registers' mean at SS and 0 to 60 ps at FF | 24.5 ps, no useful skew; SRAM clock pins 26.1 to 55.6 ps ahead at SS and 7.2 to 20.8 ps at FF; clk insertion 322 to 381 ps, skew 59.1 ps at the registers | `make check-clock`, run24 |
+| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run29, run24 |
+| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 136,643 standard cells after layout, hold buffers included (154,739 in release 1.0) | synthesis, signoff_run29, run24 |
+| SRAM macros | 25 | 25 | run24 |
+| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,227 of 78,315 compare points on 20,000 random cycles | signoff_run29 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run29 |
+| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run29 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run29 |
 
-Layout figures are from run21_die_goal (`runs/run21_die_goal.rst`), the
-flow at commit f8191f3, which is the hand-off layout that the flow of this
-commit builds, and sign-off figures from the release run on it
-(`runs/signoff_run27.rst`). The whole runs signoff_run25 and signoff_run26
-gave the same figures, apart from the share of the rtl check's compare
-points left to random cycles, which varies from run to run (1,206 in
-signoff_run25, 3,586 in signoff_run26).
+Layout figures are from run24_fast_lead (`runs/run24_fast_lead.rst`), the
+flow at commit 1b8cb84, which is the hand-off layout that the flow of this
+commit builds, and sign-off figures from the whole run on it
+(`runs/signoff_run29.rst`). Release 1.0's figures are in
+`runs/signoff_run27.rst` and `doc/release.rst`.
 
 ## Open items
 
@@ -82,25 +100,38 @@ Open and known weak points, beyond the rows of `signoff/pending`:
 - The die is held at its goal (76,260 against 76,300 um2) by a starting
   utilization of 60.4%, since the L2 port register added about 1,450 cells
   after the goal was recorded at the RTL freeze.
-- The layout closes with little room: setup +9.5 ps in sign-off, and the
-  result queue's clock gate enable from `eng_res_valid` has +9.9 ps. The
-  ECO of run20, on run19's larger outline, needed all three of its repair
-  rounds. The flow's timing of run19 read at most 0.9 ps kinder than
-  sign-off's at any endpoint under 50 ps.
+- The layout closes with little room: the Vt recovery gives back every SLVT
+  cell down to 5 ps of setup in the flow's timing, so many paths sit near
+  that margin (282 endpoints under 10 ps at SS in the flow, against 7 in
+  release 1.0, and 479 under 20 ps against 32). The flow's timing of run19 read at most 0.9 ps
+  kinder than sign-off's at any endpoint under 50 ps.
 - `eng_res_valid` and `l2_spill_ready` drive clock gate enables through one
   or two gates from their ports (the specification's table gives their
   slack).
-- `pclk`'s clock tree root sits 67.3 um from its pin (run21). Every
+- `pclk`'s clock tree root sits 67.3 um from its pin (run21, unchanged in
+  run24). Every
   data input's first cell is a buffer at its pin.
-- The SRAM clock pins arrive 4 to 111 ps after the registers' mean, where
-  the specification plans them about 40 ps early; hold at the SRAM inputs
-  is met, with the hold buffers that the later arrival needs.
+- The hold cells fell to 20,660, short of the aim of half of release 1.0's
+  38,720 (19,360), after three attempts (`signoff/pending`, row
+  `layout/hold_cells`). The shift paths between the trees of different clock
+  gates still hold 14,911. Chains kept to one gate's tree halved the hold
+  cells after the tree but overflowed global routing (run23b), and a chain
+  order that keeps both was not tried. The ECO adds about 4,700 hold cells
+  after it puts buffers back at the input ports.
+- The SRAM feeds are chosen on the placement's estimate, which differs from
+  the routed leads by about 10 ps. They tap thin tree nets that registers
+  share (up to eight feeds on one net), are timed before legalization moves
+  them, and the lead at FF is read from early arrivals, so the lead that a
+  hold path sees is 6 to 19 ps smaller (review findings C1 to C5 in
+  *Alphecca-TRC design review*).
+- The 22,836 buffers and inverters of setup repair, most of them from
+  timing-driven placement, were counted but not traced path by path.
 - The reset inputs `rst_n` and `presetn` are asynchronous and bounded by
   `set_max_delay` to their synchronizers. The timer's `check_setup` counts the
   two first stages as unconstrained endpoints, which the CI gate lists as open.
 - The synthesized netlist has 89,809 cells against the estimate of about
   80,000, and the clock tree, hold buffers and repairs take the layout to
-  154,739 cells. Since the port register, two
+  136,643 standard cells (154,739 in release 1.0). Since the port register, two
   banks would come nearer 80,000 (72,438 cells), but the parameter was set
   by the first synthesis and two banks would take 32 cycles an operation.
 - The port chains join the four banks' rows in one expression per bus, so
@@ -149,9 +180,10 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make synth` | synthesis to `build/synth/trc.v` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; in signoff_run26 the build took 14 minutes and the sign-off run 1 hour 55 minutes, most of it in the timing audits |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; for signoff_run29 the build took 14 minutes and the sign-off run 1 hour 45 minutes, most of it in the timing audits |
 | `make view-timing` | port timing of the Liberty views against the block's own netlist and parasitics at SS and FF; `make view-timing-cases` shows it failing on bad views |
-| `make checks` | floorplan and scan, stack, unmeasured targets, clock tree, scan shift, known outputs after reset |
+| `make checks` | floorplan and scan, stack, unmeasured targets, clock tree and SRAM clock lead, scan shift, known outputs after reset |
+| `make layout-census` | cells, area and, given sign-off's power of each instance, power of the hand-off layout by the step that made them |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make formal`, `make formal-cases` | the k-induction proofs of `formal/`, and the broken properties that they must reject |
 | `make pnr-platform` | derives the M1 to M7 technology from the installed kit |
