@@ -275,8 +275,9 @@ Review of the clock plan for release 1.1
 The SRAM feeds, the clock wire estimate, the hold margin, the threshold
 voltage recovery and the clock check of release 1.1 were read once more
 before the release layout, by working cases through them on release 1.0's
-routed database. Findings C1 and C2 changed the plan or its text. C3 to C5
-are open and listed in the README, with the checks that would catch them.
+routed database. Findings C1, C2 and C5 changed the plan, its text or its
+check. C3, C4 and part of C5 are open and listed in the README, with the
+checks that would catch them.
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +343,13 @@ are open and listed in the README, with the checks that would catch them.
        ``pclk`` registers and the SRAM pins (341.9 ps against the check's
        343.1 ps on release 1.0).
      - Low
-     - Open. The feed builder taps buffers of the ungated tree only, so it
-       cannot feed below a gate, and the 1.2 ps difference is inside the
+     - The clock check now counts the clock gates on each sink's way to its
+       port and fails an SRAM clock pin behind one (none in run24, against
+       18,307 gated registers). The feed builder taps buffers of the ungated
+       tree only. The 1.2 ps difference in the mean is open, inside the
        window.
-     - ``make check-cases-clock``, reading of the feed builder
+     - ``make check-clock`` on run24, ``make check-cases-clock`` (an SRAM
+       behind a gate)
    * - C6
      - The specification cited run23 before it was recorded.
      - Low

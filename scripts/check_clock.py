@@ -21,7 +21,8 @@ PORT_SKEW_PS = 30.0
 # SRAM clock lead over the registers' mean arrival, (least, most) in ps
 SRAM_LEAD_SLOW_PS = (20.0, 60.0)
 SRAM_LEAD_FAST_PS = (0.0, 60.0)
-COLUMNS = ["pin", "kind", "port_register", "root", "register_level", "levels", "arrival_ps", "arrival_fast_ps"]
+COLUMNS = ["pin", "kind", "port_register", "root", "register_level", "levels", "gates", "arrival_ps",
+           "arrival_fast_ps"]
 
 
 def parse_arguments():
@@ -85,11 +86,12 @@ def check(report, arguments):
     report.item("macros/count", len(macros) == arguments.macros,
                 f"{len(macros)} SRAM clock pins (the design has {arguments.macros} macros)")
     off_tree = [r["pin"] for r in macros
-                if r["root"] != "clk" or arrival(r) is None or arrival(r, "arrival_fast_ps") is None]
+                if r["root"] != "clk" or r["gates"] != "0"
+                or arrival(r) is None or arrival(r, "arrival_fast_ps") is None]
     report.item("macros/register_tree", bool(macros) and not off_tree,
-                "every SRAM clock pin hangs on the register tree of clk"
+                "every SRAM clock pin hangs on the register tree of clk, behind no clock gate"
                 if macros and not off_tree else
-                f"off the register tree or untimed: {', '.join(off_tree[:5]) or 'no SRAM clock pin'}")
+                f"off the register tree, behind a clock gate or untimed: {', '.join(off_tree[:5]) or 'no SRAM clock pin'}")
 
     for corner, column, (least, most) in (("slow", "arrival_ps", SRAM_LEAD_SLOW_PS),
                                           ("fast", "arrival_fast_ps", SRAM_LEAD_FAST_PS)):

@@ -61,13 +61,15 @@ proc clocks_registers {net} {
 # Walk from a sink up through the tree's buffers, inverters and clock gates to
 # the clock port. The register level is the first net on the way that clocks
 # registers, directly or through one buffer: 0 at a register's own leaf net,
-# 1 where a sink hangs beside a leaf buffer of registers.
+# 1 where a sink hangs beside a leaf buffer of registers. Clock gates on the
+# way are counted.
 proc trace_up {iterm} {
   set register_level -1
+  set gates 0
   set net [$iterm getNet]
   for {set level 0} {$level < 60} {incr level} {
     if {$net eq "NULL"} {
-      return [list "" $register_level $level]
+      return [list "" $register_level $level $gates]
     }
     if {$register_level < 0} {
       if {[clocks_registers $net]} {
@@ -87,7 +89,7 @@ proc trace_up {iterm} {
     }
     set ports [$net getBTerms]
     if {[llength $ports] > 0} {
-      return [list [[lindex $ports 0] getName] $register_level $level]
+      return [list [[lindex $ports 0] getName] $register_level $level $gates]
     }
     set driver {}
     foreach candidate [$net getITerms] {
@@ -97,7 +99,10 @@ proc trace_up {iterm} {
       }
     }
     if {$driver eq {}} {
-      return [list "" $register_level $level]
+      return [list "" $register_level $level $gates]
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      incr gates
     }
     set next NULL
     foreach input [[$driver getInst] getITerms] {
@@ -108,11 +113,11 @@ proc trace_up {iterm} {
     }
     set net $next
   }
-  return [list "" $register_level 60]
+  return [list "" $register_level 60 $gates]
 }
 
 set channel [open $out w]
-puts $channel "pin\tkind\tport_register\troot\tregister_level\tlevels\tarrival_ps\tarrival_fast_ps"
+puts $channel "pin\tkind\tport_register\troot\tregister_level\tlevels\tgates\tarrival_ps\tarrival_fast_ps"
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -128,19 +133,19 @@ foreach inst [$block getInsts] {
   set clock_name [expr {$kind eq "macro" ? "clk" : "CLK"}]
   set iterm [$inst findITerm $clock_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts $channel "[string map {\\ {}} [$inst getName]]/$clock_name\t$kind\t0\t\t-1\t0\tunclocked\tunclocked"
+    puts $channel "[string map {\\ {}} [$inst getName]]/$clock_name\t$kind\t0\t\t-1\t0\t0\tunclocked\tunclocked"
     continue
   }
   set name [$inst getName]
   set port [expr {[dict exists $port_cells [string map {\\ {}} $name]] ? 1 : 0}]
-  lassign [trace_up $iterm] root register_level levels
+  lassign [trace_up $iterm] root register_level levels gates
   set pin [get_pins [string map {\\ {}} $name]/$clock_name]
   set arrivals {}
   foreach property {arrival_max_rise arrival_min_rise} {
     set arrival [get_property $pin $property]
     lappend arrivals [expr {[string is double -strict $arrival] ? [format %.2f $arrival] : "untimed"}]
   }
-  puts $channel "[string map {\\ {}} $name]/$clock_name\t$kind\t$port\t$root\t$register_level\t$levels\t[join $arrivals \t]"
+  puts $channel "[string map {\\ {}} $name]/$clock_name\t$kind\t$port\t$root\t$register_level\t$levels\t$gates\t[join $arrivals \t]"
   dict incr counts $kind
 }
 close $channel

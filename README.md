@@ -125,7 +125,7 @@ Open and known weak points, beyond the rows of `signoff/pending`:
   the routed leads by about 10 ps. They tap thin tree nets that registers
   share (up to eight feeds on one net), are timed before legalization moves
   them, and the lead at FF is read from early arrivals, so the lead that a
-  hold path sees is 6 to 19 ps smaller (review findings C1 to C5 in
+  hold path sees is 6 to 19 ps smaller (review findings C1 to C4 in
   *Alphecca-TRC design review*).
 - The 22,836 buffers and inverters of setup repair, most of them from
   timing-driven placement, were counted but not traced path by path.
