@@ -25,9 +25,9 @@ and recovers layout cells and power. `make views` from a clean checkout of
 commit 1b8cb84 rebuilt run24's layout (`runs/run24_fast_lead.rst`)
 unchanged, and `signoff run signoff/trc.toml --record` on it gave
 SIGNOFF PASS, 27 checks in 1 hour 45 minutes (`runs/signoff_run29.rst`).
-`make checks` and `make view-timing` passed at SS and FF there. CI passed at commit f0986dc (21.8 minutes, empty HOME) and at
-a7e57fd (20.0 minutes), which changes only documents and the recorded
-figures after it. The `--release` run on release 1.1 is still to be made,
+`make checks` and `make view-timing` passed at SS and FF there. CI passed at commit f0986dc (21.8 minutes, empty HOME), at a7e57fd
+(20.0 minutes) and at a38fc88 (21.5 minutes), whose clock check also fails
+an SRAM clock pin behind a clock gate. The `--release` run on release 1.1 is still to be made,
 and the release commit will follow it.
 
 Release 1.0 is commit a5a1333 (its tag did not reach the repository). To
