@@ -696,10 +696,13 @@ check.
        register behind APB. Every ready and valid output of the core ports
        falls in the first cycle of the reset, so no port accepts or offers a
        transfer while the logic behind it is in reset. The APB slave keeps
-       working and answers every access that starts during the reset with
-       ``apb_pslverr``. An access that the reset meets shortly before it
-       completes can still complete without error, but its write does not
-       survive the reset.
+       working and answers with ``apb_pslverr`` every access whose setup phase
+       it samples while the core is in reset, before ``rst_n`` rises. One
+       whose setup phase is sampled up to four ``pclk`` cycles after
+       ``rst_n`` rises may complete either way, and if it completes
+       normally it takes effect after the reset. An access that the reset
+       meets shortly before it completes can still complete without error,
+       but its write does not survive the reset.
    * - ``presetn``
      - Resets only the APB slave. ``apb_pready`` and ``apb_pslverr`` are
        held low, and the core keeps running with its registers.
@@ -887,10 +890,10 @@ Engine
 The engine takes every row on ``eng_a``, ``eng_b`` and ``eng_c`` in the cycle
 it appears, because those outputs have no ready. It must return exactly 16
 result rows for every accepted operation, in acceptance order, and within an
-operation in row order from the operation's result start row, only after the
-operation's first row has gone out. A bad result row is sent with
-``eng_res_err`` and never withheld, or the operation's write stays open and
-a flush never finishes.
+operation in row order from the operation's result start row, no earlier
+than *Alphecca-TRC ports and registers*, section "Result input", allows. A
+bad result row is sent with ``eng_res_err`` and never withheld, or the
+operation's write stays open and a flush never finishes.
 
 APB
 ---

@@ -196,6 +196,9 @@ integration error and leaves the count at 0. If such a release takes effect at
 the edge at which the slot is allocated, the two cancel and the count after
 that edge is 0, so the new use is not counted.
 
+For a read stream the count falls at edge L - 4, where the stream's last row
+is on the engine port in the cycle after edge L.
+
 Each use that the issue queue holds must be backed by a count. An operation on
 the request port may name only slots that dispatch returned for its own
 lookups and that have not been released. A replayed operation keeps its counts
@@ -452,13 +455,13 @@ Result input
 
 A result row transfers when ``eng_res_valid`` and ``eng_res_ready`` are both
 1. The engine returns exactly 16 result rows for every accepted operation, in
-acceptance order, and for each operation in row order from its ``w_row``. It
-may send a row as soon as the operation's first row has gone out on the row
-ports, and it may pause between rows. Rows wait in a result queue of five
-rows. ``eng_res_ready`` is registered, and the value registered at edge X is 1
-exactly when the core is not in reset and the queue holds at most four rows
-after X, counting a row that transferred at X and leaving out a row written
-at X. A result row that is sent while no accepted operation is waiting for one
+acceptance order, and for each operation in row order from its ``w_row``. A
+result row may transfer at the edge that ends the cycle in which the
+operation's first row is on the row ports, or later, and the engine may pause
+between rows. Rows wait in a result queue of five rows. ``eng_res_ready`` is
+registered, and the value registered at edge X is 1 exactly when the core is
+not in reset and the queue holds at most four rows after X, counting a row
+that transferred at X and leaving out a row written at X. A result row that is sent while no accepted operation is waiting for one
 is an integration error, and what follows is undefined.
 
 A row with ``eng_res_err`` set is stored poisoned. It later reads out with
@@ -577,6 +580,11 @@ is 1 in two cases:
 * The oldest fill that is not finished comes from L2, its request has been
   offered, the spill of its slot's old tile has read all 16 rows, it still has
   rows to come, and the bank of its next row can take a row.
+
+A bank can take a row once the fill row in its staging register has had its
+write command. So into an otherwise idle block the port takes a row every
+other cycle with four banks, and with two banks rows alternately two and four
+cycles apart, row 15 44 cycles after row 0.
 
 So ``l2_fill_ready`` stays 0 while a fill from the writeback buffer runs ahead
 of the L2 fill, while the slot's old tile is still being spilled, and after a
@@ -799,7 +807,9 @@ after the core-side write, which is before the APB access completes.
 Clearing ``enable`` starts a flush, described below. Writing 0 while
 ``enable`` is already 0 does nothing. Writing 1 while a flush runs sets the
 bit at once, but the flush still runs to its end and lookups start only after
-it. ``STATUS.idle`` is then not set at the end of the flush.
+it, and ``STATUS.idle`` is not set at the end of the flush. Clearing it again
+before that flush ends starts no second flush, and ``STATUS.idle`` is set at
+its end.
 
 STATUS
 ------
@@ -1036,12 +1046,13 @@ three cycles between the fall of ``rst_n`` and the reset taking effect is lost
 with the rest of the state. The neighbours share ``rst_n``, so they are in
 reset too.
 
-The APB slave keeps running. An APB access that starts while the core is in
-reset completes with ``apb_pslverr`` 1 and ``apb_prdata`` 0 and has no
-effect. The core side keeps telling the APB side that it is in reset until
-the APB side has seen it and no access is pending, so even a short core reset
-is seen, and an access that the core side refused is never carried out after
-the reset.
+The APB slave keeps running. An APB access whose setup phase the slave
+samples (the ``pclk`` edge with ``apb_psel`` 1 and ``apb_penable`` 0) while
+the core is in reset, before ``rst_n`` rises, completes with ``apb_pslverr`` 1
+and ``apb_prdata`` 0 and has no effect. The core side keeps telling the APB
+side that it is in reset until the APB side has seen it and no access is
+pending, so even a short core reset is seen, and an access that the core side
+refused is never carried out after the reset.
 
 The APB side learns of a core reset through a synchronizer, so an access that
 is under way when the core reset acts has two outcomes. When the reset acts
@@ -1055,9 +1066,10 @@ the reset or not at all, and the reset returns every register to its reset
 value, so every register reads its reset value after the core reset ends and
 no write survives it.
 
-After ``rst_n`` rises, an access that starts up to four ``pclk`` cycles later
-may still complete with ``apb_pslverr`` 1 and no effect. From the fifth rising
-``pclk`` edge after ``rst_n`` rises, accesses complete normally.
+An access whose setup phase is sampled after ``rst_n`` rises, up to four
+``pclk`` cycles later, may complete either way. One that completes normally
+takes effect after the reset. From the fifth rising ``pclk`` edge after
+``rst_n`` rises, accesses complete normally.
 
 After the core reset ends, ``req_ready``, ``eng_res_ready`` and
 ``l2_fill_ready`` are 1 from the first edge at which the core is out of

@@ -1624,9 +1624,9 @@ Scheduler, fill and writeback
    * - Bank injection goes to the lowest-numbered bank written in the cycle,
        and buffer injection to the next spill row written.
      - Only one row may take it.
-   * - The engine may return result rows once the operation's first row has
-       gone out, and up to four operations may have result rows
-       outstanding.
+   * - The engine may return result rows from the edge that *Alphecca-TRC
+       ports and registers*, section "Result input", gives, and up to four
+       operations may have result rows outstanding.
      - An engine cannot compute earlier, and there are four write
        descriptors.
 
