@@ -70,5 +70,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TRC_SCRIPTS)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 
 # finishing
+# the final report's extraction with the cut resistances of every other one
+export PRE_FINAL_REPORT_TCL = $(TRC_SCRIPTS)/cut_resistance.tcl
 export PWR_NETS_VOLTAGES = VDD 0.63
 export GND_NETS_VOLTAGES = VSS 0.0

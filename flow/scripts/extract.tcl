@@ -6,12 +6,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(EXTRACT_DEF)
 
-# The technology LEF gives the cuts no resistance, and the extractor takes it
-# from the database. These are the platform's via values, in ohms, which
-# sign-off takes too.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

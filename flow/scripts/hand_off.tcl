@@ -8,6 +8,7 @@ write_db $out/trc.odb
 write_def $out/trc.def
 write_verilog -remove_cells [find_physical_only_masters] $out/trc.v
 
+source [file join [file dirname [info script]] cut_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/trc.spef

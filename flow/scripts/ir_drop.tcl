@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(IR_STAGE)
 load_design $stage.odb $stage.sdc
+source [file join [file dirname [info script]] cut_resistance.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

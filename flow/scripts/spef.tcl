@@ -1,5 +1,6 @@
 # Parasitics of the hand-off database, one file for each sign-off corner
 read_db $::env(TRC_OUT)/trc.odb
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 # ASAP7 has one set of extraction rules, and sign-off takes the derived
 # technology's at every corner, so one extraction serves all three files.
