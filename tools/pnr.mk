@@ -62,6 +62,9 @@ PNR_FLOORPLAN_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,floorplan.tcl plan.tcl pins
 PNR_PLACE_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,first_place.tcl post_place.tcl plan.tcl) $(wildcard $(PNR_SCRIPTS)/scan_stitch.tcl)
 PNR_CTS_SCRIPTS := $(addprefix $(PNR_SCRIPTS)/,pre_cts.tcl post_cts.tcl layer_rc.tcl)
 PNR_GRT_SCRIPTS := $(PNR_SCRIPTS)/pre_global_route.tcl
+# every extraction sets the cut resistances from one file
+PNR_CUT_SCRIPT := $(PNR_SCRIPTS)/cut_resistance.tcl
+PNR_EXTRACT_SCRIPTS := $(PNR_SCRIPTS)/extract.tcl $(PNR_CUT_SCRIPT)
 
 $(eval $(call pnr_stamp,platform,flow/tech/derive_platform.py,))
 $(eval $(call pnr_stamp,synth,$(PNR_NETLIST) $(PNR_SDC) $(PNR_PLATFORM)/.derived,))
@@ -71,10 +74,10 @@ $(eval $(call pnr_stamp,cts,$(PNR_RESULTS)/3_place.odb $(PNR_SDC) $(PNR_CTS_SCRI
 $(eval $(call pnr_stamp,grt,$(PNR_RESULTS)/4_cts.odb $(PNR_GRT_SCRIPTS),routing))
 $(eval $(call pnr_stamp,route,$(PNR_RESULTS)/5_1_grt.odb,routing))
 $(eval $(call pnr_stamp,final,$(PNR_RESULTS)/5_route.odb,finishing))
-$(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/extract.tcl,))
+$(eval $(call pnr_stamp,eco,$(PNR_RESULTS)/6_final.odb $(PNR_SDC) $(PNR_SCRIPTS)/eco.tcl $(PNR_EXTRACT_SCRIPTS),))
 $(eval $(call pnr_stamp,vt,$(PNR_RESULTS)/7_eco.odb $(PNR_RESULTS)/7_eco.spef $(PNR_SDC) $(PNR_SCRIPTS)/vt_recover.tcl,))
 $(eval $(call pnr_stamp,gds,$(PNR_DIR)/trc.def,))
-$(eval $(call pnr_stamp,spef,$(PNR_DIR)/trc.odb $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_SCRIPTS)/spef.tcl,))
+$(eval $(call pnr_stamp,spef,$(PNR_DIR)/trc.odb $(PNR_PLATFORM)/rcx_patterns.rules $(PNR_SCRIPTS)/spef.tcl $(PNR_CUT_SCRIPT),))
 $(eval $(call pnr_stamp,views,$(PNR_DIR)/trc.odb $(PNR_CORNER_SPEFS) $(PNR_SDC) $(PNR_SCRIPTS)/views.tcl,))
 $(eval $(call pnr_stamp,sdc,$(PNR_DIR)/trc.odb $(PNR_CORNER_SPEFS) $(PNR_SDC) $(PNR_SHIFT_SDC) $(PNR_SCRIPTS)/mode_sdc.tcl,))
 
@@ -137,7 +140,7 @@ $(PNR_RESULTS)/7_vt.odb: $(PNR_STAMPS)/vt.sha256
 
 # hand-off layout: the last routed stage that was made
 PNR_LAST_ODB = $(notdir $(firstword $(wildcard $(addprefix $(PNR_RESULTS)/,7_vt.odb 7_eco.odb)) $(PNR_RESULTS)/6_final.odb))
-$(eval $(call pnr_stamp,hand_off,$(PNR_RESULTS)/$(PNR_LAST_ODB),))
+$(eval $(call pnr_stamp,hand_off,$(PNR_RESULTS)/$(PNR_LAST_ODB) $(PNR_SCRIPTS)/hand_off.tcl $(PNR_CUT_SCRIPT),))
 
 def: $(PNR_DIR)/trc.def
 $(PNR_DIR)/trc.def $(PNR_DIR)/trc.odb $(PNR_DIR)/trc.v $(PNR_DIR)/trc.spef &: $(PNR_STAMPS)/hand_off.sha256
