@@ -48,6 +48,12 @@ sdc = ["flow/constraints/trc_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/trc_shift.sdc"]
 
+# Power and static drop at the requirements' corner: the drop limit is 3% of
+# the SS supply, 0.63 V, so both rails are judged against it, and the cells
+# draw their power at that corner.
+[power]
+corner = "SS"
+
 # SRAM models of our own: the kit ships none for the fakeram7 macros
 [[macro]]
 name = "fakeram_256x128"
