@@ -9,7 +9,7 @@ trc,exceptions,14
 trc,hold_slack_ns,0.010454
 trc,max_delays_ns,0.9
 trc,period_ns,0.9
-trc,power_mw,251.031
+trc,power_mw,243.459
 trc,setup_slack_ns,0.004119
 trc,synth_cells,89784
 trc,timed_endpoints,108018
