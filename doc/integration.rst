@@ -47,7 +47,9 @@ Every figure below names the run that made it:
    * - views_run29
      - The LEF abstract, Liberty, SPEF and SDC that ``make views`` wrote from
        run24's hand-off database in the rebuild at commit 1b8cb84, and
-       ``make view-timing`` on them.
+       ``make view-timing`` on them. run25_cut_resistance rebuilt every one
+       of them, and the view-timing tables, byte for byte with each
+       extraction setting the cut resistances itself.
    * - signoff_run29
      - The whole sign-off run on run24's layout from the same checkout, with
        the derived technology's extraction rules at every corner.
@@ -108,8 +110,10 @@ tools, into ``build/flow/``. Each view also has a target of its own.
      - ``trc_ss.spef``, ``trc_tt.spef``, ``trc_ff.spef``
      - ``spef``
      - Parasitics for each corner of sign-off, extracted with the derived
-       technology's rules, which sign-off takes at every corner. ASAP7 has
-       one set of rules, so the three files hold the same extraction.
+       technology's rules, which sign-off takes at every corner, and the
+       platform's cut resistances, which sign-off sets too (V1 to V3 17.2
+       ohm, V4 and V5 11.8 ohm, V6 8.2 ohm for one cut). ASAP7 has one set
+       of rules, so the three files hold the same extraction.
    * - SDC
      - ``trc_func.sdc``, ``trc_shift.sdc``
      - ``sdc``
@@ -369,6 +373,10 @@ port is timed against its clock's edge at the clock pin, with no
 uncertainty, and the reset inputs are left out because no clock reaches
 them. It fails where the view is kinder to the top than the block by more
 than 5 ps, or lacks a port or a file, and notes where the view is harsher.
+Both sides read the same SPEF, so the comparison cannot see a fault of the
+extraction itself. The vias' resistance, which the SPEF carries, moves an
+output's arrival in the views by 4 to 74 ps and an input's setup or hold by
+up to 20 ps (``runs/run25_cut_resistance.rst``).
 
 In views_run29 it compared 3,412 ports (1,194 inputs and 2,218 outputs) and
 passed at both corners. Of these ports, 3,321 agree within 1 ps at both
@@ -762,21 +770,22 @@ The straps take 27.6% of the M7 tracks over the core and 18.1% of the M6
 tracks in run21, whose grid run24 keeps, against the specification's 30% and
 20%.
 
-The static drop of signoff_run29, measured from those feed points to the
-cells and macros, is 2.39% on ``VDD`` (16.7 mV of 0.7 V) and 2.23% on
-``VSS`` (15.6 mV), against the specification's 3% per rail, with 251 mW in
-all. It is an
-estimate, because the macros' power rests on their abstract views. The worst
-points of both rails lie at the writeback buffer's stacked check macros
-(``u_writeback.g_check_ram[1]``). The block spends its drop from the
-feed points down, and the drop of the package and anything above the feed
-points adds to it. If the chip holds 3% from its bumps, the block leaves it
-0.61% on ``VDD`` and 0.77% on ``VSS``.
+The static drop of signoff_run30, measured from those feed points to the
+cells and macros with the power at SS, is 18.5 mV on ``VDD``, 2.94% of the
+0.63 V supply, and 17.2 mV on ``VSS``, 2.73%, against the specification's 3%
+per rail (18.9 mV), with 243 mW in all. It is an estimate, because the
+macros' power rests on their abstract views. The worst points of both rails
+lie at the writeback buffer's stacked check macros
+(``u_writeback.g_check_ram[1]``). The block spends its drop from the feed
+points down, and the drop of the package and anything above the feed points
+adds to it. If the chip holds 3% of 0.63 V from its bumps, the block leaves
+it 0.06% (0.4 mV) on ``VDD`` and 0.27% (1.7 mV) on ``VSS``.
 
 Sign-off's analysis took each SRAM's Liberty power at the sustained workload
-(TT, 0.7 V) and added the estimate that the limits give for it with every
-macro active. The macros' Liberty is typical-only and abstract, so every
-figure in the table is an estimate. The figures are those of signoff_run29.
+at SS and added the estimate that the limits give for it with every macro
+active. The macros' Liberty is typical-only and abstract, so it gives the
+same power at every corner, and every figure in the table is an estimate.
+The figures are those of signoff_run30.
 
 .. list-table::
    :header-rows: 1
@@ -815,7 +824,8 @@ figure in the table is an estimate. The figures are those of signoff_run29.
 
 Most of each macro's Liberty power is about 3.0 mW of internal power at its
 clock pin, the same for every size, and 0.13 mW of leakage. The cells and
-wires add 50.4 mW at the workload, 51.9 mW in release 1.0.
+wires add 42.9 mW at the workload at SS (50.4 mW with TT power, 51.9 mW in
+release 1.0 with TT power).
 
 Derived technology
 ==================
@@ -924,7 +934,7 @@ What was not run or checked
   and record checks as not applicable. The lock check found no locked files
   beside its clean checkout, and ``signoff lock`` in the project's checkout
   passed.
-* Power and drop are static, at TT with the workload's activity. Dynamic drop
+* Power and drop are static, at SS with the workload's activity. Dynamic drop
   and electromigration were not analysed, and the kit gives no current
   limits.
 * All SRAM timing and power rests on typical-only abstract views, and the

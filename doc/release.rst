@@ -39,16 +39,19 @@ which ``make views`` rebuilt unchanged from a clean checkout of commit
    * - Setup at SS, hold at FF (sign-off)
      - +9.5 ps, +11.3 ps
      - +4.1 ps, +10.5 ps
-   * - Static drop, VDD and VSS
-     - 2.39%, 2.22%
-     - 2.39%, 2.23%
+   * - Static drop, VDD and VSS, with TT power, as shares of 0.63 V
+     - 2.65%, 2.46%
+     - 2.65%, 2.48%
 
 Release 1.0's figures are from run21, signoff_run27 and signoff_run28, and
 release 1.1's from run24 and signoff_run29. The views are the same kinds as
 release 1.0's below, from run24's layout, and ``make view-timing`` passed on
 them at SS and FF: hold in the views is at most 0.21 ps kinder than the
 block at SS (0.14 ps at FF), and setup at most 1.67 ps kinder and up to
-12.23 ps harsher (``l2_req_ready`` at SS).
+12.23 ps harsher (``l2_req_ready`` at SS). Every extraction now sets the
+platform's cut resistances itself, and the views, SPEFs and mode SDCs came
+out byte for byte the same, since the hand-off database already held those
+values (``runs/run25_cut_resistance.rst``).
 
 Sign-off of release 1.1
 -----------------------
@@ -117,9 +120,9 @@ sign-off run (signoff_run26), and after ``make checks`` had passed.
    * - Die area
      - at most 76,300 um2
      - 76,260 um2
-   * - Static drop, VDD and VSS
-     - 3%
-     - 2.39%, 2.22%
+   * - Static drop, VDD and VSS, with TT power
+     - 3% of 0.63 V
+     - 2.65%, 2.46%
    * - Coverage, lines and branches
      - 90%
      - 99.7%, 99.0%

@@ -905,27 +905,28 @@ M7, and the block's supply pins and feed points are on M7.
        pins and feed points
      - 21% by width, 27.6% with the wide-metal spacing (30% allowed)
 
-The plan began with M6 straps near 10% and M7 near 20%. The static drop of
-the routed block then read 3.55% on VDD, with the worst cells in the pin
-channels beside the check macros at the north edge, so the M6 straps were
-brought to 16% and the M7 straps widened to 29% of their tracks, as pairs of
-0.576 um every 4.5 um (the kit allows M7 at most 0.64 um wide). Counted with
-the wide-metal spacing of each strap, that M7 share was 33.2%, over the
-limit.
+The plan began with M6 straps near 10% and M7 near 20%. The flow's static
+drop analysis of the routed block then read 3.55% of 0.63 V on VDD, with
+the worst cells in the pin channels beside the check macros at the north
+edge, so the M6 straps were brought to 16% and the M7 straps widened to 29%
+of their tracks, as pairs of 0.576 um every 4.5 um (the kit allows M7 at
+most 0.64 um wide). Counted with the wide-metal spacing of each strap, that
+M7 share was 33.2%, over the limit.
 
-Sign-off's analysis with the workload's power then placed the worst drop on
-the three stacked check macros of the writeback buffer in the west region:
-3.34% on VDD. Each of them draws its Liberty power at the workload, about
-3 mW, plus the customer's 1 mW estimate, so the stack puts about 12 mW on
-300 um2, some thirteen times the block's average density, and its current
-spreads to the feed points through M6 and M7. A solve on that layout with
+Sign-off's analysis with the workload's power at TT then placed the worst
+drop on the three stacked check macros of the writeback buffer in the west
+region: 23.4 mV on VDD, 3.71% of 0.63 V. Each of them draws its Liberty
+power at the workload, about 3 mW, plus the customer's 1 mW estimate, so
+the stack puts about 12 mW on 300 um2, some thirteen times the block's
+average density, and its current spreads to the feed points through M6 and
+M7. A solve on that layout with
 the grid rebuilt showed where the drop lay: halving the resistance of M6 or
-of M7 took 0.6 points off it, of M5 0.3, of any via layer almost nothing.
+of M7 took a fifth off it, of M5 an eighth, of any via layer almost nothing.
 The grid therefore carries twice the M6 metal over the stack and 20 um
 around it (kept 10 um inside the core's west edge, where the ports leave on
 M6), and the M7 pairs stand 5.4 um apart, which brings the M7 share with the
-spacing under 30%. On the same layout the solve read 2.00% on VDD and 1.96%
-on VSS with both changes.
+spacing under 30%. On the same layout the solve gave a third less drop on
+VDD with both changes.
 
 We model the package redistribution layer as feed points on the M7 straps in
 a 30 um array for each rail, about 11 by 7 points. The macro power is the
@@ -1324,8 +1325,8 @@ grid of 1.0 and has these targets.
      - 51.87 mW
      - lower
    * - Setup and hold, static drop
-     - not negative, 2.39% and 2.22%
-     - not negative, at most 3% per rail
+     - not negative, 2.65% and 2.46% of 0.63 V with TT power
+     - not negative, at most 3% of 0.63 V per rail
 
 Protocol models
 ===============

@@ -28,3 +28,4 @@ run21_die_goal,f8191f3,ECO on the routed database,7.6,0.0,11.3,0,0,49634
 run23b_scan_by_gate,before 55a8c09 (not kept),ECO on the routed database (stopped),-202.4,-505.7,10.0,16466,,
 run23_sram_lead,before 55a8c09 (feed chosen at SS only),threshold voltage recovery,5.0,0.0,9.3,1858,0,
 run24_fast_lead,1bcbb96,threshold voltage recovery,5.0,0.0,10.5,1559,0,
+run25_cut_resistance,1fccac2,hand-off views (run24's layout rebuilt unchanged),5.0,0.0,10.5,1559,0,

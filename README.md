@@ -47,7 +47,7 @@ build it, check out a5a1333 and run `make signoff`; its figures are in
 | of which cells and wires | 51.87 mW | 50.45 mW |
 | of which leakage of the standard cells | 0.44 mW | 0.21 mW |
 | Setup at SS, hold at FF (sign-off) | +9.5 ps, +11.3 ps | +4.1 ps, +10.5 ps |
-| Static drop VDD / VSS | 2.39% / 2.22% | 2.39% / 2.23% |
+| Static drop VDD / VSS with TT power, as shares of 0.63 V | 2.65% / 2.46% | 2.65% / 2.48% |
 
 The census (`make layout-census`, `runs/run22_layout_census.rst`) sorts the
 cells by the step that made them. The SRAM clocks now lead the registers
@@ -80,7 +80,7 @@ worst setup path of signoff_run20: L2 rows pass a port register, so that
 | Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run24 |
 | M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run24 |
 | M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run24 |
-| Static IR drop | 3% per rail | VDD 2.39%, VSS 2.23% (sign-off, at the writeback check macros) | signoff_run29 |
+| Static IR drop | 3% per rail of the 0.63 V supply (18.9 mV) | VDD 2.94% (18.5 mV), VSS 2.73% (17.2 mV), with power at SS (sign-off, at the writeback check macros) | signoff_run30 |
 | Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree, 20 to 60 ps ahead of the registers' mean at SS and 0 to 60 ps at FF | 24.5 ps, no useful skew; SRAM clock pins 26.1 to 55.6 ps ahead at SS and 7.2 to 20.8 ps at FF; clk insertion 322 to 381 ps, skew 59.1 ps at the registers | `make check-clock`, run24 |
 | Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run29, run24 |
 | Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 136,643 standard cells after layout, hold buffers included (154,739 in release 1.0) | synthesis, signoff_run29, run24 |
@@ -140,6 +140,8 @@ Open and known weak points, beyond the rows of `signoff/pending`:
 - The port chains join the four banks' rows in one expression per bus, so
   synthesis builds one gate per bit and placement puts it where the banks
   meet, close to the central crossbar that the plan removed.
+- The static drop at SS leaves the chip 0.06% of the supply (0.4 mV) of a
+  3% budget on VDD and 0.27% (1.7 mV) on VSS (`runs/signoff_run30.rst`).
 - Sign-off's static drop takes each macro's Liberty power at the workload
   (about 3 mW for every macro) plus the customer's estimate that the limits
   give, so the writeback buffer's small check macros count about 4 mW each
