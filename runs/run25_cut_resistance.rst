@@ -75,36 +75,36 @@ By interface, the vias change the view's figures by (delivered minus
 probe, ps; setup and hold asked at an input, latest and earliest clock to
 output):
 
-=========  ============  =====  ==================  ==================
-interface  check         ports  SS change (ps)      FF change (ps)
-=========  ============  =====  ==================  ==================
-apb_       setup            47    -1.73 to   +4.90    -1.87 to   +5.08
-apb_       hold             47    -3.11 to   +2.63    -3.26 to   +2.95
-apb_       latest out       34    +3.95 to   +7.01    +3.87 to   +7.06
-apb_       earliest out     34    +3.21 to   +5.50    +3.21 to   +5.63
-dsp_       setup            18    -8.28 to   -6.72    -8.38 to   -7.19
-dsp_       hold             18    +8.68 to  +10.24    +8.88 to  +10.12
-dsp_       latest out        8   +10.89 to  +16.93   +10.68 to  +17.14
-dsp_       earliest out      8    +8.87 to  +10.81    +8.72 to  +11.61
-eng_       setup           514    -8.79 to  +18.53    -8.95 to  +20.06
-eng_       hold            514   -11.22 to  +10.84   -13.35 to  +10.81
-eng_       latest out     1555    +8.64 to  +69.43    +8.95 to  +73.86
-eng_       earliest out   1555    +7.28 to  +64.29    +7.14 to  +66.18
-l2_        setup           516   -10.37 to  +11.08    -9.72 to  +16.66
-l2_        hold            516    -3.77 to  +12.44    -9.67 to  +11.71
-l2_        latest out      601   +10.28 to  +21.27   +10.34 to  +21.83
-l2_        earliest out    601    +8.45 to  +18.44    +8.48 to  +19.21
-req_       setup            81    -8.56 to   +2.33    -8.72 to   +2.82
-req_       hold             81    -1.37 to  +10.59    -0.14 to  +10.50
-req_       latest out        1   +16.84              +17.16
-req_       earliest out      1   +11.63              +12.46
-rsp_       latest out        2   +12.86 to  +17.05   +12.93 to  +17.31
-rsp_       earliest out      2    +8.69 to  +10.18    +8.90 to  +10.27
-scan_      setup            18    -8.85 to   +1.21    -8.35 to  +12.09
-scan_      hold             18    +2.99 to  +10.56    +2.39 to   +9.89
-scan_      latest out       17    +7.35 to  +17.43    +8.85 to  +19.26
-scan_      earliest out     17    +6.89 to  +15.86    +7.97 to  +15.74
-=========  ============  =====  ==================  ==================
+===========  ============  =====  ==================  ==================
+interface    check         ports  SS change (ps)      FF change (ps)
+===========  ============  =====  ==================  ==================
+``apb_``     setup            47    -1.73 to   +4.90    -1.87 to   +5.08
+``apb_``     hold             47    -3.11 to   +2.63    -3.26 to   +2.95
+``apb_``     latest out       34    +3.95 to   +7.01    +3.87 to   +7.06
+``apb_``     earliest out     34    +3.21 to   +5.50    +3.21 to   +5.63
+``dsp_``     setup            18    -8.28 to   -6.72    -8.38 to   -7.19
+``dsp_``     hold             18    +8.68 to  +10.24    +8.88 to  +10.12
+``dsp_``     latest out        8   +10.89 to  +16.93   +10.68 to  +17.14
+``dsp_``     earliest out      8    +8.87 to  +10.81    +8.72 to  +11.61
+``eng_``     setup           514    -8.79 to  +18.53    -8.95 to  +20.06
+``eng_``     hold            514   -11.22 to  +10.84   -13.35 to  +10.81
+``eng_``     latest out     1555    +8.64 to  +69.43    +8.95 to  +73.86
+``eng_``     earliest out   1555    +7.28 to  +64.29    +7.14 to  +66.18
+``l2_``      setup           516   -10.37 to  +11.08    -9.72 to  +16.66
+``l2_``      hold            516    -3.77 to  +12.44    -9.67 to  +11.71
+``l2_``      latest out      601   +10.28 to  +21.27   +10.34 to  +21.83
+``l2_``      earliest out    601    +8.45 to  +18.44    +8.48 to  +19.21
+``req_``     setup            81    -8.56 to   +2.33    -8.72 to   +2.82
+``req_``     hold             81    -1.37 to  +10.59    -0.14 to  +10.50
+``req_``     latest out        1   +16.84              +17.16
+``req_``     earliest out      1   +11.63              +12.46
+``rsp_``     latest out        2   +12.86 to  +17.05   +12.93 to  +17.31
+``rsp_``     earliest out      2    +8.69 to  +10.18    +8.90 to  +10.27
+``scan_``    setup            18    -8.85 to   +1.21    -8.35 to  +12.09
+``scan_``    hold             18    +2.99 to  +10.56    +2.39 to   +9.89
+``scan_``    latest out       17    +7.35 to  +17.43    +8.85 to  +19.26
+``scan_``    earliest out     17    +6.89 to  +15.86    +7.97 to  +15.74
+===========  ============  =====  ==================  ==================
 
 The vias delay the clock tree as well as the data, so an output's arrival
 moves later by 4 to 74 ps, and an input's setup or hold moves either way by
