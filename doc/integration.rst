@@ -15,11 +15,12 @@ ahead of the registers, hold repair keeps 6 ps, and the SLVT cells that
 setup does not need go back to LVT after routing, as *Alphecca-TRC
 specification* describes under "Hold into the SRAMs", "Hold margin", "Clock
 tree" and "Threshold voltage after routing". The layout of release 1.1 is
-run24, which ``make views`` rebuilt unchanged from a clean checkout of commit
-1b8cb84. The whole sign-off run signoff_run29 on that layout gave
-SIGNOFF PASS, 27 checks passed. The worst setup in its timing is +4.1 ps in mode ``func`` at
-SS, and the worst hold +10.5 ps at FF. The release run of 1.1 is still to
-be made.
+run24. Its release run, signoff_run32, in a clean checkout of commit
+d2b9cd4 beside the locked files, gave SIGNOFF PASS, 29 checks passed. The
+worst setup in its timing is +4.1 ps in mode ``func`` at SS, the worst hold
++10.5 ps at FF, and the static drop at SS 2.94% of 0.63 V on ``VDD``. The
+views of that checkout are byte for byte those of views_run29 (the GDS
+but for its header dates).
 
 Release 1.0 is commit a5a1333, on run21's layout, and its release run
 signoff_run27 gave SIGNOFF PASS. *Alphecca-TRC releases* lists what each
@@ -53,14 +54,20 @@ Every figure below names the run that made it:
    * - signoff_run29
      - The whole sign-off run on run24's layout from the same checkout, with
        the derived technology's extraction rules at every corner.
+   * - signoff_run30
+     - Power and static drop of run24's layout at SS, judged against the
+       0.63 V supply.
+   * - signoff_run32
+     - The release run of release 1.1 on run24's layout, in a clean checkout
+       of commit d2b9cd4; its timing figures equal signoff_run29's and its
+       power and drop signoff_run30's.
    * - run21
      - The layout of release 1.0. Release 1.1 keeps its grid, so the strap
        figures that ``make checks`` gives on it still hold, and its clock
        arrivals are those that release 1.1 is compared with.
    * - views_run24
      - Release 1.0's views from run21's hand-off database. Release 1.1's
-       Liberty figures are compared with them, and ``make view-timing-cases``
-       last ran on their build.
+       Liberty figures are compared with them.
    * - views_run22
      - The views of run19's layout at commit 87d847b, before the ECO put the
        port buffers back.
@@ -138,9 +145,9 @@ run24's hand-off database, and the GDS, DEF and netlist are that database's
 own. The LEF abstract is the same file, byte for byte, as release 1.0's.
 ``make view-timing`` compares the Liberty views with the block, and
 ``make view-timing-cases`` shows that comparison failing on a view that lacks
-a port or a file, or strays from the block. Both of its bad inputs failed as
-expected, last at commit 59a49c8 on the build of views_run24. It was not run
-again on views_run29.
+a port or a file, or strays from the block. Both of its bad inputs, which
+are committed files and need no build, failed as expected at commit
+ad4eae3.
 
 Outline and pins
 ================
@@ -925,15 +932,11 @@ What was not run or checked
   ``rsp_hit`` were not traced to the arcs that make them.
 * The figures of the views were not compared with sign-off's own timing,
   which extracts and reads the constraints in its own sessions. Only the
-  reference registers are compared, at SS and FF, and for views_run29 that
-  comparison waits for signoff_run29.
-* ``make view-timing-cases`` was not run on views_run29.
+  reference registers are compared, at SS and FF, with signoff_run29's.
 * No Liberty view was written at TT, and none for ``shift``. The TT SPEF is
   for sign-off's typical corner.
-* signoff_run29 gives the lock, frozen, rebuilt, antenna, levels, faults
-  and record checks as not applicable. The lock check found no locked files
-  beside its clean checkout, and ``signoff lock`` in the project's checkout
-  passed.
+* signoff_run32 gives the frozen, rebuilt, antenna, levels and faults
+  checks as not applicable.
 * Power and drop are static, at SS with the workload's activity. Dynamic drop
   and electromigration were not analysed, and the kit gives no current
   limits.

@@ -56,20 +56,63 @@ values (``runs/run25_cut_resistance.rst``).
 Sign-off of release 1.1
 -----------------------
 
-``make views`` in a clean checkout of commit 1b8cb84 rebuilt run24's layout
-with the same figures at every stage, and ``signoff run signoff/trc.toml
---record`` on it (signoff_run29) gave SIGNOFF PASS: 27 checks passed in 1
-hour 45 minutes, and lock, frozen, antenna, rebuilt, levels, faults and
-record had nothing to judge. The record check wrote release 1.1's figures
-to ``runs/signoff.csv`` in place of release 1.0's, and the lock check found
-no locked files beside that checkout (``signoff lock`` in the project's
-checkout passed). ``make checks`` and ``make view-timing`` then passed in the
-same checkout. The release run, ``signoff run signoff/trc.toml --release``,
-has not been made on release 1.1 yet, so release 1.1 is not released.
+The release run, ``signoff run signoff/trc.toml --release``
+(signoff_run32), ran in a clean checkout of commit d2b9cd4 beside the
+locked files, after ``make views`` there had rebuilt run24's layout and
+every view byte for byte (the GDS but for its header dates). It gave
+SIGNOFF PASS: 29 checks passed in 1 hour 32 minutes, lock and record among
+them, and frozen, antenna, rebuilt, levels and faults had nothing to judge.
+With ``--release`` no pending row can excuse a failure. ``make checks``
+passed in the same checkout. Commits after d2b9cd4 change documents and run
+records only.
+
+Sign-off judges power and the static drop at SS, so the drop is a share of
+the 0.63 V supply from which the specification takes its 3% limit; the
+earlier runs judged it against the typical corner's 0.7 V
+(``runs/signoff_run30.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Limit
+     - signoff_run32
+   * - Setup at SS, mode ``func``, 900 ps
+     - not negative
+     - +4.1 ps
+   * - Hold at FF and SS
+     - not negative
+     - +10.5 ps, +26.3 ps
+   * - Throughput, read latency
+     - 16 cycles, 6 cycles
+     - 16, 6
+   * - Die area
+     - at most 76,300 um2
+     - 76,260 um2
+   * - Static drop at SS, VDD and VSS
+     - 3% of 0.63 V (18.9 mV)
+     - 2.94% (18.5 mV), 2.73% (17.2 mV)
+   * - Power at the workload at SS
+     -
+     - 243.46 mW
+   * - Coverage, lines and branches
+     - 90%
+     - 99.7%, 99.0%
+   * - Mutants, all and control
+     - 26 of 30, 14 of 20
+     - 28 of 30, 19 of 20
+
+The whole run on the same layout before the release run, signoff_run29,
+gave the same timing; its power and drop were taken with TT power. Every
+extraction of the flow now sets the platform's cut resistances itself
+(``runs/run25_cut_resistance.rst``), which changed no view.
 
 Open items of release 1.1
 -------------------------
 
+* The static drop at SS is within 0.4 mV of the limit on VDD, so the block
+  leaves the chip 0.06% of the 3% budget on VDD and 0.27% on VSS.
 * The hold cells fell by 46.6%, short of the aim of half, after three
   attempts. The shift paths between the trees of different clock gates
   still hold 14,911 of them.

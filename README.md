@@ -19,16 +19,17 @@ The middle channel between the rows holds the bank pipelines and port
 chains, and its cells are drawn in orange. The tag and request logic and the
 writeback buffer sit in the west region, and the engine port in the east.
 
-**Status: release 1.1 built and signed off in a whole run, release run not
-yet made.** Release 1.1 keeps the RTL, outline, pins and grid of release 1.0
-and recovers layout cells and power. `make views` from a clean checkout of
-commit 1b8cb84 rebuilt run24's layout (`runs/run24_fast_lead.rst`)
-unchanged, and `signoff run signoff/trc.toml --record` on it gave
-SIGNOFF PASS, 27 checks in 1 hour 45 minutes (`runs/signoff_run29.rst`).
-`make checks` and `make view-timing` passed at SS and FF there. CI passed at commit f0986dc (21.8 minutes, empty HOME), at a7e57fd
-(20.0 minutes) and at a38fc88 (21.5 minutes), whose clock check also fails
-an SRAM clock pin behind a clock gate. The `--release` run on release 1.1 is still to be made,
-and the release commit will follow it.
+**Status: release 1.1 released.** Release 1.1 keeps the RTL, outline, pins
+and grid of release 1.0 and recovers layout cells and power. In a clean
+checkout of commit d2b9cd4 beside the locked files, `make views` rebuilt
+run24's layout (`runs/run24_fast_lead.rst`) and every view byte for byte
+(the GDS but for its header dates), and `signoff run signoff/trc.toml
+--release` gave SIGNOFF PASS, 29 checks in 1 hour 32 minutes
+(`runs/signoff_run32.rst`); `make checks` passed there too. Sign-off judges power and the static drop at SS, against the
+0.63 V supply, and every extraction of the flow sets the platform's cut
+resistances from one file. The commits after d2b9cd4 change documents, run
+records and the script that tabulates one of them, nothing that the build
+or sign-off reads. CI passed at commit ad4eae3 (17.9 minutes, empty HOME).
 
 Release 1.0 is commit a5a1333 (its tag did not reach the repository). To
 build it, check out a5a1333 and run `make signoff`; its figures are in
@@ -36,7 +37,7 @@ build it, check out a5a1333 and run `make signoff`; its figures are in
 
 ### Recovery from release 1.0 to release 1.1
 
-| Figure | Release 1.0 (run21, signoff_run27, signoff_run28) | Release 1.1 (run24, signoff_run29) |
+| Figure | Release 1.0 (run21, signoff_run27, signoff_run28) | Release 1.1 (run24, signoff_run29, signoff_run32) |
 |---|---|---|
 | Standard cells after layout (89,784 from synthesis) | 154,739 (64,955 added) | 136,643 (46,859 added, 27.9% fewer) |
 | Hold repair cells | 38,720 | 20,660 (46.6% fewer; the aim of half is missed, see Open items) |
@@ -67,33 +68,33 @@ worst setup path of signoff_run20: L2 rows pass a port register, so that
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +4.1 ps (sign-off, extracted with the derived rules); +5.0 ps in the flow's own timing | signoff_run29, run24 |
-| Hold at SS and FF | slack not negative | +10.5 ps at FF, +26.3 ps at SS (sign-off) | signoff_run29 |
-| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run29 (bench `+test=workload`) |
-| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run29 (bench `+test=smoke`) |
+| Core clock at SS (0.63 V, 100 C), 5% OCV | 900 ps, setup slack not negative | +4.1 ps (sign-off, extracted with the derived rules); +5.0 ps in the flow's own timing | signoff_run32, run24 |
+| Hold at SS and FF | slack not negative | +10.5 ps at FF, +26.3 ps at SS (sign-off) | signoff_run32 |
+| Throughput, sustained workload | 16 cycles per operation | 16.00 (`bench_op_cycles`) | signoff_run32 (bench `+test=workload`) |
+| Latency, request register to first row at the east edge | 6 cycles | 6 (`bench_read_latency`) | signoff_run32 (bench `+test=smoke`) |
 | Hit or replay | in the cycle after the request registers | checked on every request of every run | bench, all runs |
 | SLVT share | at most 28% of instances | 2.0% | `make check-targets`, run24 |
 | Outline | rectangle, width 1.5 times height | 338.3 x 225.5 um, 1.500 | `make check-targets`, run24 |
-| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,260 um2 | signoff_run29 (goals) |
+| Die area (goal at the RTL freeze) | at most 76,300 um2 | 76,260 um2 | signoff_run32 (goals) |
 | Starting utilization | 60% | 60.4% at the floorplan (the die held at its goal), 63.2% placed | `make check-floorplan`, run24 |
 | Pins | west and east on M4 and M6, south on M5 | 1,227 west, 2,069 east, 120 south, all on their layers | `make check-targets`, run24 |
 | Nothing above M7 | no shape on M8, M9, V7, V8 in the GDS | none | `make check-stack`, run24 |
 | M7 straps | at most 30% of M7 tracks | 27.6% counting the wide-metal spacing | `make check-stack`, run24 |
 | M6 straps | at most 20% of M6 tracks | 18.1% counting the wide-metal spacing | `make check-stack`, run24 |
-| Static IR drop | 3% per rail of the 0.63 V supply (18.9 mV) | VDD 2.94% (18.5 mV), VSS 2.73% (17.2 mV), with power at SS (sign-off, at the writeback check macros) | signoff_run30 |
+| Static IR drop | 3% per rail of the 0.63 V supply (18.9 mV) | VDD 2.94% (18.5 mV), VSS 2.73% (17.2 mV), with power at SS (sign-off, at the writeback check macros) | signoff_run32 |
 | Clock tree | port registers within 30 ps of the mean arrival; SRAM clock pins on the register tree, 20 to 60 ps ahead of the registers' mean at SS and 0 to 60 ps at FF | 24.5 ps, no useful skew; SRAM clock pins 26.1 to 55.6 ps ahead at SS and 7.2 to 20.8 ps at FF; clk insertion 322 to 381 ps, skew 59.1 ps at the registers | `make check-clock`, run24 |
-| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run29, run24 |
-| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 136,643 standard cells after layout, hold buffers included (154,739 in release 1.0) | synthesis, signoff_run29, run24 |
+| Kit rules | no violation | no marker in a judged rule in the 157 windows sign-off drew; router 0 | signoff_run32, run24 |
+| Cells | about 80,000 (estimate) | 89,809 synthesized with the 25 macros (sign-off's size check: 89,480 with buffers and ties aside); 136,643 standard cells after layout, hold buffers included (154,739 in release 1.0) | synthesis, signoff_run32, run24 |
 | SRAM macros | 25 | 25 | run24 |
-| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,227 of 78,315 compare points on 20,000 random cycles | signoff_run29 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run29 |
-| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run29 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run29 |
+| Equivalence of the routed netlist to the RTL | proved | sign-off equiv passed on the hand-off layout; the rtl check passed, with 1,227 of 78,315 compare points on 20,000 random cycles | signoff_run32 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 19 of 20 (three survivors) | signoff_run32 |
+| Coverage | 90% of lines and branches | 99.7% of lines (1,160 of 1,164) and 99.0% of branches (413 of 417) | signoff_run32 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's limits | all met | signoff_run32 |
 
 Layout figures are from run24_fast_lead (`runs/run24_fast_lead.rst`), the
 flow at commit 1b8cb84, which is the hand-off layout that the flow of this
-commit builds, and sign-off figures from the whole run on it
-(`runs/signoff_run29.rst`). Release 1.0's figures are in
+commit builds, and sign-off figures from the release run on it
+(`runs/signoff_run32.rst`). Release 1.0's figures are in
 `runs/signoff_run27.rst` and `doc/release.rst`.
 
 ## Open items
@@ -185,7 +186,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make synth` | synthesis to `build/synth/trc.v` |
 | `make floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco` | the layout stages, each saved as a database and redone only when its inputs' content changes |
 | `make views` | the hand-off views in `build/flow/`: GDS, DEF, LEF abstract, Liberty at SS and FF, netlist, SPEF and SDC |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; for signoff_run29 the build took 14 minutes and the sign-off run 1 hour 45 minutes, most of it in the timing audits |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/trc.toml` and the project's own checks; for signoff_run32 the build took 12 minutes and the sign-off run 1 hour 32 minutes, most of it in the timing audits |
 | `make view-timing` | port timing of the Liberty views against the block's own netlist and parasitics at SS and FF; `make view-timing-cases` shows it failing on bad views |
 | `make checks` | floorplan and scan, stack, unmeasured targets, clock tree and SRAM clock lead, scan shift, known outputs after reset |
 | `make layout-census` | cells, area and, given sign-off's power of each instance, power of the hand-off layout by the step that made them |
