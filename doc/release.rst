@@ -64,7 +64,7 @@ SIGNOFF PASS: 29 checks passed in 1 hour 32 minutes, lock and record among
 them, and frozen, antenna, rebuilt, levels and faults had nothing to judge.
 With ``--release`` no pending row can excuse a failure. ``make checks``
 passed in the same checkout. Commits after d2b9cd4 change documents and run
-records only.
+records only. Release 1.1 is commit 65219be, at which CI passed.
 
 Sign-off judges power and the static drop at SS, so the drop is a share of
 the 0.63 V supply from which the specification takes its 3% limit; the

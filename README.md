@@ -29,7 +29,8 @@ run24's layout (`runs/run24_fast_lead.rst`) and every view byte for byte
 0.63 V supply, and every extraction of the flow sets the platform's cut
 resistances from one file. The commits after d2b9cd4 change documents, run
 records and the script that tabulates one of them, nothing that the build
-or sign-off reads. CI passed at commit ad4eae3 (17.9 minutes, empty HOME).
+or sign-off reads. Release 1.1 is commit 65219be. CI passed there (14.8
+minutes, empty HOME) and at ad4eae3 (17.9 minutes).
 
 Release 1.0 is commit a5a1333 (its tag did not reach the repository). To
 build it, check out a5a1333 and run `make signoff`; its figures are in
